@@ -1,0 +1,267 @@
+jaleo-me specification
+======================
+
+jaleo-me is the motion search engine of one encoder pipe in a screen-content
+video transcoder. For each 16x16 luma block it scores block vectors (BV) into
+the reconstructed region of the current picture, temporal vectors (TV) into a
+reference window, and BV+TV pairs, and returns the best candidate of each of
+five partitions for each of the three lists. It is one flat ASAP7 hard macro,
+``jaleo_me``, clocked at 1,350 MHz (740.7 ps) at SS, 0.63 V, 100 C, with 13
+SRAM macros. The ports, beat formats and registers are given in the interface
+description (doc/interface.rst). This document gives the function, the units,
+the memories, the clocks and resets, and the floorplan.
+
+Function
+--------
+
+Samples are 8-bit luma. A block is 16x16 samples at picture position
+(``bx``, ``by``), a multiple of 16. CTUs are 128x128. The CTU of a block starts
+at ``cx = bx & ~127``, ``cy = by & ~127``.
+
+Candidates
+~~~~~~~~~~
+
+Each list L (BV, TV, pair) has a search centre and a predictor from the
+block's seed packet, and an offset (``ox``, ``oy``) and a group array of
+``cols`` x ``rows`` from the registers. A group is ``LANES`` horizontally
+adjacent vectors. Group ``g = r * cols + c`` (``0 <= r < rows``,
+``0 <= c < cols``) holds, in lane ``i``, the vector
+
+    ``v = centre + (ox + c * LANES + i, oy + r)``
+
+For a pair group, ``v`` is the temporal vector, and the block vector is the
+seed's fixed pair BV, the same for every lane. Vector arithmetic is exact
+signed integer arithmetic; only the result beat truncates a component to 16
+bits.
+
+Within a block the BV groups are scored first, in increasing ``g``, then the
+TV groups, then the pair groups. The candidate order of a list is group order,
+then lane order. A list whose enable bit is clear, or whose ``cols`` or
+``rows`` is zero, has no groups.
+
+Validity
+~~~~~~~~
+
+A BV ``(vx, vy)`` addresses the reference block at ``rx = bx + vx``,
+``ry = by + vy``. It is valid when all four terms hold:
+
+1. current CTU row: ``cy <= ry`` and ``ry + 15 <= cy + 127``;
+2. virtual buffer: ``rx >= 0``, ``rx >= cx - 128`` and ``rx + 15 <= cx + 127``;
+3. no overlap with the current block: ``rx + 15 < bx`` or ``rx > bx + 15`` or
+   ``ry + 15 < by`` or ``ry > by + 15``;
+4. reconstructed: every word column that the reference block touches has at
+   least ``(ry mod 128) + 16`` rows in the reconstruction frontier when the
+   group issues.
+
+A TV addresses ``rx = bx + vx``, ``ry = by + vy`` in the reference picture.
+It is valid when the reference block lies inside the block's temporal window,
+``wx <= rx``, ``rx + 15 <= wx + 127``, ``wy <= ry`` and ``ry + 15 <= wy + 63``,
+with (``wx``, ``wy``) the window origin from the seed packet.
+
+A pair is valid when its BV and its TV are both valid. Terms 1 to 3 and the
+window test are fixed by the block's seed and snapshot; term 4 depends on when
+the group issues (see `Reconstruction frontier`_).
+
+Cost
+~~~~
+
+The predictor ``P(x, y)`` for ``0 <= x, y < 16`` is the reconstructed sample at
+(``rx + x``, ``ry + y``) for a BV, the window sample at (``rx + x``,
+``ry + y``) for a TV, and ``(a + b + 1) >> 1`` of the two for a pair. The SAD
+of a partition is the sum of ``|S(x, y) - P(x, y)|`` over its samples, with S
+the source block. The partitions are numbered:
+
+======= =================== =============
+number  partition           samples
+======= =================== =============
+0       16x16               all
+1       top-left 8x8        x < 8, y < 8
+2       top-right 8x8       x >= 8, y < 8
+3       bottom-left 8x8     x < 8, y >= 8
+4       bottom-right 8x8    x >= 8, y >= 8
+======= =================== =============
+
+The exp-Golomb length of a signed component ``d`` is ``2 * floor(log2(k + 1)) + 1``
+with ``k = 2d - 1`` for ``d > 0`` and ``k = -2d`` otherwise. The vector
+length of a BV or TV is the sum of the lengths of both components of
+``v - predictor``. A pair's length is its BV length plus its TV length, each
+against its own list's predictor. The vector cost is
+``(lambda * length) >> 4``, and the cost of a partition is
+``min(SAD + vector cost, 2^20 - 1)``.
+
+Selection
+~~~~~~~~~
+
+Each candidate has the 21-bit key ``{invalid, cost}``. For every list and
+partition the engine keeps the candidate with the lowest key; on equal keys
+the earlier candidate in list order wins. A list with no valid candidate
+reports no candidate, and so does a list with no groups. Pair results of a
+block whose codec mode is VVC are reported with the allowed bit clear; they
+are scored as in HEVC SCC.
+
+Every block returns exactly fifteen result beats, also when no list has a
+group: such a block takes one empty group slot in which every lane is
+invalid.
+
+Units
+-----
+
+Groups issue back to back, one every 16 cycles, across block boundaries. A
+group is scored one block row a cycle.
+
+================ ===========================================================
+unit             function
+================ ===========================================================
+``jme_candgen``  takes the block snapshot, expands the centres into groups,
+                 computes each lane's geometric terms and vector cost during
+                 the previous group (two lanes a cycle), takes the
+                 reconstructed term at issue and issues 16 row reads a group
+``jme_align``    registers the SRAM reads, selects and rotates the words, and
+                 shifts by the vector offset into one span of LANES+15
+                 samples, and cuts the pair's 16-sample BV row
+``jme_bcast``    re-registers the source row, span and pair row at a root
+                 stage and at regional stages of about six lanes each
+``jme_sad_lane`` forms the predictor, the absolute differences, the half-row
+                 sums and the four 14-bit quadrant sums of one lane
+``jme_reduce``   adds the vector cost, saturates, and finds the lowest key of
+                 each partition across the lanes, one tree level a stage
+``jme_best``     keeps the fifteen best-candidate registers, copies them into
+                 the two-block result buffer and sends the result beats
+``jme_fill``     writes the source queue, the IBC banks and the temporal
+                 window, keeps the frontier and the window scoreboard, and
+                 arbitrates every SRAM between writes and search reads
+``jme_regs``     AXI4-Lite register file on ``reg_clk``
+================ ===========================================================
+
+A row read stalls for one cycle when a reconstruction write reaches its
+deadline on a bank that the read needs; the stall travels down the pipeline
+as an empty row slot, and the lanes accumulate only valid row slots.
+
+The fifteen best-candidate registers each close a loop through a 21-bit
+compare and a select in one cycle, directly after the registered reduction
+result. They have no multicycle or false path.
+
+The block snapshot (lambda, enables, offsets and group arrays of every list,
+and the block's seed) is taken when the candidate generator starts preparing
+the block's first group, and is used for the whole block.
+
+Memories
+--------
+
+========================= ================= ===== ==================================================
+use                       macro             count organisation
+========================= ================= ===== ==================================================
+IBC region, 256x128       fakeram_256x128   8     bank ``(w mod 4) + 4 * (y mod 2)``, address
+                                                  ``{(y mod 128) >> 1, w >> 2}``, with
+                                                  ``w = (x mod 256) >> 4``
+temporal window, 128x64   fakeram7_64x256   4     SRAM ``((x mod 128) >> 5 + y) mod 4``, address
+                                                  ``y mod 64``
+source queue, 8 blocks    fakeram7_64x256   1     address ``{slot, row >> 1}``, two rows a word
+========================= ================= ===== ==================================================
+
+An IBC span of up to 47 samples touches at most four consecutive words, in
+four banks of one row parity. A temporal span touches at most three of the
+four window SRAMs, and the rotation by row leaves each SRAM free at least one
+cycle in four while temporal groups read.
+
+Reconstruction writes
+~~~~~~~~~~~~~~~~~~~~~
+
+``rec_ready`` is high in every cycle outside reset. A beat enters a write
+buffer of eight entries and takes its bank in the first cycle in which no
+search read uses it. Its deadline is the sixth edge after the edge at which it
+was accepted: if the bank is still taken then, the write wins and the search
+stalls for one cycle. Within a group the row parity alternates every cycle,
+so a bank is busy for at most two cycles running, where a group boundary
+repeats a parity, and the deadline is seldom reached.
+
+Reconstruction frontier
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The frontier holds, for each of the 16 word columns, the number of rows
+written from the top of the CTU row (0 to 128), and the current row tag. When
+a write lands in its bank with the current tag, the count of its column
+becomes ``row + 1``. A write with the other tag lands in the bank but leaves
+the frontier alone, because it belongs to the previous CTU row.
+
+When the snapshot of a block is taken whose CTU differs from the previous
+block's, the counts of that CTU's eight columns are cleared. When the block's
+row tag differs from the current tag, or the block is the first after reset,
+all sixteen counts are cleared and the current tag takes the block's tag.
+
+Term 4 of a group is taken from the frontier at the group's issue edge. A
+beat accepted at edge ``t`` counts for a group with issue edge ``i`` when
+``i >= t + 7``; it never counts when ``i < t``; between the two either
+outcome is correct. The interface description says how the issue edge is
+seen at the ports.
+
+Temporal window fill
+~~~~~~~~~~~~~~~~~~~~
+
+Fill beats enter a buffer of four entries and take their SRAM in a cycle in
+which no search read uses it. Fill packets are numbered in block order, one
+per block. A beat of packet ``k`` is written only when every block before
+``k`` has its snapshot, and when no such block that still has temporal reads
+to issue reads that row and word; the rows and words that a block reads come
+from its snapshot. A block's TV and pair groups issue only after its own fill
+packet has been written. The BV groups at the start of each block cover the
+fill time.
+
+Source queue
+~~~~~~~~~~~~
+
+The source queue holds eight blocks. A block's slot is freed when its last
+group has read its last row. The SRAM is read in at most every second cycle
+and written in the others; each write is one 256-bit word of two rows.
+
+Result buffer
+~~~~~~~~~~~~~
+
+When the result of the last group of a block is registered, the fifteen
+best-candidate registers are copied into a result buffer of two blocks and
+marked invalid. The first group of block ``n + 2`` issues only when the last
+result beat of block ``n`` has left, so a ``res_ready`` held low stalls issue
+and never overruns the buffer.
+
+Clocks and resets
+-----------------
+
+``clk`` (740.7 ps) clocks everything except the register file. ``reg_clk``
+(1,481.4 ps) is divided by two from the source of ``clk`` outside the block
+and phase-aligned with it, and clocks ``jme_regs`` and its AXI4-Lite port.
+Paths between the two clocks are ordinary timed paths: register values reach
+the snapshot in one ``clk`` cycle, and the event counters, which are kept in
+the core domain, are read in one ``clk`` cycle into the AXI4-Lite read data
+register, which holds them for a ``reg_clk`` cycle. The integration notes
+give the skew allowed between the two clock pins.
+
+Each reset is active low and enters a two-flop synchronizer in its own domain.
+Assertion and release are both synchronous, so every flop, clock-gate enable
+and ready output is driven from the synchronizer as a timed path. While a
+domain is in reset its clock gates are forced on, so gated registers are
+reset too.
+
+============= ============ ====================================================
+reset         minimum low  what a reset of this domain alone does
+============= ============ ====================================================
+``rst_n``     8 ``clk``    clears the queues, the pipeline, the best-candidate
+              cycles       registers, the result buffer, the frontier, the
+                           scoreboard and the event counters; the registers
+                           keep their values
+``reg_rst_n`` 8 ``reg_clk`` returns the registers to their defaults; blocks
+              cycles       that already have a snapshot finish with it
+============= ============ ====================================================
+
+The ports of a domain accept no transfer while the domain is in reset. The
+interface description gives the cycles around each reset.
+
+Test
+----
+
+Every flop is a scan flop. There are 16 scan chains, ``scan_in[15:0]`` to
+``scan_out[15:0]``, shifted with ``scan_en`` high at 200 MHz on both clocks.
+Chains 0 to 14 hold the ``clk`` flops and chain 15 the ``reg_clk`` flops.
+The chains are stitched by location within clock clusters after the first
+global placement, and no chain ends on a synchronizer's first stage. Clock
+gates are ICG cells whose test enable is ``scan_en``. The lanes, the
+reduction, the alignment registers and the register file are gated when idle.
