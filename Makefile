@@ -1,0 +1,107 @@
+# jaleo_me build
+
+BUILD := build
+STAGE := scripts/stage.sh
+SIGNOFF_CONFIG := signoff/jaleo_me.toml
+
+include tools/tools.mk
+
+RTL_FILES = $(shell cat rtl/files.f)
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+
+.PHONY: all synth floorplan place picture bench bench-verilator bench-four-state equiv \
+  check-floorplan check-floorplan-fails ci signoff-ci signoff clean build-folder
+
+all: place
+
+# Build folder
+# build/ may be a link to a cache folder; recreate the folder it points to if
+# it is missing, else make a plain folder.
+build-folder:
+	@if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi
+	@mkdir -p $(BUILD)
+
+# Synthesis
+synth: build-folder
+	@$(STAGE) synth $(SYNTH_DIR)/synth.stamp \
+	  "rtl/files.f $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPTS)" \
+	  "$(SYNTH_NETLIST)" "$(TOOL_VERSIONS)" -- $(SYNTH)
+
+# Floorplan, scan swap and power grid
+floorplan: synth
+	@$(STAGE) floorplan $(PNR_DIR)/1_floorplan.stamp \
+	  "$(SYNTH_NETLIST) constraints/func.sdc $(FLOORPLAN_SCRIPTS)" \
+	  "$(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def" "$(TOOL_VERSIONS)" -- $(FLOORPLAN)
+
+# Placement and scan stitching
+place: floorplan
+	@$(STAGE) place $(PNR_DIR)/2_place.stamp \
+	  "$(PNR_DIR)/1_floorplan.odb constraints/func.sdc $(PLACE_SCRIPTS)" \
+	  "$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def" "$(TOOL_VERSIONS)" -- $(PLACE)
+
+# Layout picture of the placed design
+picture: place
+	@$(STAGE) picture $(PNR_DIR)/2_place_picture.stamp \
+	  "$(PNR_DIR)/2_place.def flow/picture.tcl" "$(PNR_DIR)/2_place.png" "" -- \
+	  env QT_QPA_PLATFORM=offscreen JME_PLATFORM=$(PLATFORM) JME_DEF=$(PNR_DIR)/2_place.def \
+	  JME_PICTURE=$(PNR_DIR)/2_place.png openroad -no_splash -exit flow/picture.tcl
+
+# Testbench on the RTL
+bench: build-folder
+	@$(BENCH) both $(SIM_DIR)
+
+bench-verilator: build-folder
+	@$(BENCH) verilator $(SIM_DIR)
+
+bench-four-state: build-folder
+	@$(BENCH) four-state $(SIM_DIR)
+
+# Synthesized netlist against the RTL
+equiv: synth
+	@$(STAGE) equiv $(EQUIV_DIR)/equiv.stamp \
+	  "rtl/files.f $(RTL_FILES) $(SYNTH_NETLIST) $(EQUIV_SCRIPTS)" \
+	  "$(EQUIV_DIR)/report.json" "$(TOOL_VERSIONS)" -- $(EQUIV)
+
+# Floorplan and scan targets of the placed design
+check-floorplan: place
+	python3 scripts/check_floorplan.py --platform $(PLATFORM) \
+	  --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/2_place.def
+
+# Show that the floorplan check rejects a bad floorplan
+check-floorplan-fails:
+	@echo "check-floorplan-fails: the floorplan check must reject tests/cases/bad_floorplan.def"
+	@if python3 scripts/check_floorplan.py --platform $(PLATFORM) \
+	    --floorplan tests/cases/bad_floorplan.def --placed tests/cases/bad_floorplan.def; then \
+	  echo "check-floorplan-fails: the bad floorplan passed"; exit 1; \
+	else \
+	  echo "check-floorplan-fails: rejected as expected"; \
+	fi
+
+# Checks of every landing
+# Every step runs even when an earlier one fails, so one log shows them all.
+ci signoff-ci: build-folder
+	@failed=""; \
+	echo "ci: sign-off of the sources and the testbench"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,goals --out $(BUILD)/signoff/ci || failed="$$failed bench"; \
+	echo "ci: flow through placement"; \
+	if $(MAKE) --no-print-directory place; then \
+	  echo "ci: early sign-off of the placed design"; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early || failed="$$failed early"; \
+	  echo "ci: floorplan and scan targets"; \
+	  $(MAKE) --no-print-directory check-floorplan || failed="$$failed floorplan"; \
+	else \
+	  failed="$$failed flow"; \
+	fi; \
+	$(MAKE) --no-print-directory check-floorplan-fails || failed="$$failed floorplan-fails"; \
+	echo "ci: equivalence of the synthesized netlist and the RTL"; \
+	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
+	if [ -n "$$failed" ]; then echo "ci: FAILED:$$failed"; exit 1; fi; \
+	echo "ci: every step passed"
+
+# Whole sign-off, outside CI
+signoff: place
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(SIM_DIR) $(EQUIV_DIR) $(BUILD)/signoff

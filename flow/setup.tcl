@@ -1,0 +1,61 @@
+# Layout session setup
+
+set_thread_count 4
+
+set platform $::env(JME_PLATFORM)
+set lib_dir $platform/lib/NLDM
+set lef_dir $platform/lef
+
+# Read technology, cells and macros
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set sram_masters {fakeram_256x128 fakeram7_64x256}
+foreach macro $sram_masters {
+  read_lef $lef_dir/$macro.lef
+}
+
+# Read Liberty at SS and FF
+define_corners ss ff
+set cell_libs {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+foreach {corner tag} {ss SS ff FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach {group release} $cell_libs {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
+    }
+  }
+  foreach macro $sram_masters {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+# Load the design, from the last stage where there is one
+if {[info exists start_db]} {
+  read_db $start_db
+} else {
+  read_verilog $::env(JME_NETLIST)
+  link_design jaleo_me
+}
+read_sdc $::env(JME_SDC)
+
+# Set wire parasitics
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Keep cells without layouts or scan twins out of repairs
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*}
+
+# Keep signal routing on M2 to M7, since M8 and M9 carry the power mesh
+set signal_layers M2-M7
+set clock_layers M4-M7
+if {[info exists start_db]} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers 0.25
+}
+
+# Write results to the build folder
+set build $::env(JME_OUT)
+file mkdir $build
