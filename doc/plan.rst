@@ -87,12 +87,16 @@ length of a BV or TV is the sum of the lengths of both components of
 ``v - predictor``. A pair's length is its BV length plus its TV length, each
 against its own list's predictor. The vector cost is
 ``(lambda * length) >> 4``, and the cost of a partition is
-``min(SAD + vector cost, 2^20 - 1)``.
+``min(SAD + vector cost, 2^20 - 1)``. With a 16-bit lambda and the vector
+ranges that the seed and offset fields allow, a vector length stays under
+150 and the cost under 700,000, so the saturation guards the sum but is never
+reached at the ports.
 
 Selection
 ~~~~~~~~~
 
-Each candidate has the 21-bit key ``{invalid, cost}``. For every list and
+Each candidate has the 21-bit key ``{invalid, cost}``, and an invalid
+candidate's key is ``{1, 2^20 - 1}`` whatever its cost. For every list and
 partition the engine keeps the candidate with the lowest key; on equal keys
 the earlier candidate in list order wins. A list with no valid candidate
 reports no candidate, and so does a list with no groups. Pair results of a
@@ -168,7 +172,7 @@ Reconstruction writes
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``rec_ready`` is high in every cycle outside reset. A beat enters a write
-buffer of eight entries and takes its bank in the first cycle in which no
+buffer of five entries one edge after it is accepted and takes its bank in the first cycle in which no
 search read uses it. Its deadline is the sixth edge after the edge at which it
 was accepted: if the bank is still taken then, the write wins and the search
 stalls for one cycle. Within a group the row parity alternates every cycle,
