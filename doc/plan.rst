@@ -172,12 +172,14 @@ Reconstruction writes
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``rec_ready`` is high in every cycle outside reset. A beat enters a write
-buffer of five entries one edge after it is accepted and takes its bank in the first cycle in which no
-search read uses it. Its deadline is the sixth edge after the edge at which it
-was accepted: if the bank is still taken then, the write wins and the search
-stalls for one cycle. Within a group the row parity alternates every cycle,
-so a bank is busy for at most two cycles running, where a group boundary
-repeats a parity, and the deadline is seldom reached.
+buffer of four entries one edge after it is accepted, then a write register
+beside its pair of banks (b and b + 4, which share a pin channel), and takes
+its bank in the first cycle in which no search read uses it. Its deadline is
+the sixth edge after the edge at which it was accepted: two edges before, the
+bank is claimed, the search leaves it free for one cycle, and the stall counts
+in STALLS. Within a group the row parity alternates every cycle, so a bank is
+busy for at most two cycles running, where a group boundary repeats a parity,
+and a claim is rare.
 
 Reconstruction frontier
 ~~~~~~~~~~~~~~~~~~~~~~~

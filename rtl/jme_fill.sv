@@ -67,9 +67,12 @@ module jme_fill (
   logic [7:0]                   claim_q;
   logic                         tag_q;
 
+  logic [3:0][REC_DEPTH-1:0]    rec_take_q;
+
   logic [REC_DEPTH-1:0][1:0]    rec_rank;
   logic [3:0][REC_DEPTH-1:0]    rec_cand;
-  logic [3:0][REC_DEPTH-1:0]    rec_take;
+  logic [3:0][REC_DEPTH-1:0]    rec_second;
+  logic [3:0][REC_DEPTH-1:0]    rec_take_d;
   logic [REC_DEPTH-1:0]         rec_leave;
   logic [7:0]                   claim_d;
 
@@ -96,17 +99,19 @@ module jme_fill (
     end
   end
 
-  // Pick the oldest entry of each bank pair
+  // Find the second oldest entry of each bank pair. The oldest one is kept
+  // in rec_take_q, a cycle ahead, to keep the selection off the pin register
+  // inputs.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int i = 0; i < REC_DEPTH; i++) begin
-        rec_cand[p][i] = rec_valid_q[i] & (rec_addr_q[i][1:0] == 2'(p));
+        rec_cand[p][i] = rec_valid_q[i] & ~rec_take_q[p][i] & (rec_addr_q[i][1:0] == 2'(p));
       end
       for (int i = 0; i < REC_DEPTH; i++) begin
-        rec_take[p][i] = rec_cand[p][i];
+        rec_second[p][i] = rec_cand[p][i];
         for (int j = 0; j < REC_DEPTH; j++) begin
           if (rec_cand[p][j] && rec_rank[j] < rec_rank[i]) begin
-            rec_take[p][i] = 1'b0;
+            rec_second[p][i] = 1'b0;
           end
         end
       end
@@ -121,7 +126,21 @@ module jme_fill (
       end else begin
         pin_fire[p] = pin_valid_q[p] & ~ibc_rd_en[p];
       end
-      pin_load[p] = (|rec_cand[p]) & (~pin_valid_q[p] | pin_fire[p]);
+      pin_load[p] = (|rec_take_q[p]) & (~pin_valid_q[p] | pin_fire[p]);
+    end
+  end
+
+  // Take the next oldest entry after a load, or else the incoming beat
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      if (pin_load[p]) begin
+        rec_take_d[p] = rec_second[p];
+      end else begin
+        rec_take_d[p] = rec_take_q[p];
+      end
+      if (rec_take_d[p] == '0 && rec_in_valid && rec_in_addr[1:0] == 2'(p)) begin
+        rec_take_d[p] = 4'(1) << rec_alloc_q;
+      end
     end
   end
 
@@ -135,12 +154,12 @@ module jme_fill (
     rec_leave  = '0;
     for (int p = 0; p < 4; p++) begin
       for (int i = 0; i < REC_DEPTH; i++) begin
-        pin_odd_d[p]  = pin_odd_d[p] | (rec_take[p][i] & rec_addr_q[i][4]);
-        pin_tag_d[p]  = pin_tag_d[p] | (rec_take[p][i] & rec_addr_q[i][11]);
-        pin_age_d[p]  = pin_age_d[p] | ({3{rec_take[p][i]}} & rec_age_q[i]);
-        pin_addr_d[p] = pin_addr_d[p] | ({8{rec_take[p][i]}} & {rec_addr_q[i][10:5], rec_addr_q[i][3:2]});
-        pin_data_d[p] = pin_data_d[p] | ({128{rec_take[p][i]}} & rec_data_q[i]);
-        rec_leave[i]  = rec_leave[i] | (rec_take[p][i] & pin_load[p]);
+        pin_odd_d[p]  = pin_odd_d[p] | (rec_take_q[p][i] & rec_addr_q[i][4]);
+        pin_tag_d[p]  = pin_tag_d[p] | (rec_take_q[p][i] & rec_addr_q[i][11]);
+        pin_age_d[p]  = pin_age_d[p] | ({3{rec_take_q[p][i]}} & rec_age_q[i]);
+        pin_addr_d[p] = pin_addr_d[p] | ({8{rec_take_q[p][i]}} & {rec_addr_q[i][10:5], rec_addr_q[i][3:2]});
+        pin_data_d[p] = pin_data_d[p] | ({128{rec_take_q[p][i]}} & rec_data_q[i]);
+        rec_leave[i]  = rec_leave[i] | (rec_take_q[p][i] & pin_load[p]);
       end
     end
   end
@@ -165,6 +184,7 @@ module jme_fill (
       rec_valid_q <= '0;
       rec_age_q   <= '0;
       rec_alloc_q <= '0;
+      rec_take_q  <= '0;
       claim_q     <= '0;
     end else begin
       for (int i = 0; i < REC_DEPTH; i++) begin
@@ -178,7 +198,8 @@ module jme_fill (
         rec_age_q[rec_alloc_q]   <= '0;
         rec_alloc_q              <= rec_alloc_q + 2'd1;
       end
-      claim_q <= claim_d;
+      rec_take_q <= rec_take_d;
+      claim_q    <= claim_d;
     end
   end
 
@@ -295,7 +316,8 @@ module jme_fill (
   logic                         snap_done;
   logic [3:0]                   fill_write;
   logic                         fill_go;
-  logic [2:0]                   fill_in_pos;
+  logic [FILL_DEPTH-1:0]        fill_in_stay;
+  logic [FILL_DEPTH-1:0]        fill_in_shift;
   logic [2:0]                   fill_used_next;
   logic [3:0]                   ref_sram;
   logic [1:0][7:0]              next_addr;
@@ -347,8 +369,7 @@ module jme_fill (
   // Keep room for the beat in the port register and the one the ready already
   // allows. The count leaves out this cycle's write to keep the SRAM arbitration
   // off the ready path.
-  assign fill_in_pos    = fill_used_q - 3'(fill_go);
-  assign fill_used_next = fill_in_pos + 3'(ref_in_valid);
+  assign fill_used_next = fill_used_q - 3'(fill_go) + 3'(ref_in_valid);
   assign ref_ready_d    = ~rst & ((fill_used_q + 3'(ref_in_valid) + 3'(ref_ready_q)) < 3'(FILL_DEPTH));
 
   always_ff @(posedge clk) begin
@@ -367,10 +388,18 @@ module jme_fill (
     end
   end
 
+  // Place the incoming beat behind the last entry, one further ahead on a write
+  always_comb begin
+    for (int i = 0; i < FILL_DEPTH; i++) begin
+      fill_in_stay[i]  = ref_in_valid & (fill_used_q == 3'(i));
+      fill_in_shift[i] = ref_in_valid & (fill_used_q == 3'(i + 1));
+    end
+  end
+
   // Shift on a write and append the incoming beat
   always_ff @(posedge clk) begin
     for (int i = 0; i < FILL_DEPTH; i++) begin
-      if (ref_in_valid && fill_in_pos == 3'(i)) begin
+      if (fill_go ? fill_in_shift[i] : fill_in_stay[i]) begin
         fill_data_q[i] <= ref_in_data;
         fill_addr_q[i] <= ref_in_addr;
         fill_sram_q[i] <= ref_sram;
