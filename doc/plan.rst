@@ -271,3 +271,58 @@ The chains are stitched by location within clock clusters after the first
 global placement, and no chain ends on a synchronizer's first stage. Clock
 gates are ICG cells whose test enable is ``scan_en``. The lanes, the
 reduction, the alignment registers and the register file are gated when idle.
+
+Sizing
+------
+
+The lane count was set from the cell count of the first syntheses, so that
+the placed design comes nearest the planned 78,000 cells. The throughput
+targets count groups, not candidates, so they hold at any lane count; the
+candidate rate is ``LANES / 16`` a cycle (0.75 at 12 lanes).
+
+====== ================= ========= ================== ================
+LANES  synthesized cells registers standard-cell area placed cells
+====== ================= ========= ================== ================
+24     97,759            27,433    15,822 um2         not placed
+16     77,632            22,384    12,551 um2         not placed
+14     75,422            21,688    12,143 um2         82,799
+12     70,159            20,200    11,271 um2         76,863
+====== ================= ========= ================== ================
+
+Synthesized areas are before the scan flops are swapped in; placed cells
+exclude tap cells and macros. ``LANES`` is 12. The runs are recorded in
+runs/sizing.rst.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with the long edge south, sized so that the
+standard cells after scan insertion (12,744 um2) and the macros (19,016 um2)
+fill 62% of the core. With rows of 0.27 um and sites of 0.054 um, 589 rows
+of 5,970 sites give a core of 322.38 x 159.03 um (51,268 um2) and a starting
+utilisation of 61.95%. A margin of 2.16 um on each side gives a die of
+326.70 x 163.35 um.
+
+The macros lie in a band along the south edge, above a strip of rows 10.8 um
+high that holds the port registers. From west to east the band holds the
+four window SRAMs in two columns of two, the source queue SRAM, and the eight
+IBC banks as four mirrored pairs (banks b and b + 4), whose pins face a shared
+channel of 12.1 um that holds the write registers and the read registers. The
+lanes fill the north half of the die, with the reduction at the centre of the
+lane row. The five wide buses lie on the south edge in the order of the
+interface description, and the clocks, resets, ``axil_`` and ``scan_`` ports
+on the west edge.
+
+The power grid has M1 and M2 rails and an M8 (horizontal) and M9 (vertical)
+mesh joined to the rails and to the SRAMs' M4 supply pins by via stacks. M3
+to M7 carry signals and the via stacks' landing shapes only. The M9 straps
+are the block's supply pins.
+
+Timing budget
+-------------
+
+At 740.7 ps with 22 ps of setup uncertainty, 5% OCV and the scan flop's
+clock-to-output and setup, about 560 ps remain for logic and wire in a stage.
+The SRAM views are typical-only and are derated by 10%, which takes their
+218 ps access to 240 ps. Paths between ``clk`` and ``reg_clk`` carry 20 ps more
+uncertainty for the skew allowed between the two clock pins.

@@ -3,12 +3,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # Outline
-# The core holds the scan netlist's cells (17,822 um2) and the macros
-# (19,016 um2) at 62% starting utilisation. With a margin of 2.16 um,
+# The core holds the scan netlist's cells at 12 lanes (12,744 um2) and the
+# macros (19,016 um2) at 62% starting utilisation: 589 rows give 61.95%. With a margin of 2.16 um,
 # 10 x rows + 80 sites keep the die at exactly 2:1.
 set site_width 0.054
 set row_height 0.27
-set core_rows 596
+set core_rows 589
 set core_sites [expr {10 * $core_rows + 80}]
 set core_margin 2.16
 set core_width [expr {$core_sites * $site_width}]

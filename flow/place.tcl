@@ -13,6 +13,10 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Buffer long nets and scan_en, then legalize
 estimate_parasitics -placement
 repair_design
+
+# Repair setup on the placed wires
+# Setup only: hold is repaired after the clock tree, against real clock arrivals.
+repair_timing -setup
 detailed_placement
 check_placement
 

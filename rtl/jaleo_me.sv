@@ -1,6 +1,6 @@
 // jaleo-me motion search engine
 module jaleo_me #(
-  parameter int LANES = 14
+  parameter int LANES = 12
 ) (
   input  logic         clk,
   input  logic         reg_clk,

@@ -203,16 +203,38 @@ module jme_reduce #(
     .gclk        (reduce_clk)
   );
 
+  // Copy the pass mask to every lane
+  // One shared mask drove over a hundred loads across the lane row and set the
+  // slowest path of the reduction, so each lane keeps its own copy.
+  logic [LANES-1:0][3:0] lane_mask;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rst) begin
+        lane_mask[lane] <= '0;
+      end else if (sums_valid) begin
+        lane_mask[lane] <= 4'b1111;
+      end else if (&lane_mask[lane]) begin
+        lane_mask[lane] <= 4'b0001;
+      end else begin
+        lane_mask[lane] <= lane_mask[lane] << 1;
+      end
+    end
+  end
+
   // Partition SAD of every lane
   logic [LANES-1:0][15:0] lane_sad_next;
   logic [LANES-1:0][15:0] lane_sad;
+  logic [LANES-1:0][14:0] lane_upper;
+  logic [LANES-1:0][14:0] lane_lower;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_sad_next[lane] = 16'(lane_quad[lane][0] & {14{quad_mask[0]}})
-                          + 16'(lane_quad[lane][1] & {14{quad_mask[1]}})
-                          + 16'(lane_quad[lane][2] & {14{quad_mask[2]}})
-                          + 16'(lane_quad[lane][3] & {14{quad_mask[3]}});
+      lane_upper[lane] = 15'(lane_quad[lane][0] & {14{lane_mask[lane][0]}})
+                       + 15'(lane_quad[lane][1] & {14{lane_mask[lane][1]}});
+      lane_lower[lane] = 15'(lane_quad[lane][2] & {14{lane_mask[lane][2]}})
+                       + 15'(lane_quad[lane][3] & {14{lane_mask[lane][3]}});
+      lane_sad_next[lane] = 16'(lane_upper[lane]) + 16'(lane_lower[lane]);
     end
   end
 
