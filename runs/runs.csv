@@ -1,0 +1,10 @@
+run,source,lanes,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2,cells,note
+syn24,tree before ba90c4c,24,synthesis,,,,,,15822,97759,first synthesis; 27433 registers
+place24,tree before ba90c4c,24,placement,-222.8,-39472.6,not measured,not routed,not routed,17822,,no timing repair; fill write paths
+syn16,tree before ba90c4c,16,synthesis,,,,,,12551,77632,sizing trial
+syn14,tree before ba90c4c,14,synthesis,,,,,,11885,73118,sizing trial
+place14a,tree before ba90c4c,14,placement,-696.8,-10687.7,not measured,not routed,not routed,13571,,scan_in budget 1000 ps in func
+place14b,tree before 47cc96c,14,placement,-108.7,-3228.5,not measured,not routed,not routed,13571,,lane half sums and lane cost
+place14c,tree before 131adb4,14,placement,-89.1,-4129.0,not measured,not routed,not routed,13724,,reduction pass mask fan-out
+place14d,tree before 131adb4,14,placement,0.0,0.0,not measured,not routed,not routed,13724,82799,mask copies and setup repair
+place12,131adb4,12,placement,0.0,0.0,not measured,not routed,not routed,12744,76863,LANES 12; 61.95% starting utilisation

@@ -1,0 +1,74 @@
+# jaleo-me
+
+jaleo-me is the motion search engine of one encoder pipe in a screen-content
+video transcoder. For each 16x16 luma block it scores block vectors into the
+reconstructed region of the current picture, temporal vectors into a
+reference window, and block-plus-temporal pairs, and returns the best
+candidate of five partitions for each list. It is a flat ASAP7 hard macro,
+`jaleo_me`, at 1,350 MHz with 13 SRAM macros and 12 SAD lanes.
+
+![placed jaleo_me](doc/layout.png)
+
+The placed design (run place12): SRAM band along the south edge, lanes and
+control above it, pins on the south and west edges.
+
+**Status: not signed off.** The flow ends at detailed placement. Clock tree,
+routing, GDS and a whole sign-off run are open, and every check that needs
+them is listed in `signoff/pending`.
+
+## Targets and results
+
+| target | limit | measured | run | commit |
+|---|---|---|---|---|
+| cycles a block (workload) | at most 690 | 688.0 | bench `+test=workload` | 131adb4 |
+| cycles a group (workload) | at most 16.0 | 16.00 (one write-deadline stall in 2,107 groups in Verilator, none four-state) | bench `+test=workload` | 131adb4 |
+| groups a block (workload) | at least 43 | 43.0 | bench `+test=workload` | 131adb4 |
+| bench runs on the RTL | all pass | 10 of 10 in Verilator, 10 of 10 four-state | `make bench` | 131adb4 |
+| placed cells | about 78,000 | 76,863 and 13 SRAMs | place12 | 131adb4 |
+| starting utilisation | 62% | 61.95% | place12 | 131adb4 |
+| outline | 2:1, long edge south | die 326.70 x 163.35 um | place12 | 131adb4 |
+| setup at SS, placed, ideal clocks | WNS within 37 ps | 0.0 ps | place12 | 131adb4 |
+| SLVT share of cells | at most 35% | 5.9% | place12 | 131adb4 |
+| setup and hold at SS and FF, routed | no negative slack | not run | | |
+| hold-buffer area | under 7% of cell area | not run (no clock tree) | | |
+| static IR drop | at most 3% | not run | | |
+| DRC, LVS, antennas | clean | not run | | |
+
+Run names refer to `runs/runs.csv`; the records in `runs/` give the paths
+behind each figure.
+
+## Building and testing
+
+You need the installed tools that `tools/README.rst` lists (synthesis,
+layout, simulation and equivalence), Verilator, OpenROAD, KLayout, the ASAP7
+platform in `$FLOW_HOME`, and the sign-off command `signoff`, which is the
+project's sign-off: only its `SIGNOFF PASS` is signed off.
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the sign-off of the sources, the testbench and the workload goals,
+the flow at full size through detailed placement, the early sign-off on the
+placed DEF, the floorplan and scan check (and its run on a bad floorplan),
+and the equivalence of the synthesized netlist with the RTL.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make picture`,
+`make bench`, `make equiv`, and `make signoff` for a whole sign-off run.
+`build/` may be a link to a cache folder; a stage is redone when the content
+of its inputs changes.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification (`plan.rst`), interface, integration notes, design review |
+| `rtl/` | SystemVerilog RTL, one module per file (`rtl/files.f`) |
+| `macros/` | behavioural models of the SRAM macros, for simulation |
+| `model/`, `tb/` | reference model and self-checking testbench |
+| `constraints/` | SDC for the functional and scan-shift modes |
+| `flow/` | layout scripts: setup, floorplan, power grid, scan, placement, picture |
+| `tools/` | tool command lines, synthesis script, versions |
+| `scripts/` | stage stamps and the floorplan and scan check |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `runs/` | run table and run records |
