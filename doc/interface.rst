@@ -149,6 +149,12 @@ bits      field
 [127:125] zero
 ========= ===============================================================
 
+Because ``res_ready`` is registered at its pin, the engine learns whether a
+beat was taken one edge late. It therefore raises ``res_valid`` for one cycle
+with a beat and, if the beat was not taken, offers it again two cycles later:
+a beat can leave every third cycle, 45 cycles for a block, and the neighbour
+must take a beat in the cycle in which ``res_valid`` is high.
+
 When found is zero, bits [84:0] are zero. The allowed, list, partition and
 block fields are always filled. A vector component is the low 16 bits of the
 exact value.
@@ -163,9 +169,9 @@ edges sees it high at edge ``i + 2``. A reconstruction beat accepted at edge
 ``t`` counts as reconstructed for a group when ``i >= t + 7`` and never when
 ``i < t``; for ``t <= i <= t + 6`` either outcome is correct.
 
-A block's snapshot, and with it the clearing of frontier columns at a new CTU
-or CTU row, is taken after the issue edge of the previous block's last group
-and no later than the block's first issue edge. Groups issue in the order
+A block's snapshot is taken at or after the issue edge of the previous
+block's last group and before the block's first issue edge; the clearing of
+frontier columns at a new CTU or CTU row acts one edge after the snapshot. Groups issue in the order
 given in the specification, so the testbench can tell the group of each
 ``res_issue`` pulse by counting.
 

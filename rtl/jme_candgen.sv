@@ -110,6 +110,7 @@ module jme_candgen #(
   logic [255:0] head;
   /* verilator lint_on UNUSEDSIGNAL */
   logic         head_pop;
+  logic         pop_pending;
 
   jme_seedq u_seedq (
     .clk           (clk),
@@ -252,16 +253,19 @@ module jme_candgen #(
   // than six packets behind, because the packet counts are compared modulo 16
   // here and in the fill unit. The fill can also be one packet ahead.
   assign fill_lag  = blk_next + 4'd1 - fill_count;
-  assign snap      = new_block & (~c_valid | issue) & head_present & ~head_pop & (fill_lag <= 4'd7);
+  assign snap      = new_block & (~c_valid | issue) & head_present & ~pop_pending & (fill_lag <= 4'd7);
   assign load      = snap | (issue & ~c_last);
 
   // Drop the seed one edge after its block's last group is loaded, which
-  // keeps the mode decision off the enables of the queue
+  // keeps the list choice off the enables of the queue. pop_pending is a
+  // copy of head_pop that keeps the queue's fan-out off the snapshot.
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_pop <= 1'b0;
+      head_pop    <= 1'b0;
+      pop_pending <= 1'b0;
     end else begin
-      head_pop <= load & p_last;
+      head_pop    <= load & p_last;
+      pop_pending <= load & p_last;
     end
   end
 
@@ -479,22 +483,22 @@ module jme_candgen #(
     jme_lanecost #(
       .VW (VW)
     ) u_lanecost (
-      .clk        (clk),
-      .lane       ({stream_pair, 1'(j)}),
-      .list       (c_list),
-      .vx0        (c_vx0),
-      .dx0        (c_dx0),
-      .ndx0       (c_ndx0),
-      .block_x    (VW'(c_bx)),
-      .ctu_x      (VW'(c_bx[6:0])),
-      .window_rel (c_window_x),
+      .clk          (clk),
+      .lane         ({stream_pair, 1'(j)}),
+      .list         (c_list),
+      .vx0          (c_vx0),
+      .dx0          (c_dx0),
+      .ndx0         (c_ndx0),
+      .block_x      (VW'(c_bx)),
+      .ctu_x        (VW'(c_bx[6:0])),
+      .window_rel   (c_window_x),
       .group_length (group_length),
-      .y_ok       (y_ok),
-      .y_far      (y_far),
-      .fixed_ok   (c_fixed_ok),
-      .lambda     (s_lambda),
-      .geo_ok     (lane_geo[j]),
-      .vcost      (lane_vcost[j])
+      .y_ok         (y_ok),
+      .y_far        (y_far),
+      .fixed_ok     (c_fixed_ok),
+      .lambda       (s_lambda),
+      .geo_ok       (lane_geo[j]),
+      .vcost        (lane_vcost[j])
     );
   end
 
@@ -506,7 +510,7 @@ module jme_candgen #(
       stream_run   <= 1'b0;
       stream_start <= 1'b0;
       stage_valid  <= '0;
-      prepared    <= 1'b0;
+      prepared     <= 1'b0;
     end else begin
       stage_valid  <= {stage_valid[1:0], stream_run};
       stream_start <= load & (p_list != LIST_EMPTY);
