@@ -300,7 +300,7 @@ The outline is a 2:1 rectangle with the long edge south, sized so that the
 standard cells after scan insertion (12,744 um2) and the macros (19,016 um2)
 fill 62% of the core. With rows of 0.27 um and sites of 0.054 um, 589 rows
 of 5,970 sites give a core of 322.38 x 159.03 um (51,268 um2) and a starting
-utilisation of 61.95%. A margin of 2.16 um on each side gives a die of
+utilisation of 61.95% (61.84% with the netlist of run place12b). A margin of 2.16 um on each side gives a die of
 326.70 x 163.35 um.
 
 The macros lie in a band along the south edge, above a strip of rows 10.8 um

@@ -8,3 +8,4 @@ place14b,tree before 47cc96c,14,placement,-108.7,-3228.5,not measured,not routed
 place14c,tree before 131adb4,14,placement,-89.1,-4129.0,not measured,not routed,not routed,13724,,reduction pass mask fan-out
 place14d,tree before 131adb4,14,placement,0.0,0.0,not measured,not routed,not routed,13724,82799,mask copies and setup repair
 place12,131adb4,12,placement,0.0,0.0,not measured,not routed,not routed,12744,76863,LANES 12; 61.95% starting utilisation
+place12b,6b0a8ae,12,placement,0.0,0.0,not measured,not routed,not routed,12686,76375,seed-queue pop copy; 61.84% starting utilisation

@@ -20,15 +20,15 @@ them is listed in `signoff/pending`.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| cycles a block (workload) | at most 690 | 688.0 | bench `+test=workload` | 131adb4 |
-| cycles a group (workload) | at most 16.0 | 16.00 (one write-deadline stall in 2,107 groups in Verilator, none four-state) | bench `+test=workload` | 131adb4 |
-| groups a block (workload) | at least 43 | 43.0 | bench `+test=workload` | 131adb4 |
-| bench runs on the RTL | all pass | 10 of 10 in Verilator, 10 of 10 four-state | `make bench` | 131adb4 |
-| placed cells | about 78,000 | 76,863 and 13 SRAMs | place12 | 131adb4 |
-| starting utilisation | 62% | 61.95% | place12 | 131adb4 |
-| outline | 2:1, long edge south | die 326.70 x 163.35 um | place12 | 131adb4 |
-| setup at SS, placed, ideal clocks | WNS within 37 ps | 0.0 ps | place12 | 131adb4 |
-| SLVT share of cells | at most 35% | 5.9% | place12 | 131adb4 |
+| cycles a block (workload) | at most 690 | 688.0 | bench `+test=workload` | 6b0a8ae |
+| cycles a group (workload) | at most 16.0 | 16.00 (one write-deadline stall in 2,107 groups in Verilator, none four-state) | bench `+test=workload` | 6b0a8ae |
+| groups a block (workload) | at least 43 | 43.0 | bench `+test=workload` | 6b0a8ae |
+| bench runs on the RTL | all pass | 10 of 10 in Verilator, 10 of 10 four-state | `make bench` | 6b0a8ae |
+| placed cells | about 78,000 | 76,375 and 13 SRAMs | place12b | 6b0a8ae |
+| starting utilisation | 62% | 61.84% | place12b | 6b0a8ae |
+| outline | 2:1, long edge south | die 326.70 x 163.35 um | place12b | 6b0a8ae |
+| setup at SS, placed, ideal clocks | WNS within 37 ps | 0.0 ps (-89.1 ps before the last RTL fixes and repair, place14c) | place12b | 6b0a8ae |
+| SLVT share of cells | at most 35% | 6.8% | place12b | 6b0a8ae |
 | setup and hold at SS and FF, routed | no negative slack | not run | | |
 | hold-buffer area | under 7% of cell area | not run (no clock tree) | | |
 | static IR drop | at most 3% | not run | | |
