@@ -2,8 +2,8 @@ jaleo-me interface
 ==================
 
 This is what the encoder pipe sees at the ports of ``jaleo_me``. The function
-behind it (candidates, validity, cost and selection) is in the specification
-(doc/plan.rst). Samples in every data word are little-endian: sample ``j`` of
+behind it (candidates, validity, cost and selection) is in the jaleo-me
+specification. Samples in every data word are little-endian: sample ``j`` of
 a word is bits ``[8j+7:8j]``, at column ``j`` from the word's left edge.
 
 Ports

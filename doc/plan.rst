@@ -7,8 +7,8 @@ the reconstructed region of the current picture, temporal vectors (TV) into a
 reference window, and BV+TV pairs, and returns the best candidate of each of
 five partitions for each of the three lists. It is one flat ASAP7 hard macro,
 ``jaleo_me``, clocked at 1,350 MHz (740.7 ps) at SS, 0.63 V, 100 C, with 13
-SRAM macros. The ports, beat formats and registers are given in the interface
-description (doc/interface.rst). This document gives the function, the units,
+SRAM macros. The ports, beat formats and registers are given in the jaleo-me
+interface description. This document gives the function, the units,
 the memories, the clocks and resets, and the floorplan.
 
 Function
@@ -290,8 +290,8 @@ LANES  synthesized cells registers standard-cell area placed cells
 ====== ================= ========= ================== ================
 
 Synthesized areas are before the scan flops are swapped in; placed cells
-exclude tap cells and macros. ``LANES`` is 12. The runs are recorded in
-runs/sizing.rst.
+exclude tap cells and macros. ``LANES`` is 12. The runs are recorded in the run
+record "Sizing of the lane count".
 
 Floorplan
 ---------
