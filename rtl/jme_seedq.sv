@@ -22,13 +22,19 @@ module jme_seedq (
   assign target = count - 2'(pop);
 
   // Keep beats 0 to 3 by position and drop any beat after the fourth
+  // Decode every slot and beat with constant indices. A variable part-select on the left
+  // becomes a negative-base select in the Yosys netlist, which Verilator reads as base 0.
   always_ff @(posedge clk) begin
     if (pop) begin
       packet[0] <= packet[1];
       packet[1] <= packet[2];
     end
-    if (store && !beat[2]) begin
-      packet[target][beat[1:0]*64 +: 64] <= seed_in_data;
+    for (int slot = 0; slot < 3; slot++) begin
+      for (int part = 0; part < 4; part++) begin
+        if (store && !beat[2] && target == 2'(slot) && beat[1:0] == 2'(part)) begin
+          packet[slot][part*64 +: 64] <= seed_in_data;
+        end
+      end
     end
   end
 
