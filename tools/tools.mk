@@ -24,6 +24,13 @@ PNR = laypnr -exit -no_splash -threads $(THREADS)
 FLOORPLAN = env $(PNR_ENV) JME_NETLIST=$(SYNTH_NETLIST) $(PNR) flow/floorplan.tcl
 PLACE = env $(PNR_ENV) JME_DB=$(PNR_DIR)/1_floorplan.odb $(PNR) flow/place.tcl
 
+# Clock tree and routing run on more threads, which JME_THREADS passes to the
+# scripts after setup.tcl.
+ROUTE_THREADS := 8
+PNR_ROUTE = laypnr -exit -no_splash -threads $(ROUTE_THREADS)
+CTS = env $(PNR_ENV) JME_DB=$(PNR_DIR)/2_place.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/cts.tcl
+ROUTE = env $(PNR_ENV) JME_DB=$(PNR_DIR)/3_cts.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/route.tcl
+
 # Simulation
 SIM_DIR := $(BUILD)/bench
 BENCH = tools/bench.sh
