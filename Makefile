@@ -9,8 +9,10 @@ include tools/tools.mk
 RTL_FILES = $(shell cat rtl/files.f)
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl
+ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl
 
-.PHONY: all synth floorplan place picture bench bench-verilator bench-four-state equiv \
+.PHONY: all synth floorplan place cts route picture bench bench-verilator bench-four-state equiv \
   check-floorplan check-floorplan-fails ci signoff-ci signoff clean build-folder
 
 all: place
@@ -39,6 +41,18 @@ place: floorplan
 	@$(STAGE) place $(PNR_DIR)/2_place.stamp \
 	  "$(PNR_DIR)/1_floorplan.odb constraints/func.sdc $(PLACE_SCRIPTS)" \
 	  "$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def" "$(TOOL_VERSIONS)" -- $(PLACE)
+
+# Clock trees, hold repair and SRAM clock taps
+cts: place
+	@$(STAGE) cts $(PNR_DIR)/3_cts.stamp \
+	  "$(PNR_DIR)/2_place.odb constraints/func.sdc $(CTS_SCRIPTS)" \
+	  "$(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def" "$(TOOL_VERSIONS)" -- $(CTS)
+
+# Global and detailed routing, antennas and fill
+route: cts
+	@$(STAGE) route $(PNR_DIR)/4_route.stamp \
+	  "$(PNR_DIR)/3_cts.odb constraints/func.sdc $(ROUTE_SCRIPTS)" \
+	  "$(PNR_DIR)/4_route.odb $(PNR_DIR)/4_route.def $(PNR_DIR)/5_final.def" "$(TOOL_VERSIONS)" -- $(ROUTE)
 
 # Layout picture of the placed design
 picture: place
@@ -83,7 +97,7 @@ check-floorplan-fails:
 ci signoff-ci: build-folder
 	@failed=""; \
 	echo "ci: sign-off of the sources and the testbench"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,goals --out $(BUILD)/signoff/ci || failed="$$failed bench"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,goals,mutants --out $(BUILD)/signoff/ci || failed="$$failed bench"; \
 	echo "ci: flow through placement"; \
 	if $(MAKE) --no-print-directory place; then \
 	  echo "ci: early sign-off of the placed design"; \
