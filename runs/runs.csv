@@ -9,3 +9,4 @@ place14c,tree before 131adb4,14,placement,-89.1,-4129.0,not measured,not routed,
 place14d,tree before 131adb4,14,placement,0.0,0.0,not measured,not routed,not routed,13724,82799,mask copies and setup repair
 place12,131adb4,12,placement,0.0,0.0,not measured,not routed,not routed,12744,76863,LANES 12; 61.95% starting utilisation
 place12b,6b0a8ae,12,placement,0.0,0.0,not measured,not routed,not routed,12686,76375,seed-queue pop copy; 61.84% starting utilisation
+route12,6773503,12,detailed route,10.0,0.0,8.2,594 gcell edges over adjusted capacity (free physical tracks),1099 (power mesh only),13612,,clock tree and routing; M8/V8 spacing at strap crossings
