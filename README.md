@@ -12,9 +12,11 @@ candidate of five partitions for each list. It is a flat ASAP7 hard macro,
 The placed design (run place12): SRAM band along the south edge, lanes and
 control above it, pins on the south and west edges.
 
-**Status: not signed off.** The flow ends at detailed placement. Clock tree,
-routing, GDS and a whole sign-off run are open, and every check that needs
-them is listed in `signoff/pending`.
+**Status: not signed off.** The flow runs through clock tree, routing and
+fill, with timing met on the flow's own extraction, but the router leaves
+1,099 spacing violations on the power mesh. The GDS, the hand-off views and a
+whole sign-off run are open, and every check that needs them is listed in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -29,10 +31,14 @@ them is listed in `signoff/pending`.
 | outline | 2:1, long edge south | die 326.70 x 163.35 um | place12b | 6b0a8ae |
 | setup at SS, placed, ideal clocks | WNS within 37 ps | 0.0 ps (-89.1 ps before the last RTL fixes and repair, place14c) | place12b | 6b0a8ae |
 | SLVT share of cells | at most 35% | 6.8% | place12b | 6b0a8ae |
-| setup and hold at SS and FF, routed | no negative slack | not run | | |
-| hold-buffer area | under 7% of cell area | not run (no clock tree) | | |
+| setup at SS, routed (flow extraction) | no negative slack | +10.0 ps | route12 | 6773503 |
+| hold at FF, routed (flow extraction) | no negative slack | +8.2 ps | route12 | 6773503 |
+| setup and hold, sign-off extraction | no negative slack | not run | | |
+| clock insertion, clk and reg_clk at SS | one insertion delay | 375.7 and 374.0 ps mean | route12 | 6773503 |
+| hold-buffer area | under 7% of cell area | 2.7% | route12 | 6773503 |
+| router violations | none | 1,099, all on the power mesh | route12 | 6773503 |
 | static IR drop | at most 3% | not run | | |
-| DRC, LVS, antennas | clean | not run | | |
+| DRC, LVS, antennas (sign-off) | clean | not run | | |
 
 Run names refer to `runs/runs.csv`; the records in `runs/` give the paths
 behind each figure.
@@ -48,12 +54,13 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off of the sources, the testbench and the workload goals,
-the flow at full size through detailed placement, the early sign-off on the
+It runs the sign-off of the sources, the testbench, the workload goals and
+the mutants, the flow at full size through detailed placement, the early sign-off on the
 placed DEF, the floorplan and scan check (and its run on a bad floorplan),
 and the equivalence of the synthesized netlist with the RTL.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make picture`,
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make picture`,
 `make bench`, `make equiv`, and `make signoff` for a whole sign-off run.
 `build/` may be a link to a cache folder; a stage is redone when the content
 of its inputs changes.
