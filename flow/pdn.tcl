@@ -18,6 +18,8 @@ set m9_width 0.4
 set m9_pitch 8.64
 set m8_width 0.08
 set m8_pitch 10.8
+# The offset gives the strap's centre line, not its edge: a strap 40 nm off the
+# midpoint puts its V8 cuts and edge inside the spacing of the next rail's stack.
 set m8_first [expr {10 * 2 * $row_height + 1.5 * $row_height}]
 set m8_net_step [expr {20 * $row_height}]
 define_pdn_grid -name core -pins M9
@@ -25,7 +27,7 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
   -spacing [expr {$m8_net_step - $m8_width}] \
-  -offset [expr {$m8_first - $m8_width / 2}] -starts_with POWER
+  -offset $m8_first -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset 2.0
 
 # Join the layers
