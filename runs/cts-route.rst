@@ -49,8 +49,16 @@ Detailed routing clears every signal violation by its fifth round, and
 nets: 572 V8 cut spacing and 527 M8 spacing, beside every M8 strap where it
 crosses an M9 strap. Each M8 strap lies half a row from the nearest rails, and
 the rails' via stacks then land 0.055 um from the strap's cuts (rule 0.057)
-and 0.035 um from its metal (rule 0.04). The grid's strap offsets must change,
-and the stages after the floorplan must run again.
+and 0.035 um from its metal (rule 0.04). The cause was the strap offset,
+which names the strap's centre line: the grid script took half a strap width
+off it, so every strap sat 40 nm from the midpoint between its rails.
+
+Run route12b centred the straps, 0.135 um from both neighbouring rails
+(0.095 um between cuts, 0.075 um between M8 shapes), and changed nothing else
+in the grid. Detailed routing then ended with 0 violations, ``check_wiring``
+and ``check_antennas`` found nothing, ``check_power_grid`` found both supply
+nets connected, setup was +4.5 ps at SS and hold +6.7 ps at FF, and the hold
+buffers took 2.53% of the cell area.
 
 After routing, with parasitics from the routes, setup is +10.0 ps at SS
 (``u_reduce.lane_key``) and hold +8.2 ps at FF (``ref_in_last``).

@@ -10,3 +10,4 @@ place14d,tree before 131adb4,14,placement,0.0,0.0,not measured,not routed,not ro
 place12,131adb4,12,placement,0.0,0.0,not measured,not routed,not routed,12744,76863,LANES 12; 61.95% starting utilisation
 place12b,6b0a8ae,12,placement,0.0,0.0,not measured,not routed,not routed,12686,76375,seed-queue pop copy; 61.84% starting utilisation
 route12,6773503,12,detailed route,10.0,0.0,8.2,594 gcell edges over adjusted capacity (free physical tracks),1099 (power mesh only),13612,,clock tree and routing; M8/V8 spacing at strap crossings
+route12b,4254e59,12,detailed route,4.5,0.0,6.7,594-edge estimate not rerun,0,13806,,straps centred between rails

@@ -13,8 +13,8 @@ The placed design (run place12): SRAM band along the south edge, lanes and
 control above it, pins on the south and west edges.
 
 **Status: not signed off.** The flow runs through clock tree, routing and
-fill, with timing met on the flow's own extraction, but the router leaves
-1,099 spacing violations on the power mesh. The GDS, the hand-off views and a
+fill, with timing met on the flow's own extraction and no router violation.
+The GDS, the hand-off views and a
 whole sign-off run are open, and every check that needs them is listed in
 `signoff/pending`.
 
@@ -31,12 +31,12 @@ whole sign-off run are open, and every check that needs them is listed in
 | outline | 2:1, long edge south | die 326.70 x 163.35 um | place12b | 6b0a8ae |
 | setup at SS, placed, ideal clocks | WNS within 37 ps | 0.0 ps (-89.1 ps before the last RTL fixes and repair, place14c) | place12b | 6b0a8ae |
 | SLVT share of cells | at most 35% | 6.8% | place12b | 6b0a8ae |
-| setup at SS, routed (flow extraction) | no negative slack | +10.0 ps | route12 | 6773503 |
-| hold at FF, routed (flow extraction) | no negative slack | +8.2 ps | route12 | 6773503 |
+| setup at SS, routed (flow extraction) | no negative slack | +4.5 ps | route12b | 4254e59 |
+| hold at FF, routed (flow extraction) | no negative slack | +6.7 ps | route12b | 4254e59 |
 | setup and hold, sign-off extraction | no negative slack | not run | | |
 | clock insertion, clk and reg_clk at SS | one insertion delay | 375.7 and 374.0 ps mean | route12 | 6773503 |
-| hold-buffer area | under 7% of cell area | 2.7% | route12 | 6773503 |
-| router violations | none | 1,099, all on the power mesh | route12 | 6773503 |
+| hold-buffer area | under 7% of cell area | 2.53% | route12b | 4254e59 |
+| router violations | none | 0 (1,099 on the power mesh in route12) | route12b | 4254e59 |
 | static IR drop | at most 3% | not run | | |
 | DRC, LVS, antennas (sign-off) | clean | not run | | |
 
