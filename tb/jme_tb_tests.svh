@@ -255,6 +255,32 @@
       if ((beat[83:64] == 0) != (n % 2 == 0))
         fail($sformatf("bench: validity edge case %0d does not give the expected winner", n));
     end
+
+    // pair BV just inside or just outside each bound; the TV half of every pair lies inside the window
+    $display("  validity edges of terms 1 to 3 for the fixed BV of the pair list");
+    set_config(4, 1, 0, 0, 1, 1, -24, -5, 1, 1, -6, -1, 1, 1);
+    for (int n = 0; n < 24; n++) begin
+      int pairs [24][3] = '{
+        '{16, 0, 1}, '{15, 0, 0}, '{-16, 0, 1}, '{-15, 0, 0},
+        '{0, 16, 1}, '{0, 15, 0}, '{0, -16, 1}, '{0, -15, 0},
+        '{16, 15, 1}, '{15, -15, 0}, '{-16, -15, 1}, '{-15, 15, 0},
+        '{31, 3, 1}, '{3, 31, 1}, '{-3, -31, 1}, '{-31, -3, 1},
+        '{-64, 0, 1}, '{-65, 0, 0}, '{48, 0, 1}, '{49, 0, 0},
+        '{0, -64, 1}, '{0, -65, 0}, '{0, 48, 1}, '{0, 49, 0}};
+      d = default_block(64, 64, 0);
+      d.recon_after = 0;
+      d.pair_bvx = pairs[n][0];
+      d.pair_bvy = pairs[n][1];
+      d.pair_cx = 0;
+      d.pair_cy = 0;
+      b = blocks_generated;
+      send_block(d);
+      wait_idle();
+      beat = blk_cand[b % 64][0].expected(10);
+      if (beat[84] != pairs[n][2])
+        fail($sformatf("bench: pair edge case %0d (%0d,%0d) does not give the intended found bit",
+                       n, pairs[n][0], pairs[n][1]));
+    end
     set_config(1, 4, 0, 0, 7, 2, 0, 0, 1, 1, 0, 0, 1, 1);
 
     // first blocks of CTU 1 search CTU 0
@@ -385,5 +411,52 @@
       send_block(d);
     end
     wait_idle();
+
+    // fill_ahead at the rectangle edges: the next packet rewrites only the first or the last row that a block's
+    // TV groups read, and the candidate that matches the source reads that row
+    set_config(3, 1, -40, -8, 2, 1, 0, 0, 1, 3, 0, 0, 1, 1);
+    for (int edge_case = 0; edge_case < 4; edge_case++) begin
+      int places [4][3] = '{'{1, 96, 66}, '{0, 80, 68}, '{1, 96, 72}, '{0, 80, 56}};
+      bit bottom;
+      string side;
+      int wy;
+      int first;
+      int vy;
+      bit [127:0] beat;
+      bottom = places[edge_case][0];
+      wy = places[edge_case][2];
+      side = bottom ? "last" : "first";
+      $display("  fill_ahead: next packet on the %s row of a block's temporal read rectangle, window rows %0d to %0d",
+               side, wy % 64, (wy + 63) % 64);
+      d = default_block(336, places[edge_case][1], zg_tag);
+      d.recon_after = 0;
+      d.wy = wy;
+      send_block(d);
+      wait_idle();
+
+      // the block whose rectangle ends (or starts) at the window edge
+      vy = bottom ? wy + 48 - d.by : wy - d.by;
+      d.tv_cx = 0;
+      d.tv_cy = bottom ? vy - 2 : vy;
+      d.tv_px = 5;
+      d.tv_py = vy;
+      d.src_kind = 3;
+      d.src_x = d.bx + 5;
+      d.src_y = d.by + vy;
+      first = blocks_generated;
+      send_block(d);
+
+      // the next block moves its window by one row over that row
+      d = default_block(d.bx, d.by, d.tag);
+      d.recon_after = 0;
+      d.wy = wy + (bottom ? -1 : 1);
+      send_block(d);
+      wait_idle();
+      $display("    last TV group of block %0d issued at edge %0d, last fill beat of block %0d accepted at edge %0d",
+               first, blk_last_issue[first % 64], first + 1, ref_last_edge[(first + 1) % 64]);
+      beat = blk_cand[first % 64][0].expected(5);
+      if (!beat[84] || beat[83:64] != 0 || $signed(beat[31:16]) != vy)
+        fail($sformatf("bench: the edge row candidate is not the expected winner: %s", beat_text(beat)));
+    end
     check_counters();
   endtask

@@ -192,6 +192,7 @@
     int boundary;
     int offset;
     int ry;
+    bit [127:0] beat;
     logic [31:0] stalls;
     $display("dr9_banks: 8-beat reconstruction bursts into the busy bank half across group boundaries");
     set_config(1, 8, 0, 0, 1, 12, 0, 0, 1, 1, 0, 0, 1, 1);
@@ -218,8 +219,43 @@
       end
     end
     wait_idle();
+
+    // one beat a cycle into a single bank pair while the search reads both of its banks: word columns 1 and 5
+    // take turns, so two beats in a row need the same bank and the writes fall behind until the deadline claims
+    $display("  32-beat burst into one bank pair, rows %0d to %0d of word columns 1 and 5", row, row + 15);
+    d = default_block(240, 112, 0);
+    d.recon_after = 0;
+    d.bv_cx = 8 - d.bx;
+    d.bv_cy = -112;
+    b = blocks_generated;
+    send_block(d);
+    wait_issue(b, 2, edge_number);
+    for (int y = row; y < row + 16; y++)
+      for (int column = 1; column < 6; column += 4)
+        push_recon_row(16 * column, y, 0, edge_number + 12);
+    wait_idle();
+
+    // later blocks copy the burst rows, so a lost or late write changes their winners
+    set_config(1, 8, 0, 0, 1, 1, 0, 0, 1, 1, 0, 0, 1, 1);
+    for (int column = 1; column < 6; column += 4) begin
+      d = default_block(240, 112, 0);
+      d.recon_after = 0;
+      d.bv_cx = 16 * column - 5 - d.bx;
+      d.bv_cy = row - d.by;
+      d.bv_px = 16 * column - d.bx;
+      d.bv_py = d.bv_cy;
+      d.src_kind = 1;
+      d.src_x = 16 * column;
+      d.src_y = row;
+      b = blocks_generated;
+      send_block(d);
+      wait_idle();
+      beat = blk_cand[b % 64][0].expected(0);
+      if (!beat[84] || $signed(beat[15:0]) != 16 * column - d.bx || beat[83:64] != 1)
+        fail($sformatf("bench: the burst rows are not the expected winner: %s", beat_text(beat)));
+    end
     reg_read(12'h04C, stalls);
-    $display("  %0d rows written in bursts, STALLS reads %0d", row, stalls);
+    $display("  %0d rows in 8-beat bursts and 32 beats into one bank pair, STALLS reads %0d", row, stalls);
     check_counters();
   endtask
 
@@ -250,13 +286,17 @@
       reg_read_check(reg_offset(r), 32'h0, 2'b00);
     end
 
-    // byte strobes
+    // byte strobes: every pattern writes ones over zeros and zeros over ones, so each kept byte is seen
+    $display("  every strobe pattern on every read-write register");
     for (r = 0; r < NREGS; r++) begin
-      for (int strb = 1; strb < 16; strb += 3) begin
-        axil_write(reg_offset(r), 32'h5A3C_96E1 ^ 32'(strb * 32'h0101_0101), 4'(strb), resp);
-        if (resp !== 2'b00)
-          fail($sformatf("strobed write to 0x%03h returned %b", reg_offset(r), resp));
-        reg_read_check(reg_offset(r), reg_shadow[r], 2'b00);
+      for (int strb = 0; strb < 16; strb++) begin
+        for (int fill = 0; fill < 2; fill++) begin
+          reg_write(reg_offset(r), fill == 0 ? 32'hFFFF_FFFF : 32'h0);
+          axil_write(reg_offset(r), fill == 0 ? 32'h0 : 32'hFFFF_FFFF, 4'(strb), resp);
+          if (resp !== 2'b00)
+            fail($sformatf("strobed write to 0x%03h returned %b", reg_offset(r), resp));
+          reg_read_check(reg_offset(r), reg_shadow[r], 2'b00);
+        end
       end
     end
 
