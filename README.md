@@ -26,6 +26,7 @@ whole sign-off run are open, and every check that needs them is listed in
 | cycles a group (workload) | at most 16.0 | 16.00 (one write-deadline stall in 2,107 groups in Verilator, none four-state) | bench `+test=workload` | 6b0a8ae |
 | groups a block (workload) | at least 43 | 43.0 | bench `+test=workload` | 6b0a8ae |
 | bench runs on the RTL | all pass | 10 of 10 in Verilator, 10 of 10 four-state | `make bench` | 6b0a8ae |
+| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 16 of 20 | `signoff --only mutants` | 5a178f1 |
 | placed cells | about 78,000 | 76,375 and 13 SRAMs | place12b | 6b0a8ae |
 | starting utilisation | 62% | 61.84% | place12b | 6b0a8ae |
 | outline | 2:1, long edge south | die 326.70 x 163.35 um | place12b | 6b0a8ae |
@@ -42,6 +43,26 @@ whole sign-off run are open, and every check that needs them is listed in
 
 Run names refer to `runs/runs.csv`; the records in `runs/` give the paths
 behind each figure.
+
+## Known weaknesses
+
+- The bench run `dr4_resets` fails with `+seed=2` in the four-state
+  simulator: one TV cost of a block queued across a register reset matches
+  neither register snapshot that the bench allows. Whether the bench's
+  register history or the RTL is wrong is not settled. The sign-off runs use
+  the default seed, which passes.
+- The bench run `dr6_regs` fails its own sweep check with `+seed=2` and
+  `+seed=3`: the register writes do not land on both sides of a snapshot.
+  No result beat mismatches.
+- Two mutants survive: an inverted test enable on one clock gate of the
+  broadcast (visible only in scan), and an extra load of an empty entry of
+  the reduction's metadata queue. Neither changes a port in the functional
+  mode that the bench could reach.
+- The workload's group figure includes one write-deadline stall in 2,107
+  groups in Verilator (16.0005 cycles, printed as 16.00).
+- CI runs the flow through placement. The clock-tree and routing stages run
+  with `make route` but are not yet in CI, and no check holds their router
+  violations or slack there.
 
 ## Building and testing
 
