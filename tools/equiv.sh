@@ -1,40 +1,69 @@
 #!/usr/bin/env bash
-# Synthesized netlist against the RTL
+# Netlist against the RTL
 set -euo pipefail
 
-# Read the kit folder and the thread count
+# Read the kit folder, the thread count, the netlist and the job name
+# The netlist is named relative to the build folder: syn/jaleo_me.v for the
+# synthesized netlist, pnr/6_final.v for the routed one.
 platform=$1
 threads=$2
+netlist=${3:-syn/jaleo_me.v}
+job=${4:-equiv}
 lib_dir=$platform/lib/NLDM
 
-# List the SS libraries of the synthesis
+# List the SS libraries of every flavour
+# Layout repairs may place flops and clock cells of any flavour.
 libraries=()
 for vt in LVT RVT SLVT; do
   for group in AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
-               OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz; do
+               OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+               SEQ_${vt}_SS_nldm_220123.lib; do
     libraries+=("$lib_dir/asap7sc7p5t_$group")
   done
 done
-libraries+=("$lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" "$lib_dir/fakeram_256x128.lib" "$lib_dir/fakeram7_64x256.lib")
+libraries+=("$lib_dir/fakeram_256x128.lib" "$lib_dir/fakeram7_64x256.lib")
 
 # Write the reference from the RTL
 # The equivalence checker refuses paths through a link and inputs in its own
 # folder, so it runs in the real build folder with every input one level down.
 build=$(realpath build)
-mkdir -p "$build/equiv"
-echo "equiv: writing the reference"
+out=$build/$job
+mkdir -p "$out"
+reference_options=()
+if [ "$netlist" != syn/jaleo_me.v ]; then
+  reference_options=(--remove-port scan_out)
+fi
+echo "$job: writing the reference"
 gatesyn ref --top jaleo_me $(printf -- '--lib %s ' "${libraries[@]}") --threads "$threads" \
-  -o "$build/equiv/ref.v" --findings "$build/equiv/ref.findings" $(cat rtl/files.f)
+  "${reference_options[@]}" -o "$out/ref.v" --findings "$out/ref.findings" $(cat rtl/files.f)
+
+# Take the scan outputs and the taps off a copy of a layout netlist
+# The RTL ties scan_out low and the chains drive it, so it is compared only
+# in the scan simulation. Tap cells have no pins and no timing view.
+design=$netlist
+constants=""
+if [ "$netlist" != syn/jaleo_me.v ]; then
+  design=$job/netlist.v
+  echo "$job: copying $netlist without scan outputs and taps"
+  sed -e '/^ *scan_out,$/d' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
+    -e '/^ *TAPCELL_ASAP7_75t_[LR]* [^ ]* ();$/d' "$build/$netlist" > "$build/$design"
+  if grep -q 'output \[15:0\] scan_out' "$build/$design"; then
+    echo "$job: the scan outputs are still in the copy" >&2
+    exit 1
+  fi
+  constants="constants: {scan_en: 0}"
+fi
 
 # Write the job
 # The reference holds x where the RTL leaves a value free (an index past the
 # end of an array), so an x there may take any value. Several clocks need the
 # control rule off, which leaves glitches and crossings to other checks.
+# Functional mode holds scan_en low.
 quoted=$(printf "'%s', " "${libraries[@]}")
-cat > "$build/equiv/job.yaml" <<JOB
+cat > "$out/job.yaml" <<JOB
 input_paths:
-  - ['equiv/ref.v', 'equiv/ref.v.boxes']
-  - ['syn/jaleo_me.v', 'equiv/ref.v.boxes']
+  - ['$job/ref.v', '$job/ref.v.boxes']
+  - ['$design', '$job/ref.v.boxes']
 verilog_design1_top: 'jaleo_me'
 verilog_design2_top: 'jaleo_me'
 liberty_files: [${quoted%, }]
@@ -43,14 +72,15 @@ golden_x: dont_care
 coarse_cells: true
 clock: ['clk', 'reg_clk']
 control_rule: off
+$constants
 hints: ['syn/stages']
 threads: $threads
 budget_wall_s: 1800
-report_json: 'equiv/report.json'
-log_file: 'equiv/eqcheck.log'
+report_json: '$job/report.json'
+log_file: '$job/eqcheck.log'
 JOB
 
 # Prove the netlist; only exit 0 is a pass
-echo "equiv: proving syn/jaleo_me.v against the RTL"
+echo "$job: proving $netlist against the RTL"
 cd "$build"
-eqcheck --config equiv/job.yaml
+eqcheck --config "$job/job.yaml"

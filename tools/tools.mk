@@ -30,6 +30,11 @@ ROUTE_THREADS := 8
 PNR_ROUTE = laypnr -exit -no_splash -threads $(ROUTE_THREADS)
 CTS = env $(PNR_ENV) JME_DB=$(PNR_DIR)/2_place.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/cts.tcl
 ROUTE = env $(PNR_ENV) JME_DB=$(PNR_DIR)/3_cts.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/route.tcl
+FINAL = env $(PNR_ENV) JME_DB=$(PNR_DIR)/4_route.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/final.tcl
+
+# Timing views, one corner a session
+VIEWS_SS = env $(PNR_ENV) JME_SDC=$(PNR_DIR)/views_func.sdc JME_DB=$(PNR_DIR)/6_final.odb JME_CORNER=ss $(PNR) flow/views.tcl
+VIEWS_FF = env $(PNR_ENV) JME_SDC=$(PNR_DIR)/views_func.sdc JME_DB=$(PNR_DIR)/6_final.odb JME_CORNER=ff $(PNR) flow/views.tcl
 
 # Simulation
 SIM_DIR := $(BUILD)/bench
@@ -38,4 +43,5 @@ BENCH = tools/bench.sh
 # Equivalence
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_SCRIPTS := tools/equiv.sh
-EQUIV = tools/equiv.sh $(PLATFORM) $(THREADS)
+EQUIV = tools/equiv.sh $(PLATFORM) $(THREADS) syn/jaleo_me.v equiv
+EQUIV_FINAL = tools/equiv.sh $(PLATFORM) $(THREADS) pnr/6_final.v equiv_final
