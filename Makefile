@@ -11,8 +11,10 @@ FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/p
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl
 ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl
+FINAL_SCRIPTS := flow/setup.tcl flow/final.tcl
+VIEWS_SCRIPTS := flow/setup.tcl flow/views.tcl
 
-.PHONY: all synth floorplan place cts route picture bench bench-verilator bench-four-state equiv \
+.PHONY: all synth floorplan place cts route final gds views handoff picture bench bench-verilator bench-four-state equiv equiv-final \
   check-floorplan check-floorplan-fails ci signoff-ci signoff clean build-folder
 
 all: place
@@ -52,7 +54,48 @@ cts: place
 route: cts
 	@$(STAGE) route $(PNR_DIR)/4_route.stamp \
 	  "$(PNR_DIR)/3_cts.odb constraints/func.sdc $(ROUTE_SCRIPTS)" \
-	  "$(PNR_DIR)/4_route.odb $(PNR_DIR)/4_route.def $(PNR_DIR)/5_final.def" "$(TOOL_VERSIONS)" -- $(ROUTE)
+	  "$(PNR_DIR)/4_route.odb $(PNR_DIR)/4_route.def" "$(TOOL_VERSIONS)" -- $(ROUTE)
+
+# Fill, final layout, netlist and constraints
+final: route
+	@$(STAGE) final $(PNR_DIR)/6_final.stamp \
+	  "$(PNR_DIR)/4_route.odb constraints/func.sdc $(FINAL_SCRIPTS)" \
+	  "$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/jaleo_me_func.sdc" \
+	  "$(TOOL_VERSIONS)" -- $(FINAL)
+
+# GDS merge of the final layout with the cell layouts
+gds: final
+	@$(STAGE) gds $(PNR_DIR)/6_final_gds.stamp \
+	  "$(PNR_DIR)/6_final.def scripts/gds_merge.py" "$(PNR_DIR)/6_final.gds" "$$(klayout -v)" -- \
+	  klayout -zz -r scripts/gds_merge.py -rd platform=$(PLATFORM) \
+	  -rd def=$(PNR_DIR)/6_final.def -rd out=$(PNR_DIR)/6_final.gds
+
+# Abstract, parasitics and timing models at SS and FF
+# Each corner is written in a session of its own, from constraints without the
+# port driving cell.
+views: final
+	@grep -v '^set_driving_cell' constraints/func.sdc > $(PNR_DIR)/views_func.sdc
+	@$(STAGE) views-ss $(PNR_DIR)/7_views_ss.stamp \
+	  "$(PNR_DIR)/6_final.odb $(PNR_DIR)/views_func.sdc $(VIEWS_SCRIPTS)" \
+	  "$(PNR_DIR)/jaleo_me_ss.lib $(PNR_DIR)/jaleo_me_ss.spef $(PNR_DIR)/jaleo_me.lef" \
+	  "$(TOOL_VERSIONS)" -- $(VIEWS_SS)
+	@$(STAGE) views-ff $(PNR_DIR)/7_views_ff.stamp \
+	  "$(PNR_DIR)/6_final.odb $(PNR_DIR)/views_func.sdc $(VIEWS_SCRIPTS)" \
+	  "$(PNR_DIR)/jaleo_me_ff.lib $(PNR_DIR)/jaleo_me_ff.spef" \
+	  "$(TOOL_VERSIONS)" -- $(VIEWS_FF)
+
+# Hand-off views in one folder, linked to the built files
+HANDOFF_DIR := $(BUILD)/handoff
+handoff: gds views
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)
+	@ln $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/jaleo_me.gds
+	@ln $(PNR_DIR)/6_final.v $(HANDOFF_DIR)/jaleo_me.v
+	@for file in jaleo_me.lef jaleo_me_ss.lib jaleo_me_ff.lib jaleo_me_ss.spef jaleo_me_ff.spef jaleo_me_func.sdc; do \
+	  ln $(PNR_DIR)/$$file $(HANDOFF_DIR)/$$file; \
+	done
+	@cp constraints/shift.sdc $(HANDOFF_DIR)/jaleo_me_shift.sdc
+	@echo "handoff: views in $(HANDOFF_DIR)"; ls -l $(HANDOFF_DIR)
 
 # Layout picture of the placed design
 picture: place
@@ -76,6 +119,12 @@ equiv: synth
 	@$(STAGE) equiv $(EQUIV_DIR)/equiv.stamp \
 	  "rtl/files.f $(RTL_FILES) $(SYNTH_NETLIST) $(EQUIV_SCRIPTS)" \
 	  "$(EQUIV_DIR)/report.json" "$(TOOL_VERSIONS)" -- $(EQUIV)
+
+# Routed netlist against the RTL, with scan_en low
+equiv-final: final
+	@$(STAGE) equiv-final $(BUILD)/equiv_final/equiv.stamp \
+	  "rtl/files.f $(RTL_FILES) $(PNR_DIR)/6_final.v $(EQUIV_SCRIPTS)" \
+	  "$(BUILD)/equiv_final/report.json" "$(TOOL_VERSIONS)" -- $(EQUIV_FINAL)
 
 # Floorplan and scan targets of the placed design
 check-floorplan: place

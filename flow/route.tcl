@@ -119,41 +119,4 @@ check_wiring
 write_db $build/4_route.odb
 write_def $build/4_route.def
 
-# Fill the rows
-filler_placement {FILLER*_ASAP7_75t_*}
-global_connect
-check_placement
-write_def $build/5_final.def
-
-# Time the extracted routes
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_timing_summary "detailed route"
-
-# Report the insertion delay of each tree at the registers, SRAMs aside
-foreach clock {clk reg_clk} {
-  foreach {corner property} {ss arrival_max_rise ff arrival_min_rise} {
-    set arrivals {}
-    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-      if {![string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
-        lappend arrivals [get_property $pin $property]
-      }
-    }
-    set arrivals [lsort -real $arrivals]
-    set sum 0.0
-    foreach arrival $arrivals {
-      set sum [expr {$sum + $arrival}]
-    }
-    puts [format "route: %-7s %s insertion min %.1f mean %.1f max %.1f ps" $clock $corner \
-      [lindex $arrivals 0] [expr {$sum / [llength $arrivals]}] [lindex $arrivals end]]
-  }
-}
-report_clock_latency -scenes ss -digits 1 >> $timing_report
-report_clock_latency -scenes ff -digits 1 >> $timing_report
-report_clock_skew -scenes ss -digits 1 >> $timing_report
-report_clock_skew -hold -scenes ff -digits 1 >> $timing_report
-report_checks -path_delay max -scenes ss -group_path_count 10 -format end -digits 1 >> $timing_report
-report_checks -path_delay min -scenes ff -group_path_count 10 -format end -digits 1 >> $timing_report
-report_checks -path_delay max -scenes ss -digits 1 >> $timing_report
-report_checks -path_delay min -scenes ff -digits 1 >> $timing_report
-report_design_area
 puts "route: finished in [elapsed] s"

@@ -17,9 +17,18 @@ foreach macro $sram_masters {
 }
 
 # Read Liberty at SS and FF
-define_corners ss ff
+# A session that writes timing views loads one corner alone (JME_CORNER), so
+# that the fast view cannot take delays from the slow libraries.
+set corners {ss ff}
+if {[info exists ::env(JME_CORNER)]} {
+  set corners $::env(JME_CORNER)
+}
+define_corners {*}$corners
 set cell_libs {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
 foreach {corner tag} {ss SS ff FF} {
+  if {$corner ni $corners} {
+    continue
+  }
   foreach vt {LVT RVT SLVT} {
     foreach {group release} $cell_libs {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
