@@ -36,6 +36,14 @@ FINAL = env $(PNR_ENV) JME_DB=$(PNR_DIR)/4_route.odb JME_THREADS=$(ROUTE_THREADS
 VIEWS_SS = env $(PNR_ENV) JME_SDC=$(PNR_DIR)/views_func.sdc JME_DB=$(PNR_DIR)/6_final.odb JME_CORNER=ss $(PNR) flow/views.tcl
 VIEWS_FF = env $(PNR_ENV) JME_SDC=$(PNR_DIR)/views_func.sdc JME_DB=$(PNR_DIR)/6_final.odb JME_CORNER=ff $(PNR) flow/views.tcl
 
+# Layout figures, one corner a session
+LAYOUT_DIR := $(BUILD)/layout
+LAYOUT_ENV = JME_PLATFORM=$(PLATFORM) JME_DB=$(PNR_DIR)/6_final.odb JME_FLOORPLAN=$(PNR_DIR)/1_floorplan.def
+LAYOUT_SS = env $(LAYOUT_ENV) JME_SDC=constraints/func.sdc JME_OUT=$(LAYOUT_DIR) JME_CORNER=ss $(PNR) flow/report_layout.tcl
+LAYOUT_FF = env $(LAYOUT_ENV) JME_SDC=constraints/func.sdc JME_OUT=$(LAYOUT_DIR) JME_CORNER=ff $(PNR) flow/report_layout.tcl
+LAYOUT_EXCEPTION_FF = env $(LAYOUT_ENV) JME_SDC=tests/cases/loop_false_path.sdc JME_OUT=$(LAYOUT_DIR)/exception \
+  JME_CORNER=ff $(PNR) flow/report_layout.tcl
+
 # Simulation
 SIM_DIR := $(BUILD)/bench
 BENCH = tools/bench.sh
