@@ -13,9 +13,12 @@ CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl
 ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl
 FINAL_SCRIPTS := flow/setup.tcl flow/final.tcl
 VIEWS_SCRIPTS := flow/setup.tcl flow/views.tcl
+LAYOUT_SCRIPTS := flow/setup.tcl flow/report_layout.tcl
+LAYOUT_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/1_floorplan.def constraints/func.sdc constraints/shift.sdc $(LAYOUT_SCRIPTS)
 
 .PHONY: all synth floorplan place cts route final gds views handoff picture bench bench-verilator bench-four-state equiv equiv-final \
-  check-floorplan check-floorplan-fails ci signoff-ci signoff clean build-folder
+  check-floorplan check-floorplan-fails report-layout check-layout check-layout-fails \
+  check-layout-exception-fails ci signoff-ci signoff clean build-folder
 
 all: place
 
@@ -141,6 +144,38 @@ check-floorplan-fails:
 	  echo "check-floorplan-fails: rejected as expected"; \
 	fi
 
+# Layout figures and loop report at SS and FF
+report-layout: final
+	@$(STAGE) layout-ss $(LAYOUT_DIR)/layout_ss.stamp "$(LAYOUT_INPUTS)" \
+	  "$(LAYOUT_DIR)/layout_ss.json" "$(TOOL_VERSIONS)" -- $(LAYOUT_SS)
+	@$(STAGE) layout-ff $(LAYOUT_DIR)/layout_ff.stamp "$(LAYOUT_INPUTS)" \
+	  "$(LAYOUT_DIR)/layout_ff.json" "$(TOOL_VERSIONS)" -- $(LAYOUT_FF)
+
+# Layout targets and the loop report
+check-layout: report-layout
+	python3 scripts/check_layout.py --ss $(LAYOUT_DIR)/layout_ss.json --ff $(LAYOUT_DIR)/layout_ff.json \
+	  --loop-report $(LAYOUT_DIR)/loop_report.txt
+
+# Show that the layout check rejects bad figures
+check-layout-fails:
+	python3 tests/cases/layout_cases.py --out $(LAYOUT_DIR)/cases
+
+# Show that the loop report finds an exception on a loop register
+check-layout-exception-fails: report-layout
+	@$(STAGE) layout-exception $(LAYOUT_DIR)/exception/layout_ff.stamp \
+	  "$(LAYOUT_INPUTS) tests/cases/loop_false_path.sdc" "$(LAYOUT_DIR)/exception/layout_ff.json" \
+	  "$(TOOL_VERSIONS)" -- $(LAYOUT_EXCEPTION_FF)
+	@echo "check-layout-exception-fails: the layout check must reject a false path on best_key[0][2]"
+	@if python3 scripts/check_layout.py --ss $(LAYOUT_DIR)/layout_ss.json \
+	    --ff $(LAYOUT_DIR)/exception/layout_ff.json > $(LAYOUT_DIR)/exception/check.log; then \
+	  echo "check-layout-exception-fails: the false path passed"; exit 1; \
+	elif grep -F 'FAIL loop best_key[0][2] single cycle' $(LAYOUT_DIR)/exception/check.log; then \
+	  echo "check-layout-exception-fails: rejected as expected"; \
+	else \
+	  cat $(LAYOUT_DIR)/exception/check.log; \
+	  echo "check-layout-exception-fails: rejected, but not for the false path"; exit 1; \
+	fi
+
 # Checks of every landing
 # Every step runs even when an earlier one fails, so one log shows them all.
 ci signoff-ci: build-folder
@@ -167,4 +202,4 @@ signoff: place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(SIM_DIR) $(EQUIV_DIR) $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(SIM_DIR) $(EQUIV_DIR) $(BUILD)/equiv_final $(LAYOUT_DIR) $(BUILD)/handoff $(BUILD)/signoff
