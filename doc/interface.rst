@@ -250,6 +250,9 @@ its ready outputs rise after release, every ready and valid output of that
 domain is low and no transfer takes place. Transfers completed between the
 pin falling and that edge are discarded by the reset, like all other state of
 the domain; the neighbour is reset from the same source and discards its side.
+A register write completed in that interval can still reach its register one
+``reg_clk`` cycle after its last handshake, and a block whose snapshot is
+taken before the reset reaches the registers uses the written value.
 ``rec_ready``, ``src_ready``, ``ref_ready`` and ``seed_ready`` rise no later
 than eight ``clk`` cycles after ``rst_n`` rises; ``axil_awready``,
 ``axil_wready`` and ``axil_arready`` rise no later than eight ``reg_clk``

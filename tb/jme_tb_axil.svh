@@ -25,9 +25,13 @@
   int          axil_bgap;
   int          axil_rgap;
   int          axil_start;
+  bit          axil_late_aw;
+  bit          axil_late_w;
+  bit          axil_late_done;
 
   // register shadow and its history of values
   regs_t reg_shadow;
+  regs_t reg_before_reset;
 
   // register index of an RW address, or -1
   function automatic int rw_index(logic [11:0] addr);
@@ -56,10 +60,29 @@
     end
   endtask
 
+  // Enter a write whose handshakes complete after reg_rst_n falls as a possible snapshot value, never a sure
+  // one, because it is still written and holds until the synchronized reset reaches the register file.
+  task automatic axil_write_discarded(int edge_number);
+    int r;
+    regs_t value;
+    r = rw_index(axil_waddr_req);
+    if (r < 0)
+      return;
+    value = reg_before_reset;
+    value[r] = merge_write(value[r], axil_wdata_req, axil_wstrb_req, r);
+    $display("cycle %0d: write to 0x%03h accepted while reg_rst_n is low, may reach a snapshot before the reset",
+             edge_number, axil_waddr_req);
+    void'(reg_history_push(edge_number, value));
+    reg_history_close(reg_history_push(edge_number, regs_default()), reg_fall_edge + 10);
+  endtask
+
   // restart the transaction in flight; a reset drops it
   task automatic axil_restart();
     if (axil_hist_entry >= 0 && !axil_b_done)
       reg_history_close(axil_hist_entry, cycle);
+    axil_late_aw = axil_do_write && axil_aw_done && !axil_w_done;
+    axil_late_w = axil_do_write && axil_w_done && !axil_aw_done;
+    axil_late_done = 0;
     axil_aw_done = 0;
     axil_w_done = 0;
     axil_ar_done = 0;
@@ -121,6 +144,18 @@
         if ($isunknown({at_edge.axil_awready, at_edge.axil_wready, at_edge.axil_arready, at_edge.axil_bvalid,
             at_edge.axil_rvalid}))
           fail("unknown AXI4-Lite ready or valid output");
+      end
+    end
+
+    // follow the handshakes of a write that the reset will drop
+    if (reg_discard && axil_busy && axil_do_write && !axil_late_done && cycle < reg_fall_edge + 8) begin
+      if (at_edge.axil_awvalid === 1'b1 && at_edge.axil_awready === 1'b1)
+        axil_late_aw = 1;
+      if (at_edge.axil_wvalid === 1'b1 && at_edge.axil_wready === 1'b1)
+        axil_late_w = 1;
+      if (axil_late_aw && axil_late_w) begin
+        axil_late_done = 1;
+        axil_write_discarded(cycle);
       end
     end
 

@@ -63,6 +63,7 @@
   int         blk_first_result [64];
   int         blk_last_result [64];
   int         blk_either [64];
+  int         blk_snapshot [64];
 
   int blocks_generated;
   int issue_block;
@@ -275,12 +276,17 @@
       for (int c = 0; c < blk_cand[k].size(); c++)
         blk_either[k] += blk_cand[k][c].either_count();
       either_total += blk_either[k];
+      blk_snapshot[k] = 0;
       if (blk_cand[k].size() > 1) begin
         snapshot_choices++;
-        if (alive == 1)
+        blk_snapshot[k] = 3;
+        if (alive == 1) begin
           snapshot_first++;
-        else if (alive == 1 << (blk_cand[k].size() - 1))
+          blk_snapshot[k] = 1;
+        end else if (alive == 1 << (blk_cand[k].size() - 1)) begin
           snapshot_last++;
+          blk_snapshot[k] = 2;
+        end
       end
       blocks_done++;
       blocks_finished_total++;

@@ -17,6 +17,9 @@
     int kinds [3][2] = '{'{1, 0}, '{0, 1}, '{1, 1}};
     logic [31:0] value;
     int lambda;
+    int b;
+    int k;
+    int edge_number;
     $display("dr4_resets: each reset alone and both together, mid-traffic, at the minimum length, in both phases");
     set_config(7, 40, -30, -3, 1, 1, -12, -4, 1, 1, -8, -2, 1, 1);
     zorder_start(0, 0, 0, 0, 2);
@@ -68,6 +71,30 @@
         check_counters();
       end
     end
+
+    // Let the reset pin fall at an odd edge, where reg_clk rises, 5 or 6 edges before the snapshot of block
+    // b + 1, which is taken as the last group of block b issues, 16 edges after its group 1. The held write is
+    // then taken 2 edges after the pin falls and can still be in the registers at the snapshot.
+    $display("  register reset with the held write landing just before a snapshot");
+    b = blocks_generated + 1;
+    run_blocks(4, 8);
+    wait_issue(b, 1, edge_number);
+    while (cycle < edge_number + 10 - edge_number % 2)
+      after_edge();
+    reset_pulse(0, 1, 0, 170);
+    wait (reg_out_of_reset);
+    wait (!axil_busy);
+    if (axil_bresp_got !== 2'b00)
+      fail("write held over the register reset did not complete with OKAY");
+    reg_read_check(12'h004, 32'd170, 2'b00);
+    set_config(7, 40, -30, -3, 1, 1, -12, -4, 1, 1, -8, -2, 1, 1);
+    wait_idle();
+    k = (b + 1) % 64;
+    $display("  block %0d had %0d possible register snapshots and fit %0d of them (mask %b)", b + 1, blk_cand[k].size(),
+             $countones(blk_alive[k]), blk_alive[k]);
+    if (blk_cand[k].size() < 3)
+      fail($sformatf("bench: the register reset missed the snapshot of block %0d", b + 1));
+    check_counters();
 
     // register reset with the register file idle
     $display("  register reset with the register file idle");
@@ -152,11 +179,14 @@
     int which;
     logic [11:0] address;
     logic [31:0] data;
+    int lambda_old;
+    int lambda_new;
+    int lambda_either;
     $display("dr6_regs: register writes in each cycle around a block's snapshot");
     set_config(7, 8, -36, -2, 3, 1, -24, -5, 1, 2, -12, -4, 1, 1);
     zorder_start(0, 0, 0, 0, 2);
     fork
-      run_blocks(44, 6);
+      run_blocks(60, 6);
     join_none
     for (int trial = 0; trial < 40; trial++) begin
       // block b + 1 starts about 32 edges after group 4 of block b issues
@@ -175,11 +205,35 @@
       endcase
       reg_write(address, data);
     end
+
+    // Sweep LAMBDA writes across the snapshot twice. A write shows which value a block took only from the one
+    // register clock edge that lands it before the snapshot but answers after it, and LAMBDA changes every cost.
+    $display("  LAMBDA writes in each cycle across the snapshot");
+    for (int trial = 0; trial < 16; trial++) begin
+      b = 41 + trial;
+      wait_issue(b, 4, edge_number);
+      cycles(4 + trial % 8);
+      reg_write(12'h004, reg_shadow[R_LAMBDA] == 8 ? 32'd200 : 32'd8);
+    end
     wait_idle();
     $display("  %0d blocks had a register write around their snapshot: %0d used the old value, %0d the new, %0d either",
              snapshot_choices, snapshot_first, snapshot_last, snapshot_choices - snapshot_first - snapshot_last);
+    lambda_old = 0;
+    lambda_new = 0;
+    lambda_either = 0;
+    for (b = 42; b < 58; b++) begin
+      lambda_old += blk_snapshot[b % 64] == 1;
+      lambda_new += blk_snapshot[b % 64] == 2;
+      lambda_either += blk_snapshot[b % 64] == 3;
+    end
+    $display("  of the blocks after a LAMBDA write, %0d used the old value, %0d the new, %0d either", lambda_old,
+             lambda_new, lambda_either);
     if (snapshot_first == 0 || snapshot_last == 0)
       fail("the writes did not fall on both sides of a snapshot");
+    if (lambda_old == 0 || lambda_new == 0)
+      fail("the LAMBDA writes did not fall on both sides of a snapshot");
+    if (lambda_either != 0)
+      fail("a LAMBDA write around a snapshot left a block whose results fit both values");
     check_counters();
   endtask
 

@@ -235,6 +235,7 @@
     blk_pulses[k] = 0;
     blk_results[k] = 0;
     blk_either[k] = 0;
+    blk_snapshot[k] = 0;
     blk_last_result[k] = 32'h7fff_ffff;
     blk_cand[k].delete();
     ref_last_edge[k] = -1;
@@ -344,6 +345,7 @@
       reg_fall_edge = p;
       reg_rise_edge = 32'h7fff_ffff;
       reg_ready_seen = 0;
+      reg_before_reset = reg_shadow;
       axil_restart();
       reg_shadow = regs_default();
       reg_history_close(reg_history_push(p, reg_shadow), p + 10);

@@ -46,14 +46,6 @@ behind each figure.
 
 ## Known weaknesses
 
-- The bench run `dr4_resets` fails with `+seed=2` in the four-state
-  simulator: one TV cost of a block queued across a register reset matches
-  neither register snapshot that the bench allows. Whether the bench's
-  register history or the RTL is wrong is not settled. The sign-off runs use
-  the default seed, which passes.
-- The bench run `dr6_regs` fails its own sweep check with `+seed=2` and
-  `+seed=3`: the register writes do not land on both sides of a snapshot.
-  No result beat mismatches.
 - Two mutants survive: an inverted test enable on one clock gate of the
   broadcast (visible only in scan), and an extra load of an empty entry of
   the reduction's metadata queue. Neither changes a port in the functional
