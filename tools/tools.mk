@@ -48,6 +48,11 @@ LAYOUT_EXCEPTION_FF = env $(LAYOUT_ENV) JME_SDC=tests/cases/loop_false_path.sdc 
 SIM_DIR := $(BUILD)/bench
 BENCH = tools/bench.sh
 
+# Scan shift and reset simulations
+SCAN_DIR := $(BUILD)/scan
+RESET_DIR := $(BUILD)/reset
+RESET_SIM = tools/reset_sim.sh
+
 # Equivalence
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_SCRIPTS := tools/equiv.sh
