@@ -18,7 +18,7 @@ LAYOUT_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/1_floorplan.def constraints/fu
 
 .PHONY: all synth floorplan place cts route final gds views handoff picture bench bench-verilator bench-four-state equiv equiv-final \
   check-floorplan check-floorplan-fails report-layout check-layout check-layout-fails \
-  check-layout-exception-fails ci signoff-ci signoff clean build-folder
+  check-layout-exception-fails scan-sim scan-sim-fails reset-sim reset-sim-fails ci signoff-ci signoff clean build-folder
 
 all: place
 
@@ -176,6 +176,31 @@ check-layout-exception-fails: report-layout
 	  echo "check-layout-exception-fails: rejected, but not for the false path"; exit 1; \
 	fi
 
+# Scan shift through every chain of the final netlist
+scan-sim: final
+	@echo "scan-sim: every chain of $(PNR_DIR)/6_final.v"
+	@scripts/scan_sim.sh $(PNR_DIR)/6_final.v $(PNR_DIR)/scan_chains.txt $(SCAN_DIR)/final $(THREADS)
+
+# Show that the scan check rejects a chain out of order and a broken chain
+scan-sim-fails: final
+	@echo "scan-sim-fails: two faulty copies of $(PNR_DIR)/6_final.v must fail"
+	@scripts/scan_sim_fails.sh $(PNR_DIR)/6_final.v $(PNR_DIR)/scan_chains.txt $(SCAN_DIR)/bad $(THREADS)
+
+# Control outputs after reset, four-state, on the final netlist and the RTL
+reset-sim: final
+	@failed=""; \
+	echo "reset-sim: final netlist"; \
+	$(RESET_SIM) $(RESET_DIR)/final $(THREADS) $(PNR_DIR)/6_final.v || failed="$$failed netlist"; \
+	echo "reset-sim: RTL"; \
+	$(RESET_SIM) $(RESET_DIR)/rtl $(THREADS) || failed="$$failed rtl"; \
+	if [ -n "$$failed" ]; then echo "reset-sim: FAILED:$$failed"; exit 1; fi; \
+	echo "reset-sim: netlist and RTL pass"
+
+# Show that the reset check rejects a netlist with an unknown control flop
+reset-sim-fails: final
+	@echo "reset-sim-fails: a copy of $(PNR_DIR)/6_final.v with one unknown control flop must fail"
+	@scripts/reset_sim_fails.sh $(PNR_DIR)/6_final.v $(RESET_DIR)/bad $(THREADS)
+
 # Checks of every landing
 # Every step runs even when an earlier one fails, so one log shows them all.
 ci signoff-ci: build-folder
@@ -202,4 +227,4 @@ signoff: place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(SIM_DIR) $(EQUIV_DIR) $(BUILD)/equiv_final $(LAYOUT_DIR) $(BUILD)/handoff $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(SIM_DIR) $(EQUIV_DIR) $(BUILD)/equiv_final $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_DIR) $(BUILD)/handoff $(BUILD)/signoff

@@ -165,8 +165,9 @@ module jme_reset_tb;
   initial begin
     // Both resets from the start, each for its minimum length
     // Both pins are low from time 0, when every flop is unknown. The outputs
-    // are checked from the falling edge after each release, because the
-    // synchronized reset has held them low since its third edge.
+    // are checked from the first falling edge of clk after each release,
+    // because the synchronized reset, asserted at most four edges into the
+    // reset, must hold every ready and valid output low from then on.
     $display("reset: both resets from an unknown start");
     fork
       begin
@@ -221,9 +222,9 @@ module jme_reset_tb;
   task automatic report_output(input string name, input string clock, input int unknown,
                                input int first, inout int failed);
     if (unknown == 0) begin
-      $display("reset: %-13s known in every cycle", name);
+      $display("reset: %s known in every cycle", name);
     end else begin
-      $display("reset: %-13s UNKNOWN in %0d %s cycles, first at cycle %0d after the first release",
+      $display("reset: %s UNKNOWN in %0d %s cycles, first at cycle %0d after the first release",
                name, unknown, clock, first);
       failed++;
     end

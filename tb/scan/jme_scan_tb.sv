@@ -127,7 +127,7 @@ module jme_scan_tb;
           logic expected;
           expected = shifted[chain][cycle - LENGTH[chain]] ^ (LENGTH[chain] % 2 == 1);
           if (scan_out[chain] !== expected) begin
-            if (stream_errors[chain] == 0) begin
+            if (stream_errors[chain] == 0 || cycle - LENGTH[chain] < stream_first[chain]) begin
               stream_first[chain] = cycle - LENGTH[chain];
             end
             stream_errors[chain]++;
@@ -148,7 +148,7 @@ module jme_scan_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int position = 0; position < LENGTH[chain]; position++) begin
         if (stored[chain][position] !== target[chain][position]) begin
-          if (stored_errors[chain] == 0) begin
+          if (stored_errors[chain] == 0 || position < stored_first[chain]) begin
             stored_first[chain] = position;
           end
           stored_errors[chain]++;
