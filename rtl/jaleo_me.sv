@@ -561,6 +561,13 @@ module jaleo_me #(
   always_ff @(posedge clk) begin
     if (res_take) begin
       res_data <= res_out_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_port) begin
+      res_last <= 1'b0;
+    end else if (res_take) begin
       res_last <= res_out_last;
     end
   end
