@@ -75,3 +75,9 @@ set_input_delay {*}$register -max 1000 $register_inputs
 set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 1000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
+
+# Resets
+# The first stage of each reset synchronizer samples its pin at any time, and
+# while shifting its data input is not selected at all, so the reset pins get
+# no hold check here, as in the functional mode.
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -10,6 +10,12 @@ global_placement -timing_driven -density $place_density
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Buffer every port
+# A buffer next to each pin gives the neighbour one known load and driver.
+# Clock inputs are left to the tree and scan_en, held by case analysis, to
+# repair_design.
+buffer_ports -inputs -outputs
+
 # Buffer long nets and scan_en, then legalize
 estimate_parasitics -placement
 repair_design

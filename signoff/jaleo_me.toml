@@ -43,6 +43,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
+reason = "bits 31 to 28 of every register in the map are reserved, so writes drop them"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
