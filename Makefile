@@ -16,7 +16,7 @@ VIEWS_SCRIPTS := flow/setup.tcl flow/views.tcl
 LAYOUT_SCRIPTS := flow/setup.tcl flow/report_layout.tcl
 LAYOUT_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/1_floorplan.def constraints/func.sdc constraints/shift.sdc $(LAYOUT_SCRIPTS)
 
-.PHONY: all synth floorplan place cts route final gds views handoff picture bench bench-verilator bench-four-state equiv equiv-final \
+.PHONY: all synth floorplan place cts route final gds views handoff picture doc-picture bench bench-verilator bench-four-state equiv equiv-final \
   check-floorplan check-floorplan-fails report-layout check-layout check-layout-fails \
   check-layout-exception-fails scan-sim scan-sim-fails reset-sim reset-sim-fails ci signoff-ci signoff clean build-folder
 
@@ -100,12 +100,16 @@ handoff: gds views
 	@cp constraints/shift.sdc $(HANDOFF_DIR)/jaleo_me_shift.sdc
 	@echo "handoff: views in $(HANDOFF_DIR)"; ls -l $(HANDOFF_DIR)
 
-# Layout picture of the placed design
-picture: place
-	@$(STAGE) picture $(PNR_DIR)/2_place_picture.stamp \
-	  "$(PNR_DIR)/2_place.def flow/picture.tcl" "$(PNR_DIR)/2_place.png" "" -- \
-	  env QT_QPA_PLATFORM=offscreen JME_PLATFORM=$(PLATFORM) JME_DEF=$(PNR_DIR)/2_place.def \
-	  JME_PICTURE=$(PNR_DIR)/2_place.png openroad -no_splash -exit flow/picture.tcl
+# Layout picture of the routed design
+picture: final
+	@$(STAGE) picture $(PNR_DIR)/6_final_picture.stamp \
+	  "$(PNR_DIR)/6_final.def flow/picture.tcl" "$(PNR_DIR)/6_final.png" "" -- \
+	  env QT_QPA_PLATFORM=offscreen JME_PLATFORM=$(PLATFORM) JME_DEF=$(PNR_DIR)/6_final.def \
+	  JME_PICTURE=$(PNR_DIR)/6_final.png openroad -no_splash -exit flow/picture.tcl
+
+# Small copy of the picture for the README, committed as doc/layout.png
+doc-picture: picture
+	convert $(PNR_DIR)/6_final.png -resize 640x doc/layout.png
 
 # Testbench on the RTL
 bench: build-folder
@@ -203,28 +207,51 @@ reset-sim-fails: final
 
 # Checks of every landing
 # Every step runs even when an earlier one fails, so one log shows them all.
+# The layout checks of the sign-off run on the routed design; a miss that
+# signoff/pending lists leaves them open rather than failed.
+CI_SOURCE_CHECKS := lock,design,bench,goals,mutants,coverage
+CI_LAYOUT_CHECKS := constrained,sdc,macros,grid,routing,slack
 ci signoff-ci: build-folder
 	@failed=""; \
 	echo "ci: sign-off of the sources and the testbench"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,goals,mutants --out $(BUILD)/signoff/ci || failed="$$failed bench"; \
-	echo "ci: flow through placement"; \
-	if $(MAKE) --no-print-directory place; then \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_SOURCE_CHECKS) --out $(BUILD)/signoff/ci || failed="$$failed sources"; \
+	echo "ci: flow through detailed routing and fill"; \
+	if $(MAKE) --no-print-directory final; then \
 	  echo "ci: early sign-off of the placed design"; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early || failed="$$failed early"; \
 	  echo "ci: floorplan and scan targets"; \
 	  $(MAKE) --no-print-directory check-floorplan || failed="$$failed floorplan"; \
+	  echo "ci: sign-off layout checks of the routed design"; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout || failed="$$failed layout"; \
+	  echo "ci: layout targets and loop report"; \
+	  $(MAKE) --no-print-directory check-layout || failed="$$failed check-layout"; \
+	  echo "ci: scan shift through every chain"; \
+	  $(MAKE) --no-print-directory scan-sim || failed="$$failed scan-sim"; \
+	  echo "ci: control outputs after reset"; \
+	  $(MAKE) --no-print-directory reset-sim || failed="$$failed reset-sim"; \
+	  echo "ci: equivalence of the routed netlist and the RTL"; \
+	  $(MAKE) --no-print-directory equiv-final || failed="$$failed equiv-final"; \
 	else \
 	  failed="$$failed flow"; \
 	fi; \
+	echo "ci: checks on bad inputs"; \
 	$(MAKE) --no-print-directory check-floorplan-fails || failed="$$failed floorplan-fails"; \
+	$(MAKE) --no-print-directory check-layout-fails || failed="$$failed layout-fails"; \
 	echo "ci: equivalence of the synthesized netlist and the RTL"; \
 	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
 	if [ -n "$$failed" ]; then echo "ci: FAILED:$$failed"; exit 1; fi; \
 	echo "ci: every step passed"
 
-# Whole sign-off, outside CI
-signoff: place
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# Whole sign-off and own checks, outside CI
+signoff: handoff
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory check-floorplan || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory check-layout || failed="$$failed check-layout"; \
+	$(MAKE) --no-print-directory scan-sim || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory reset-sim || failed="$$failed reset-sim"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: every own check passed; the verdict of the sign-off is its last line above"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(SIM_DIR) $(EQUIV_DIR) $(BUILD)/equiv_final $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_DIR) $(BUILD)/handoff $(BUILD)/signoff

@@ -10,9 +10,10 @@ foreach macro {fakeram_256x128 fakeram7_64x256} {
 }
 read_def $::env(JME_DEF)
 
-# Draw cells and macros without the supply nets
+# Draw cells, macros and the clock nets
 save_image -resolution 0.25 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} \
   -display_option {Instances/Physical/* false} \
   $::env(JME_PICTURE)
