@@ -11,6 +11,9 @@ TARGET_UTILISATION = 62.0
 UTILISATION_TOLERANCE = 1.0
 ASPECT_RATIO = 2.0
 ASPECT_TOLERANCE = 0.002
+# Outline frozen with the RTL, die and core width and height in um
+FROZEN_DIE_UM = (326.70, 163.35)
+FROZEN_CORE_UM = (322.38, 159.03)
 KEEPOUT_UM = 1.0
 CHANNEL_UM = (10.0, 16.0)
 TOP_SIGNAL_LAYER = 7
@@ -203,6 +206,11 @@ def check_outline(design):
     ratio = width / height
     ok = abs(ratio - ASPECT_RATIO) <= ASPECT_RATIO * ASPECT_TOLERANCE
     report(ok, "outline", f"die {width:.3f} x {height:.3f} um, {ratio:.4f}:1 with the long edge south")
+    core_left, core_bottom, core_right, core_top = core_box(design)
+    core = (core_right - core_left, core_top - core_bottom)
+    frozen = all(abs(a - b) < 0.005 for a, b in zip((width, height) + core, FROZEN_DIE_UM + FROZEN_CORE_UM))
+    report(frozen, "frozen outline", f"die {width:.2f} x {height:.2f} um, core {core[0]:.2f} x {core[1]:.2f} um "
+           f"(frozen die {FROZEN_DIE_UM[0]:.2f} x {FROZEN_DIE_UM[1]:.2f}, core {FROZEN_CORE_UM[0]:.2f} x {FROZEN_CORE_UM[1]:.2f})")
 
 
 def utilisation(design, masters):
