@@ -57,7 +57,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set core_inputs [get_ports [concat {rst_n src_valid src_last src_data[*] rec_valid rec_addr[*] rec_data[*]
+set core_inputs [get_ports [concat {src_valid src_last src_data[*] rec_valid rec_addr[*] rec_data[*]
   ref_valid ref_last ref_addr[*] ref_data[*] seed_valid seed_last seed_data[*] res_ready} $core_scan_in]]
 set core_outputs [get_ports [concat {src_ready rec_ready ref_ready seed_ready res_valid res_last res_issue
   res_data[*]} $core_scan_out]]
@@ -67,7 +67,7 @@ set_output_delay {*}$core -max 1000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # Register ports and chain 15
-set register_inputs [get_ports {reg_rst_n axil_awvalid axil_awaddr[*] axil_wvalid axil_wdata[*]
+set register_inputs [get_ports {axil_awvalid axil_awaddr[*] axil_wvalid axil_wdata[*]
   axil_wstrb[*] axil_bready axil_arvalid axil_araddr[*] axil_rready scan_in[15]}]
 set register_outputs [get_ports {axil_awready axil_wready axil_bvalid axil_bresp[*] axil_arready
   axil_rvalid axil_rdata[*] axil_rresp[*] scan_out[15]}]
@@ -77,7 +77,8 @@ set_output_delay {*}$register -max 1000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
 # Resets
-# The first stage of each reset synchronizer samples its pin at any time, and
-# while shifting its data input is not selected at all, so the reset pins get
-# no hold check here, as in the functional mode.
+# Both reset pins are asynchronous and enter a two-flop synchronizer, so each
+# gets one shift period to reach the first stage and no hold check. While
+# shifting, the first stage's data input is not selected at all.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

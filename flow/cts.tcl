@@ -290,7 +290,7 @@ proc report_trees {label} {
 report_trees built
 
 # Buffer the scan enable and any net over its limits on the new placement
-repair_design
+repair_design_all
 puts "cts: repair_design done at [elapsed] s"
 
 # Repair setup, then hold with a margin

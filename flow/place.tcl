@@ -18,7 +18,7 @@ buffer_ports -inputs -outputs
 
 # Buffer long nets and scan_en, then legalize
 estimate_parasitics -placement
-repair_design
+repair_design_all
 
 # Repair setup on the placed wires
 # Setup only: hold is repaired after the clock tree, against real clock arrivals.

@@ -69,7 +69,7 @@ set timing_report $build/4_route_timing.rpt
 file delete -force $timing_report
 estimate_parasitics -global_routing
 report_timing_summary "global route, before repair"
-repair_design
+repair_design_all
 repair_timing -setup
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin

@@ -68,3 +68,13 @@ if {[info exists start_db]} {
 # Write results to the build folder
 set build $::env(JME_OUT)
 file mkdir $build
+
+# Repair slew, capacitance and fanout, the scan enable included
+# The functional constraints hold scan_en at 0, which hides its net from the
+# repair, so the case is lifted while the design is repaired. The sign-off
+# judges the slew at every scan flop's SE pin in both modes.
+proc repair_design_all {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
