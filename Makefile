@@ -207,22 +207,30 @@ reset-sim-fails: final
 
 # Checks of every landing
 # Every step runs even when an earlier one fails, so one log shows them all.
-# The layout checks of the sign-off run on the routed design; a miss that
-# signoff/pending lists leaves them open rather than failed.
+# The layout checks of the sign-off run on the routed design in the
+# background, beside the checks of the sources, because their timing audit
+# is the longest step. A miss that signoff/pending lists leaves a check open
+# rather than failed.
 CI_SOURCE_CHECKS := lock,design,bench,goals,mutants,coverage
 CI_LAYOUT_CHECKS := constrained,sdc,macros,grid,routing,slack
 ci signoff-ci: build-folder
-	@failed=""; \
-	echo "ci: sign-off of the sources and the testbench"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_SOURCE_CHECKS) --out $(BUILD)/signoff/ci || failed="$$failed sources"; \
+	@failed=""; layout_pid=""; \
 	echo "ci: flow through detailed routing and fill"; \
 	if $(MAKE) --no-print-directory final; then \
+	  echo "ci: sign-off layout checks of the routed design, in the background"; \
+	  mkdir -p $(BUILD)/signoff; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout \
+	    > $(BUILD)/signoff/layout.log 2>&1 & layout_pid=$$!; \
+	else \
+	  failed="$$failed flow"; \
+	fi; \
+	echo "ci: sign-off of the sources and the testbench"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_SOURCE_CHECKS) --out $(BUILD)/signoff/ci || failed="$$failed sources"; \
+	if [ -n "$$layout_pid" ]; then \
 	  echo "ci: early sign-off of the placed design"; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early || failed="$$failed early"; \
 	  echo "ci: floorplan and scan targets"; \
 	  $(MAKE) --no-print-directory check-floorplan || failed="$$failed floorplan"; \
-	  echo "ci: sign-off layout checks of the routed design"; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout || failed="$$failed layout"; \
 	  echo "ci: layout targets and loop report"; \
 	  $(MAKE) --no-print-directory check-layout || failed="$$failed check-layout"; \
 	  echo "ci: scan shift through every chain"; \
@@ -231,14 +239,17 @@ ci signoff-ci: build-folder
 	  $(MAKE) --no-print-directory reset-sim || failed="$$failed reset-sim"; \
 	  echo "ci: equivalence of the routed netlist and the RTL"; \
 	  $(MAKE) --no-print-directory equiv-final || failed="$$failed equiv-final"; \
-	else \
-	  failed="$$failed flow"; \
 	fi; \
 	echo "ci: checks on bad inputs"; \
 	$(MAKE) --no-print-directory check-floorplan-fails || failed="$$failed floorplan-fails"; \
 	$(MAKE) --no-print-directory check-layout-fails || failed="$$failed layout-fails"; \
 	echo "ci: equivalence of the synthesized netlist and the RTL"; \
 	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
+	if [ -n "$$layout_pid" ]; then \
+	  echo "ci: waiting for the sign-off layout checks"; \
+	  wait $$layout_pid || failed="$$failed layout"; \
+	  cat $(BUILD)/signoff/layout.log; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "ci: FAILED:$$failed"; exit 1; fi; \
 	echo "ci: every step passed"
 
