@@ -148,17 +148,19 @@ check-floorplan-fails:
 	  echo "check-floorplan-fails: rejected as expected"; \
 	fi
 
-# Layout figures and loop report at SS and FF
+# Layout figures and loop report at SS and FF, and the shift mode's exceptions
 report-layout: final
 	@$(STAGE) layout-ss $(LAYOUT_DIR)/layout_ss.stamp "$(LAYOUT_INPUTS)" \
 	  "$(LAYOUT_DIR)/layout_ss.json" "$(TOOL_VERSIONS)" -- $(LAYOUT_SS)
 	@$(STAGE) layout-ff $(LAYOUT_DIR)/layout_ff.stamp "$(LAYOUT_INPUTS)" \
 	  "$(LAYOUT_DIR)/layout_ff.json" "$(TOOL_VERSIONS)" -- $(LAYOUT_FF)
+	@$(STAGE) layout-shift $(LAYOUT_DIR)/shift/layout_ss.stamp "$(LAYOUT_INPUTS)" \
+	  "$(LAYOUT_DIR)/shift/layout_ss.json" "$(TOOL_VERSIONS)" -- $(LAYOUT_SHIFT)
 
 # Layout targets and the loop report
 check-layout: report-layout
 	python3 scripts/check_layout.py --ss $(LAYOUT_DIR)/layout_ss.json --ff $(LAYOUT_DIR)/layout_ff.json \
-	  --loop-report $(LAYOUT_DIR)/loop_report.txt
+	  --shift $(LAYOUT_DIR)/shift/layout_ss.json --loop-report $(LAYOUT_DIR)/loop_report.txt
 
 # Show that the layout check rejects bad figures
 check-layout-fails:

@@ -52,3 +52,38 @@ Scan
 
 There are 16 chains. Chains 0 to 14 are on ``clk`` and chain 15 on
 ``reg_clk``. Shift at 200 MHz with ``scan_en`` high on both clocks.
+
+The two clock trees are built to one insertion delay. On the routed layout
+the mean arrival at the ``reg_clk`` registers is 13 to 19 ps later than at
+the ``clk`` registers at SS, and 6 to 11 ps later at FF (runs signoff2 and
+route14). The timing models carry each clock's own latency, so balance the
+pins from the models rather than assuming equal insertion.
+
+Hand-off views
+--------------
+
+``make handoff`` rebuilds the views from a clean checkout and collects them
+in ``build/handoff``:
+
+====================== ==========================================================
+file                   contents
+====================== ==========================================================
+``jaleo_me.gds``       merged layout: the routed design with the cell layouts;
+                       the SRAMs are empty cells, as the kit has no layout of
+                       them
+``jaleo_me.lef``       abstract with pins and obstructions on M1 to M9
+``jaleo_me_ss.lib``    timing model at SS, written in a session of its own
+``jaleo_me_ff.lib``    timing model at FF, written in a session of its own
+``jaleo_me.v``         routed netlist, with tap cells and without fillers
+``jaleo_me_ss.spef``   parasitics of the routed design
+``jaleo_me_ff.spef``   the same extraction, since the kit has one set of rules
+``jaleo_me_func.sdc``  functional constraints as the layout tool writes them
+``jaleo_me_shift.sdc`` scan shift constraints as written in the project
+====================== ==========================================================
+
+The timing models are written from the functional constraints without the
+port driving cell, so that no driver delay is counted into their arcs. They
+leave out path exceptions with ``-through`` or ``-to``, which here is only the
+false path to ``scan_out``. The shift constraints call the sign-off tool's
+helper for the mean clock arrival at the port registers. Read the functional
+file if you do not have it.

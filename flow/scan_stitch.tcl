@@ -176,6 +176,29 @@ if {[llength $chains] != $core_chains + 1} {
   error "expected [expr {$core_chains + 1}] chains, made [llength $chains]"
 }
 
+# Keep the best-candidate registers off the chain ends
+# The last flop of a chain drives scan_out, whose paths the functional
+# constraints cut, and no exception may touch those registers. The nearest
+# other flop that is not a synchronizer stage takes the end instead.
+foreach k [lsearch -all [lrepeat [llength $chains] 0] 0] {
+  set chain [lindex $chains $k]
+  if {![string match {u_best.best_key*} [[lindex $chain end] getName]]} {
+    continue
+  }
+  for {set i [expr {[llength $chain] - 2}]} {$i >= 0} {incr i -1} {
+    set name [[lindex $chain $i] getName]
+    if {![string match {u_best.best_key*} $name] && ![dict exists $follower $name]
+        && ![dict exists $followed $name]} {
+      set inst [lindex $chain $i]
+      set chain [lreplace $chain $i $i]
+      lappend chain $inst
+      break
+    }
+  }
+  lset chains $k $chain
+  puts "scan: chain $k ends on [[lindex $chain end] getName] in place of a best-candidate register"
+}
+
 # Remove cells that drive nothing, such as the tie behind a scan output
 proc remove_dead {inst} {
   foreach iterm [$inst getITerms] {

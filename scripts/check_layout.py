@@ -157,19 +157,42 @@ def check_loops(ss, ff):
                    "captured one period later, on clk, no exception" if not problems else "; ".join(problems))
 
 
-def check_constraint_files(layout):
-    corner = layout.get("corner", "?").upper()
-    unjudged = []
-    files = layout.get("constraint_files")
-    if not files:
-        report(False, f"exceptions of other modes {corner}", "constraint files not listed")
-        return
-    for entry in files:
-        if not entry.get("loaded"):
-            unjudged.extend(entry.get("exceptions", []))
-    report(not unjudged, f"exceptions of other modes {corner}",
-           f"none in {', '.join(entry.get('file', '?') for entry in files if not entry.get('loaded'))}"
-           if not unjudged else f"{len(unjudged)} not resolved on the layout, such as {unjudged[0]}")
+def check_constraint_files(layouts):
+    # A file counts as judged when one of the sessions loaded it.
+    judged = set()
+    listed = {}
+    for layout in layouts:
+        files = layout.get("constraint_files")
+        if not files:
+            report(False, f"exceptions of every mode {layout.get('corner', '?').upper()}",
+                   "constraint files not listed")
+            return
+        for entry in files:
+            listed[entry.get("file", "?")] = entry.get("exceptions", [])
+            if entry.get("loaded"):
+                judged.add(entry.get("file", "?"))
+    unjudged = [line for name, lines in listed.items() if name not in judged for line in lines]
+    report(not unjudged, "exceptions of every mode",
+           f"{', '.join(sorted(judged))} resolved on the layout" if not unjudged
+           else f"{len(unjudged)} not resolved on the layout, such as {unjudged[0]}")
+
+
+def check_shift_loops(shift):
+    # Only exceptions are judged in the shift mode, since every scan flop then
+    # takes its scan input and the loop paths are not selected.
+    loops = loops_by_name(shift)
+    expected = [(name, part) for name in LISTS for part in range(PARTS)]
+    problems = []
+    for key in expected:
+        loop = loops.get(key) or loops.get((LISTS.index(key[0]), key[1]))
+        if loop is None:
+            problems.append(f"{key[0]} P{key[1]} not found")
+        elif loop.get("exceptions") is None:
+            problems.append(f"{key[0]} P{key[1]} exceptions not listed")
+        elif loop["exceptions"]:
+            problems.append(f"{key[0]} P{key[1]}: {loop['exceptions'][0]}")
+    report(not problems, "loops in the shift mode",
+           "no exception touches a best-candidate register" if not problems else "; ".join(problems))
 
 
 # Loop report
@@ -258,6 +281,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--ss", required=True, help="layout figures at SS")
     parser.add_argument("--ff", required=True, help="layout figures at FF")
+    parser.add_argument("--shift", help="layout figures at SS in the shift mode")
     parser.add_argument("--loop-report", help="text loop report to write")
     args = parser.parse_args()
 
@@ -275,8 +299,18 @@ def main():
     check_clocks(ss)
     check_clocks(ff)
     check_loops(ss, ff)
-    check_constraint_files(ss)
-    check_constraint_files(ff)
+    sessions = [ss, ff]
+    if args.shift:
+        shift = read_layout(args.shift, "shift")
+        if shift is None:
+            print("layout check FAILED: a report is missing")
+            return 1
+        same = shift.get("database") == ss.get("database") and \
+            figure(shift, "cells", "total") == figure(ss, "cells", "total")
+        report(same, "report shift", f"shift mode of {shift.get('database')}")
+        check_shift_loops(shift)
+        sessions.append(shift)
+    check_constraint_files(sessions)
     if args.loop_report:
         write_loop_report(args.loop_report, ss, ff)
 

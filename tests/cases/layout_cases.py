@@ -137,7 +137,7 @@ CASES = [
     ("loop_exception", loop_exception, ["loop best_key[1][0] single cycle"]),
     ("clock_difference_24", clock_difference, ["clock insertion FF"]),
     ("starting_utilisation_63", starting_utilisation, ["starting utilisation"]),
-    ("shift_mode_exception", shift_exception, ["exceptions of other modes SS", "exceptions of other modes FF"]),
+    ("shift_mode_exception", shift_exception, ["exceptions of every mode"]),
     ("missing_final_utilisation", missing_final_utilisation, ["final utilisation"]),
 ]
 
