@@ -41,6 +41,7 @@ LAYOUT_DIR := $(BUILD)/layout
 LAYOUT_ENV = JME_PLATFORM=$(PLATFORM) JME_DB=$(PNR_DIR)/6_final.odb JME_FLOORPLAN=$(PNR_DIR)/1_floorplan.def
 LAYOUT_SS = env $(LAYOUT_ENV) JME_SDC=constraints/func.sdc JME_OUT=$(LAYOUT_DIR) JME_CORNER=ss $(PNR) flow/report_layout.tcl
 LAYOUT_FF = env $(LAYOUT_ENV) JME_SDC=constraints/func.sdc JME_OUT=$(LAYOUT_DIR) JME_CORNER=ff $(PNR) flow/report_layout.tcl
+LAYOUT_SHIFT = env $(LAYOUT_ENV) JME_SDC=constraints/shift.sdc JME_OUT=$(LAYOUT_DIR)/shift JME_CORNER=ss $(PNR) flow/report_layout.tcl
 LAYOUT_EXCEPTION_FF = env $(LAYOUT_ENV) JME_SDC=tests/cases/loop_false_path.sdc JME_OUT=$(LAYOUT_DIR)/exception \
   JME_CORNER=ff $(PNR) flow/report_layout.tcl
 
