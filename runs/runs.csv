@@ -11,3 +11,9 @@ place12,131adb4,12,placement,0.0,0.0,not measured,not routed,not routed,12744,76
 place12b,6b0a8ae,12,placement,0.0,0.0,not measured,not routed,not routed,12686,76375,seed-queue pop copy; 61.84% starting utilisation
 route12,6773503,12,detailed route,10.0,0.0,8.2,594 gcell edges over adjusted capacity (free physical tracks),1099 (power mesh only),13612,,clock tree and routing; M8/V8 spacing at strap crossings
 route12b,4254e59,12,detailed route,4.5,0.0,6.7,594-edge estimate not rerun,0,13806,,straps centred between rails
+route13a,1aca15a with port buffers,12,detailed route,8.0,0.0,9.2,not recorded,0,13910,,buffer on every port (639 in 192 out)
+signoff1,1aca15a,12,whole sign-off,14.7,,0.8 (func FF) -39.2 (shift SS),,0,13806,81315,first whole run; 3 items failed
+route13,61e487c,12,detailed route,14.0,0.0,8.9,2368 tracks on 2274 edges over adjusted capacity (0 short of tracks),0,13921,82353,res_last reset and port buffers
+signoff2,61e487c,12,whole sign-off,19.2,,8.4,,0,13921,82353,2 items failed: SE slew 362 ps and reset pins in shift
+route14,d976c92,12,detailed route,6.0,0.0,8.9,1017 tracks on 911 edges over adjusted capacity (0 short of tracks),0,13846,82055,scan_en repaired; chain end on a loop register
+route15,385f144,12,detailed route,19.5,0.0,8.5,794 tracks on 728 edges over adjusted capacity (0 short of tracks),0,14006,83322,chain ends off the loop registers
