@@ -53,11 +53,11 @@ Scan
 There are 16 chains. Chains 0 to 14 are on ``clk`` and chain 15 on
 ``reg_clk``. Shift at 200 MHz with ``scan_en`` high on both clocks.
 
-The two clock trees are built to one insertion delay. On the routed layout
-the mean arrival at the ``reg_clk`` registers is 13 to 19 ps later than at
-the ``clk`` registers at SS, and 6 to 11 ps later at FF (runs signoff2 and
-route14). The timing models carry each clock's own latency, so balance the
-pins from the models rather than assuming equal insertion.
+The two clock trees are built to one insertion delay. On the signed-off
+layout the mean arrival at the ``reg_clk`` registers is 8.3 ps later than at
+the ``clk`` registers at SS and 1.4 ps later at FF (run signoff4). The
+timing models carry each clock's own latency, so balance the pins from the
+models rather than assuming equal insertion.
 
 Hand-off views
 --------------

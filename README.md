@@ -7,54 +7,99 @@ reference window, and block-plus-temporal pairs, and returns the best
 candidate of five partitions for each list. It is a flat ASAP7 hard macro,
 `jaleo_me`, at 1,350 MHz with 13 SRAM macros and 12 SAD lanes.
 
-![placed jaleo_me](doc/layout.png)
+![routed jaleo_me](doc/layout.png)
 
-The placed design (run place12): SRAM band along the south edge, lanes and
-control above it, pins on the south and west edges.
+The routed design (run route14) with its clock nets: the SRAM band along the
+south edge, lanes and control above it, pins on the south and west edges.
 
-**Status: not signed off.** The flow runs through clock tree, routing and
-fill, with timing met on the flow's own extraction and no router violation.
-The GDS, the hand-off views and a
-whole sign-off run are open, and every check that needs them is listed in
-`signoff/pending`.
+**Status: signed off.** The whole sign-off of the routed layout gives
+**SIGNOFF PASS** (run signoff4, route15, commit 385f144), and the project's
+own checks pass on it. The weaknesses below are still listed.
+
+The block is flat, so its own timing is the flat timing of the whole macro;
+there is no hierarchy to time across.
 
 ## Targets and results
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| cycles a block (workload) | at most 690 | 688.0 | bench `+test=workload` | 6b0a8ae |
-| cycles a group (workload) | at most 16.0 | 16.00 (one write-deadline stall in 2,107 groups in Verilator, none four-state) | bench `+test=workload` | 6b0a8ae |
-| groups a block (workload) | at least 43 | 43.0 | bench `+test=workload` | 6b0a8ae |
-| bench runs on the RTL | all pass | 10 of 10 in Verilator, 10 of 10 four-state | `make bench` | 6b0a8ae |
-| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 16 of 20 | `signoff --only mutants` | 5a178f1 |
-| placed cells | about 78,000 | 76,375 and 13 SRAMs | place12b | 6b0a8ae |
-| starting utilisation | 62% | 61.84% | place12b | 6b0a8ae |
-| outline | 2:1, long edge south | die 326.70 x 163.35 um | place12b | 6b0a8ae |
-| setup at SS, placed, ideal clocks | WNS within 37 ps | 0.0 ps (-89.1 ps before the last RTL fixes and repair, place14c) | place12b | 6b0a8ae |
-| SLVT share of cells | at most 35% | 6.8% | place12b | 6b0a8ae |
-| setup at SS, routed (flow extraction) | no negative slack | +4.5 ps | route12b | 4254e59 |
-| hold at FF, routed (flow extraction) | no negative slack | +6.7 ps | route12b | 4254e59 |
-| setup and hold, sign-off extraction | no negative slack | not run | | |
-| clock insertion, clk and reg_clk at SS | one insertion delay | 375.7 and 374.0 ps mean | route12 | 6773503 |
-| hold-buffer area | under 7% of cell area | 2.53% | route12b | 4254e59 |
-| router violations | none | 0 (1,099 on the power mesh in route12) | route12b | 4254e59 |
-| static IR drop | at most 3% | not run | | |
-| DRC, LVS, antennas (sign-off) | clean | not run | | |
+| whole sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | signoff4 | 385f144 |
+| setup at SS, sign-off extraction, 5% OCV | no negative slack | +23.1 ps (func), +3,535 ps (shift) | signoff4 | 385f144 |
+| hold at FF, sign-off extraction | no negative slack | +8.4 ps (both modes) | signoff4 | 385f144 |
+| best-candidate loops, single cycle | no exception, slack reported | all 15 met, worst +57.7 ps setup at SS, +19.5 ps hold at FF, no exception, no scheduled skew | route15 (`make check-layout`) | 385f144 |
+| cycles a block (workload) | at most 690 | 688.0 | signoff4 | 385f144 |
+| cycles a group (workload) | at most 16.0 | 16.00 (one write-deadline stall in 2,107 groups in Verilator) | signoff4 | 385f144 |
+| groups a block (workload) | at least 43 | 43.0 | signoff4 | 385f144 |
+| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | signoff4 | 385f144 |
+| coverage | 90% of lines and branches | 100% and 99.2% | signoff4 | 385f144 |
+| placed cells | about 78,000 | 83,322 and 13 SRAMs | signoff4 | 385f144 |
+| starting utilisation | 62% | 61.87% (final 64.80%) | route15 | 385f144 |
+| outline | 2:1, long edge south | die 326.70 x 163.35 um | route15 | 385f144 |
+| SLVT share of cells | at most 35% | 5.58% | route15 | 385f144 |
+| hold-buffer area | under 7% of cell area | 2.63% | route15 | 385f144 |
+| clock insertion, mean at SS | one insertion delay | clk 327.7 ps, reg_clk 336.0 ps | signoff4 | 385f144 |
+| clock skew at the port registers, SS | 37.0 ps (clk) | 10.2 ps | signoff4 | 385f144 |
+| static IR drop | at most 3% | 1.47% VDD, 1.76% VSS | signoff4 | 385f144 |
+| power of the workload, TT | | 170.0 mW, 106.3 mW of it in the SRAMs | signoff4 | 385f144 |
+| DRC, LVS, router check | clean | clean (DRC on 113 of 561 windows) | signoff4 | 385f144 |
+| signal layers | M1 to M7, power on M8 and M9 | as required | signoff4 | 385f144 |
+| scan chains | full scan, every chain shifts | 16 chains, 20,201 flops, all pass | route15 (`make scan-sim`) | 385f144 |
+| control outputs after reset | never unknown | known in every cycle, netlist and RTL | route15 (`make reset-sim`) | 385f144 |
+| routed netlist against the RTL | equivalent | proved (`make equiv-final`) | route15 | 385f144 |
 
 Run names refer to `runs/runs.csv`; the records in `runs/` give the paths
-behind each figure.
+behind each figure. The loop report (`make check-layout`, written to
+`build/layout/loop_report.txt`) lists the fifteen best-candidate registers
+with their setup and hold slack at SS and FF, in the functional and the shift
+mode. No skew is scheduled on them: their clock arrives 2 to 4 ps before the
+mean at SS. `runs/signoff4.rst` holds an excerpt.
+
+## RTL freeze
+
+The RTL is frozen at commit 88f9deb (reset of `res_last`). The outline was
+sized from a starting utilisation of 61.84% (place12b) and is fixed at:
+
+| | width | height | area |
+|---|---|---|---|
+| die | 326.70 um | 163.35 um | 53,366 um2 |
+| core | 322.38 um | 159.03 um | 51,268 um2 |
+
+The floorplan check holds the layout to these figures; the starting
+utilisation of the frozen RTL is 61.87% (route14). A later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Known weaknesses
 
-- Two mutants survive: an inverted test enable on one clock gate of the
-  broadcast (visible only in scan), and an extra load of an empty entry of
-  the reduction's metadata queue. Neither changes a port in the functional
-  mode that the bench could reach.
+- Five mutants survive the bench. Two of the general draw: an inverted test
+  enable on one clock gate of the broadcast (visible only in scan), and an
+  extra load of an empty entry of the reduction's metadata queue. Three of
+  the control draw: `write_bottom` stuck at 1 in lane 5 of region 1, bit 2 of
+  the reconstruction age counter stuck at 1, and bit 2 of the fill pin age
+  inverted. The scores stay above the bars, and none has a better test yet.
 - The workload's group figure includes one write-deadline stall in 2,107
   groups in Verilator (16.0005 cycles, printed as 16.00).
-- CI runs the flow through placement. The clock-tree and routing stages run
-  with `make route` but are not yet in CI, and no check holds their router
-  violations or slack there.
+- Global routing ends with 794 tracks over the adjusted capacity on 728
+  gcell edges, none short of physical tracks (route15), so the rule of no
+  overflow before detailed routing holds only against the physical tracks.
+  Detailed routing ends with no violation.
+- The `reg_clk` delay chain is matched to `clk` on estimated wires before
+  routing, so the difference between the trees moves from layout to layout
+  (from -19.5 to +4.7 ps on the flow's extraction in route13 to route15).
+- The SRAM models have typical timing views only, which the constraints
+  derate by 10%, and no layout, so DRC and LVS see their LEF pins only.
+- The placed design has 83,322 cells, 7% above the planned 78,000.
+- The sign-off's RTL check rests 109 of 63,216 compare points on random
+  simulation. The project's own equivalence check proves the routed netlist
+  against the RTL in full.
+- CI takes about 62 minutes, far over its 30-minute aim, because the timing
+  audit of the sign-off's layout checks takes about an hour.
+- The scan simulation uses edge-triggered models of the scan flop and the
+  clock gate, derived from the kit's functions, because the kit's models let
+  a whole chain shift in one edge in Verilator. The reset simulation drives
+  idle inputs only.
+- The hand-off shift constraints source the sign-off tool's helper for the
+  mean clock arrival, and the timing models leave out the false path to
+  `scan_out`.
 
 ## Building and testing
 
@@ -67,14 +112,35 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off of the sources, the testbench, the workload goals and
-the mutants, the flow at full size through detailed placement, the early sign-off on the
-placed DEF, the floorplan and scan check (and its run on a bad floorplan),
-and the equivalence of the synthesized netlist with the RTL.
+It runs the flow at full size through detailed routing and fill, then, side
+by side, the sign-off's checks of the sources (lock, design, testbench,
+workload goals, mutants, coverage) and its layout checks of the routed
+design (constraints, SDC, macros, power grid, routing, slack). It also runs
+the early sign-off on the placed DEF, the floorplan and scan check, the
+layout targets and loop report, the scan shift and reset simulations, the
+equivalence of the synthesized and of the routed netlist with the RTL, and
+the floorplan and layout checks on bad inputs. A miss that `signoff/pending`
+does not list fails it. It takes about 70 minutes, most of it the timing
+audit of the layout checks.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make picture`,
-`make bench`, `make equiv`, and `make signoff` for a whole sign-off run.
+`make signoff` rebuilds the layout and the hand-off views and runs the whole
+sign-off (about an hour) and the project's own checks: the floorplan check,
+the layout targets and loop report, and the scan shift and reset
+simulations. Only the sign-off's own `SIGNOFF PASS` line signs the design
+off.
+
+Other targets:
+
+| target | result |
+|---|---|
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, stage by stage, in `build/syn` and `build/pnr` |
+| `make gds`, `views`, `handoff` | merged GDS, abstract, SPEF and timing models; `build/handoff` |
+| `make bench`, `bench-verilator`, `bench-four-state` | the testbench runs on the RTL |
+| `make equiv`, `equiv-final` | equivalence of the synthesized and the routed netlist |
+| `make check-floorplan`, `check-layout`, `scan-sim`, `reset-sim` | the own checks |
+| `make check-floorplan-fails`, `check-layout-fails`, `check-layout-exception-fails`, `scan-sim-fails`, `reset-sim-fails` | each own check on its bad inputs, passing only when the check rejects them |
+| `make picture`, `doc-picture` | the layout picture, and its copy in `doc/` |
+
 `build/` may be a link to a cache folder; a stage is redone when the content
 of its inputs changes.
 
@@ -85,10 +151,11 @@ of its inputs changes.
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
 | `rtl/` | SystemVerilog RTL, one module per file (`rtl/files.f`) |
 | `macros/` | behavioural models of the SRAM macros, for simulation |
-| `model/`, `tb/` | reference model and self-checking testbench |
+| `model/`, `tb/` | reference model, self-checking testbench, scan and reset testbenches |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | layout scripts: setup, floorplan, power grid, scan, placement, picture |
+| `flow/` | layout scripts: setup, floorplan, power grid, scan, placement, clock tree, routing, final layout, views, layout figures, picture |
 | `tools/` | tool command lines, synthesis script, versions |
-| `scripts/` | stage stamps and the floorplan and scan check |
+| `scripts/` | stage stamps, GDS merge, the floorplan, layout and scan checks, netlist copies for the simulations |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and the sign-off figures (`signoff.csv`) |
+| `tests/cases/` | bad inputs of the own checks |
