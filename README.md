@@ -9,12 +9,15 @@ candidate of five partitions for each list. It is a flat ASAP7 hard macro,
 
 ![routed jaleo_me](doc/layout.png)
 
-The routed design (run route14) with its clock nets: the SRAM band along the
+The routed design (run route15) with its clock nets: the SRAM band along the
 south edge, lanes and control above it, pins on the south and west edges.
 
 **Status: signed off.** The whole sign-off of the routed layout gives
 **SIGNOFF PASS** (run signoff4, route15, commit 385f144), and the project's
-own checks pass on it. The weaknesses below are still listed.
+own checks pass on the same layout, built by CI from a clean clone. The two
+were run as separate commands; `make signoff`, which runs both in one go,
+has not yet been run from a clean checkout. The weaknesses below are still
+listed.
 
 The block is flat, so its own timing is the flat timing of the whole macro;
 there is no hierarchy to time across.
@@ -120,7 +123,7 @@ the early sign-off on the placed DEF, the floorplan and scan check, the
 layout targets and loop report, the scan shift and reset simulations, the
 equivalence of the synthesized and of the routed netlist with the RTL, and
 the floorplan and layout checks on bad inputs. A miss that `signoff/pending`
-does not list fails it. It takes about 70 minutes, most of it the timing
+does not list fails it. It takes about an hour, most of it the timing
 audit of the layout checks.
 
 `make signoff` rebuilds the layout and the hand-off views and runs the whole
