@@ -96,3 +96,9 @@ max = 16.0
 [[goal]]
 figure = "bench_groups_per_block"
 min = 43
+
+# outline fixed at RTL freeze: die 326.70 x 163.35 um, 2:1, 62% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+min = 53366
+max = 53367
