@@ -32,9 +32,31 @@ CTS = env $(PNR_ENV) JME_DB=$(PNR_DIR)/2_place.odb JME_THREADS=$(ROUTE_THREADS) 
 ROUTE = env $(PNR_ENV) JME_DB=$(PNR_DIR)/3_cts.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/route.tcl
 FINAL = env $(PNR_ENV) JME_DB=$(PNR_DIR)/4_route.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/final.tcl
 
-# Timing views, one corner a session
-VIEWS_SS = env $(PNR_ENV) JME_SDC=$(PNR_DIR)/views_func.sdc JME_DB=$(PNR_DIR)/6_final.odb JME_CORNER=ss $(PNR) flow/views.tcl
-VIEWS_FF = env $(PNR_ENV) JME_SDC=$(PNR_DIR)/views_func.sdc JME_DB=$(PNR_DIR)/6_final.odb JME_CORNER=ff $(PNR) flow/views.tcl
+# Hand-off views
+# The parasitics are extracted by OpenROAD from the final DEF, as the
+# sign-off's timing extracts them. The stand-alone constraints and the timing
+# views come from laypnr sessions on the final database, one corner a session
+# for the timing models.
+VIEWS_DIR := $(BUILD)/views
+HANDOFF_SPEF := $(VIEWS_DIR)/jaleo_me.spef
+EXTRACT = env JME_PLATFORM=$(PLATFORM) JME_DEF=$(PNR_DIR)/6_final.def JME_SPEF=$(HANDOFF_SPEF) \
+  openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl
+HANDOFF_SDC_ENV = JME_PLATFORM=$(PLATFORM) JME_DB=$(PNR_DIR)/6_final.odb JME_SPEF=$(HANDOFF_SPEF) JME_OUT=$(VIEWS_DIR)
+HANDOFF_SDC_FUNC = env $(HANDOFF_SDC_ENV) JME_SDC=constraints/func.sdc JME_HANDOFF_SDC=$(VIEWS_DIR)/jaleo_me_func.sdc \
+  $(PNR) flow/handoff_sdc.tcl
+HANDOFF_SDC_SHIFT = env $(HANDOFF_SDC_ENV) JME_SDC=constraints/shift.sdc JME_HANDOFF_SDC=$(VIEWS_DIR)/jaleo_me_shift.sdc \
+  $(PNR) flow/handoff_sdc.tcl
+VIEWS_ENV = JME_PLATFORM=$(PLATFORM) JME_DB=$(PNR_DIR)/6_final.odb JME_SPEF=$(HANDOFF_SPEF) \
+  JME_SDC=$(VIEWS_DIR)/model_func.sdc JME_OUT=$(VIEWS_DIR)
+VIEWS_SS = env $(VIEWS_ENV) JME_CORNER=ss $(PNR) flow/views.tcl
+VIEWS_FF = env $(VIEWS_ENV) JME_CORNER=ff $(PNR) flow/views.tcl
+
+# Read-back of the hand-off views in OpenSTA, the timer that chip teams share
+# with the sign-off. Each session takes its inputs from JME_ variables that the
+# Makefile sets.
+TIMER = sta -no_splash -exit -threads 2
+HANDOFF_FLAT = $(TIMER) flow/handoff_flat.tcl
+HANDOFF_MODEL = $(TIMER) flow/handoff_model.tcl
 
 # Layout figures, one corner a session
 LAYOUT_DIR := $(BUILD)/layout
