@@ -73,32 +73,106 @@ gds: final
 	  klayout -zz -r scripts/gds_merge.py -rd platform=$(PLATFORM) \
 	  -rd def=$(PNR_DIR)/6_final.def -rd out=$(PNR_DIR)/6_final.gds
 
-# Abstract, parasitics and timing models at SS and FF
-# Each corner is written in a session of its own, from constraints without the
-# port driving cell.
-views: final
-	@grep -v '^set_driving_cell' constraints/func.sdc > $(PNR_DIR)/views_func.sdc
-	@$(STAGE) views-ss $(PNR_DIR)/7_views_ss.stamp \
-	  "$(PNR_DIR)/6_final.odb $(PNR_DIR)/views_func.sdc $(VIEWS_SCRIPTS)" \
-	  "$(PNR_DIR)/jaleo_me_ss.lib $(PNR_DIR)/jaleo_me_ss.spef $(PNR_DIR)/jaleo_me.lef" \
-	  "$(TOOL_VERSIONS)" -- $(VIEWS_SS)
-	@$(STAGE) views-ff $(PNR_DIR)/7_views_ff.stamp \
-	  "$(PNR_DIR)/6_final.odb $(PNR_DIR)/views_func.sdc $(VIEWS_SCRIPTS)" \
-	  "$(PNR_DIR)/jaleo_me_ff.lib $(PNR_DIR)/jaleo_me_ff.spef" \
-	  "$(TOOL_VERSIONS)" -- $(VIEWS_FF)
+# Hand-off views
+# The parasitics are the sign-off's extraction of the final DEF. The
+# constraints of each mode are written stand-alone, with the reference
+# registers of the port budgets filled in. The timing models are written in a
+# session of each corner, from the functional constraints without the port
+# driving cell, and the abstract and the netlists from the slow session.
+.PHONY: spef handoff-sdc handoff-check handoff-check-fails
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
+HELPER_SDC := /opt/signoff/sdc.tcl
+
+spef: final
+	@$(STAGE) spef $(VIEWS_DIR)/extract.stamp \
+	  "$(PNR_DIR)/6_final.def flow/extract.tcl" "$(HANDOFF_SPEF)" "$$(openroad -version)" -- $(EXTRACT)
+
+handoff-sdc: spef
+	@$(STAGE) sdc-func $(VIEWS_DIR)/sdc_func.stamp \
+	  "$(PNR_DIR)/6_final.odb $(HANDOFF_SPEF) constraints/func.sdc $(HELPER_SDC) flow/setup.tcl flow/handoff_sdc.tcl" \
+	  "$(VIEWS_DIR)/jaleo_me_func.sdc" "$(TOOL_VERSIONS)" -- $(HANDOFF_SDC_FUNC)
+	@$(STAGE) sdc-shift $(VIEWS_DIR)/sdc_shift.stamp \
+	  "$(PNR_DIR)/6_final.odb $(HANDOFF_SPEF) constraints/shift.sdc $(HELPER_SDC) flow/setup.tcl flow/handoff_sdc.tcl" \
+	  "$(VIEWS_DIR)/jaleo_me_shift.sdc" "$(TOOL_VERSIONS)" -- $(HANDOFF_SDC_SHIFT)
+
+views: handoff-sdc
+	@grep -v '^set_driving_cell' $(VIEWS_DIR)/jaleo_me_func.sdc > $(VIEWS_DIR)/model_func.sdc
+	@$(STAGE) views-ss $(VIEWS_DIR)/views_ss.stamp \
+	  "$(PNR_DIR)/6_final.odb $(HANDOFF_SPEF) $(VIEWS_DIR)/model_func.sdc flow/setup.tcl flow/views.tcl" \
+	  "$(VIEWS_DIR)/jaleo_me_ss.lib $(VIEWS_DIR)/jaleo_me_ss.json $(VIEWS_DIR)/jaleo_me_abstract.lef \
+	  $(VIEWS_DIR)/jaleo_me.v $(VIEWS_DIR)/jaleo_me_sim.v" "$(TOOL_VERSIONS)" -- $(VIEWS_SS)
+	@$(STAGE) views-ff $(VIEWS_DIR)/views_ff.stamp \
+	  "$(PNR_DIR)/6_final.odb $(HANDOFF_SPEF) $(VIEWS_DIR)/model_func.sdc flow/setup.tcl flow/views.tcl" \
+	  "$(VIEWS_DIR)/jaleo_me_ff.lib $(VIEWS_DIR)/jaleo_me_ff.json" "$(TOOL_VERSIONS)" -- $(VIEWS_FF)
+	@mkdir -p $(VIEWS_DIR)/finished
+	python3 scripts/finish_views.py lef --abstract $(VIEWS_DIR)/jaleo_me_abstract.lef \
+	  --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef --output $(VIEWS_DIR)/finished/jaleo_me.lef
+	@for corner in ss ff; do \
+	  python3 scripts/finish_views.py liberty --model $(VIEWS_DIR)/jaleo_me_$$corner.lib \
+	    --facts $(VIEWS_DIR)/jaleo_me_$$corner.json --constraints $(VIEWS_DIR)/model_func.sdc \
+	    --output $(VIEWS_DIR)/finished/jaleo_me_$$corner.lib || exit 1; \
+	done
 
 # Hand-off views in one folder, linked to the built files
-HANDOFF_DIR := $(BUILD)/handoff
+# The kit has one set of extraction rules, so the parasitics of SS, TT and
+# FF are one file under three names.
 handoff: gds views
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	@ln $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/jaleo_me.gds
-	@ln $(PNR_DIR)/6_final.v $(HANDOFF_DIR)/jaleo_me.v
-	@for file in jaleo_me.lef jaleo_me_ss.lib jaleo_me_ff.lib jaleo_me_ss.spef jaleo_me_ff.spef jaleo_me_func.sdc; do \
-	  ln $(PNR_DIR)/$$file $(HANDOFF_DIR)/$$file; \
+	@for file in jaleo_me.lef jaleo_me_ss.lib jaleo_me_ff.lib; do \
+	  ln $(VIEWS_DIR)/finished/$$file $(HANDOFF_DIR)/$$file; \
 	done
-	@cp constraints/shift.sdc $(HANDOFF_DIR)/jaleo_me_shift.sdc
+	@for file in jaleo_me.v jaleo_me_sim.v jaleo_me_func.sdc jaleo_me_shift.sdc; do \
+	  ln $(VIEWS_DIR)/$$file $(HANDOFF_DIR)/$$file; \
+	done
+	@for corner in ss tt ff; do \
+	  ln $(HANDOFF_SPEF) $(HANDOFF_DIR)/jaleo_me_$$corner.spef; \
+	done
+	@cd $(HANDOFF_DIR) && sha256sum jaleo_me* > SHA256SUMS
 	@echo "handoff: views in $(HANDOFF_DIR)"; ls -l $(HANDOFF_DIR)
+
+# Read-back of the hand-off views
+# The pins of the LEF and the GDS are compared with the final DEF. The timer
+# reads the routed netlist with its parasitics and the constraints of each
+# mode at SS and FF, and then the timing model alone, and the port timing of
+# the model and the flat functional mode is compared. Two sessions of two
+# threads run at a time.
+HANDOFF_TIMING_INPUTS = $(HANDOFF_DIR)/SHA256SUMS flow/handoff_flat.tcl
+HANDOFF_MODEL_INPUTS = $(HANDOFF_DIR)/SHA256SUMS flow/handoff_model.tcl
+handoff-check: handoff
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 scripts/check_pins.py --def $(PNR_DIR)/6_final.def --lef $(HANDOFF_DIR)/jaleo_me.lef \
+	  --gds $(HANDOFF_DIR)/jaleo_me.gds --technology $(PLATFORM)/KLayout/asap7.lyt
+	@for mode in func shift; do \
+	  pids=""; \
+	  for corner in ss ff; do \
+	    name=$$( [ $$mode = func ] && echo flat_$$corner || echo $${mode}_$$corner ); \
+	    $(STAGE) $$name $(HANDOFF_CHECK_DIR)/$$name.stamp "$(HANDOFF_TIMING_INPUTS)" \
+	      "$(HANDOFF_CHECK_DIR)/$$name.json" "$$(sta -version)" -- \
+	      env JME_PLATFORM=$(PLATFORM) JME_HANDOFF=$(HANDOFF_DIR) JME_MODE=$$mode JME_CORNER=$$corner \
+	      JME_OUT=$(HANDOFF_CHECK_DIR) $(HANDOFF_FLAT) & pids="$$pids $$!"; \
+	  done; \
+	  failed=0; for pid in $$pids; do wait $$pid || failed=1; done; [ $$failed = 0 ] || exit 1; \
+	done
+	@for corner in ss ff; do \
+	  $(STAGE) model-$$corner $(HANDOFF_CHECK_DIR)/model_$$corner.stamp "$(HANDOFF_MODEL_INPUTS)" \
+	    "$(HANDOFF_CHECK_DIR)/model_$$corner.json" "$$(sta -version)" -- \
+	    env JME_PLATFORM=$(PLATFORM) JME_LIBERTY=$(HANDOFF_DIR)/jaleo_me_$$corner.lib \
+	    JME_SDC=$(HANDOFF_DIR)/jaleo_me_func.sdc JME_CORNER=$$corner JME_OUT=$(HANDOFF_CHECK_DIR) \
+	    $(HANDOFF_MODEL) || exit 1; \
+	done
+	python3 scripts/check_port_timing.py --flat $(HANDOFF_CHECK_DIR)/flat_ss.json $(HANDOFF_CHECK_DIR)/flat_ff.json \
+	  --model $(HANDOFF_CHECK_DIR)/model_ss.json $(HANDOFF_CHECK_DIR)/model_ff.json \
+	  --shift $(HANDOFF_CHECK_DIR)/shift_ss.json $(HANDOFF_CHECK_DIR)/shift_ff.json
+
+# Show that the read-back rejects a moved pin and a changed arc
+handoff-check-fails: handoff-check
+	python3 tests/cases/handoff_cases.py --handoff $(HANDOFF_DIR) --check $(HANDOFF_CHECK_DIR) \
+	  --def $(PNR_DIR)/6_final.def --technology $(PLATFORM)/KLayout/asap7.lyt --abstract $(VIEWS_DIR)/jaleo_me_abstract.lef \
+	  --out $(HANDOFF_CHECK_DIR)/cases \
+	  --model-command "env JME_PLATFORM=$(PLATFORM) JME_SDC=$(HANDOFF_DIR)/jaleo_me_func.sdc $(HANDOFF_MODEL)"
 
 # Layout picture of the routed design
 picture: final

@@ -1,0 +1,192 @@
+# Flat timing of the hand-off views in one mode at one corner
+
+set platform $::env(JME_PLATFORM)
+set handoff $::env(JME_HANDOFF)
+set corner $::env(JME_CORNER)
+set mode $::env(JME_MODE)
+set out $::env(JME_OUT)
+file mkdir $out
+set tag [string toupper $corner]
+set lib_dir $platform/lib/NLDM
+set stage_start [clock seconds]
+
+proc progress {message} {
+  puts "flat $::mode $::corner: $message at [expr {[clock seconds] - $::stage_start}] s"
+}
+proc json_string {text} {
+  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+}
+proc json_number {value} {
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    return null
+  }
+  return [format %.2f $value]
+}
+
+# Read the cell and SRAM libraries of the corner
+set cell_libs {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+foreach vt {LVT RVT SLVT} {
+  foreach {group release} $cell_libs {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
+  }
+}
+foreach macro {fakeram_256x128 fakeram7_64x256} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# Read the routed netlist, its parasitics and the constraints of the mode
+set sdc $handoff/jaleo_me_$mode.sdc
+read_verilog $handoff/jaleo_me.v
+link_design jaleo_me
+read_spef $handoff/jaleo_me_$corner.spef
+read_sdc $sdc
+progress "netlist, parasitics and constraints read"
+
+# List the instances without a timing view, and the loop registers
+# Only the taps and fillers, which have no pins, may be black boxes. The key
+# register of list L and partition P holds bits 21 * (5 * L + P) to
+# 21 * (5 * L + P) + 20 of the flattened best_key vector.
+set black_boxes [dict create]
+set loop_flops [dict create]
+foreach inst [get_cells *] {
+  if {[get_property $inst liberty_cell] in {"" NULL}} {
+    dict incr black_boxes [get_property $inst ref_name]
+  } elseif {[regexp {^u_best\.best_key\[([0-9]+)\]} [get_full_name $inst] -> bit]} {
+    dict lappend loop_flops [expr {$bit / 21}] $inst
+  }
+}
+set unexpected {}
+dict for {master count} $black_boxes {
+  if {![string match TAPCELL_* $master] && ![string match FILLER*_* $master]} {
+    lappend unexpected $master
+  }
+}
+progress "black boxes $black_boxes, [llength $unexpected] unexpected"
+
+# Check the constraints and time the design
+set check_text ""
+with_output_to_variable check_text {check_setup -verbose}
+set check_lines {}
+foreach line [split $check_text \n] {
+  if {[string trim $line] ne ""} {
+    lappend check_lines [string trim $line]
+  }
+}
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+progress [format "worst setup slack %.1f ps, hold %.1f ps, %d lines from check_setup" $setup $hold [llength $check_lines]]
+set name [expr {$mode eq "func" ? "flat_$corner" : "${mode}_$corner"}]
+report_checks -path_delay max -digits 1 > $out/${name}_setup.rpt
+report_checks -path_delay min -digits 1 > $out/${name}_hold.rpt
+
+# Measure the insertion delay of each clock
+# The registers and the SRAM clock pins are counted apart, each with its
+# early and late arrival.
+proc summary {values} {
+  set values [lsort -real $values]
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [format "\{\"count\": %d, \"min_ps\": %s, \"mean_ps\": %s, \"max_ps\": %s\}" [llength $values] \
+    [json_number [lindex $values 0]] [json_number [expr {[llength $values] ? $sum / [llength $values] : ""}]] \
+    [json_number [lindex $values end]]]
+}
+set clock_json {}
+foreach clock_name {clk reg_clk} {
+  foreach kind {register sram} {
+    set early($kind) {}
+    set late($kind) {}
+  }
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    set kind [expr {[string match fakeram* [get_property [$pin instance] ref_name]] ? "sram" : "register"}]
+    lappend early($kind) [get_property $pin arrival_min_rise]
+    lappend late($kind) [get_property $pin arrival_max_rise]
+  }
+  lappend clock_json [format "[json_string $clock_name]: \{\"register_early\": %s, \"register_late\": %s, \"sram_early\": %s, \"sram_late\": %s\}" \
+    [summary $early(register)] [summary $late(register)] [summary $early(sram)] [summary $late(sram)]]
+  progress "$clock_name: [llength $late(register)] register and [llength $late(sram)] SRAM clock pins"
+}
+
+# Time the loop registers at their data pins
+set loop_json {}
+foreach loop [lsort -integer [dict keys $loop_flops]] {
+  set flops [dict get $loop_flops $loop]
+  set setup ""
+  set hold ""
+  set flop_early {}
+  set flop_late {}
+  foreach inst $flops {
+    set pin [$inst find_pin D]
+    set slack [get_property $pin slack_max]
+    set setup [expr {$setup eq "" ? $slack : min($setup, $slack)}]
+    set slack [get_property $pin slack_min]
+    set hold [expr {$hold eq "" ? $slack : min($hold, $slack)}]
+    set clock_pin [$inst find_pin CLK]
+    lappend flop_early [get_property $clock_pin arrival_min_rise]
+    lappend flop_late [get_property $clock_pin arrival_max_rise]
+  }
+  lappend loop_json [format "\{\"list\": %d, \"part\": %d, \"flops\": %d, \"setup_slack_ps\": %s, \"hold_slack_ps\": %s, \"early\": %s, \"late\": %s\}" \
+    [expr {$loop / 5}] [expr {$loop % 5}] [llength $flops] [json_number $setup] [json_number $hold] \
+    [summary $flop_early] [summary $flop_late]]
+}
+progress "[llength $loop_json] loop registers timed"
+
+# Find the reference registers of the port budgets
+set file [open $sdc r]
+set references {}
+foreach {match clock pin} [regexp -all -inline {\-clock\s+(\w+)\s+-reference_pin\s+\[get_pins\s+\{([^\}]+)\}\]} [read $file]] {
+  set pin_object [get_pins $pin]
+  lappend references [format "\{\"clock\": %s, \"pin\": %s, \"early_ps\": %s, \"late_ps\": %s\}" [json_string $clock] \
+    [json_string $pin] [json_number [get_property $pin_object arrival_min_rise]] \
+    [json_number [get_property $pin_object arrival_max_rise]]]
+}
+close $file
+
+# Time the compared ports from their clock pin
+# Each port gets a delay of 0 from the edge at the clock pin, so its slack
+# is the port timing that the model must reproduce. The models hold the
+# functional mode alone.
+set compared {src_data clk in ref_data clk in rec_data clk in axil_wdata reg_clk in res_data clk out axil_rdata reg_clk out}
+if {$mode ne "func"} {
+  set compared {}
+}
+foreach {bus clock direction} $compared {
+  set ports [get_ports $bus\[*\]]
+  if {$direction eq "in"} {
+    set_input_delay 0 -clock $clock $ports
+  } else {
+    set_output_delay 0 -clock $clock $ports
+  }
+}
+set port_json {}
+foreach {bus clock direction} $compared {
+  foreach port [get_ports $bus\[*\]] {
+    lappend port_json [format "[json_string [get_full_name $port]]: \{\"bus\": %s, \"clock\": %s, \"direction\": %s, \"max_slack_ps\": %s, \"min_slack_ps\": %s\}" \
+      [json_string $bus] [json_string $clock] [json_string $direction] \
+      [json_number [get_property $port slack_max]] [json_number [get_property $port slack_min]]]
+  }
+}
+progress "[llength $port_json] ports timed"
+
+# Write the figures
+set file [open $out/$name.json w]
+puts $file "\{"
+puts $file "  \"corner\": [json_string $corner],"
+puts $file "  \"mode\": [json_string $mode],"
+puts $file "  \"netlist\": [json_string $handoff/jaleo_me.v],"
+puts $file "  \"parasitics\": [json_string $handoff/jaleo_me_$corner.spef],"
+puts $file "  \"constraints\": [json_string $sdc],"
+puts $file "  \"instances\": [llength [get_cells *]],"
+puts $file "  \"black_boxes\": \{[join [lmap {master count} $black_boxes {format "%s: %d" [json_string $master] $count}] {, }]\},"
+puts $file "  \"unexpected_black_boxes\": \[[join [lmap master $unexpected {json_string $master}] {, }]\],"
+puts $file "  \"check_setup\": \[[join [lmap line $check_lines {json_string $line}] {, }]\],"
+puts $file "  \"setup_slack_ps\": [json_number $setup],"
+puts $file "  \"hold_slack_ps\": [json_number $hold],"
+puts $file "  \"clocks\": \{[join $clock_json {, }]\},"
+puts $file "  \"references\": \[[join $references {, }]\],"
+puts $file "  \"loops\": \[\n    [join $loop_json ",\n    "]\n  \],"
+puts $file "  \"ports\": \{\n    [join $port_json ",\n    "]\n  \}"
+puts $file "\}"
+close $file
+progress "wrote $out/$name.json"
