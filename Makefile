@@ -139,19 +139,21 @@ handoff: gds views
 # mode at SS and FF, and then the timing model alone, and the port timing of
 # the model and the flat functional mode is compared. Two sessions of two
 # threads run at a time.
-HANDOFF_TIMING_INPUTS = $(HANDOFF_DIR)/SHA256SUMS flow/handoff_flat.tcl
+HANDOFF_TIMING_INPUTS = $(HANDOFF_DIR)/SHA256SUMS flow/handoff_flat.tcl scripts/icg_liberty.py
 HANDOFF_MODEL_INPUTS = $(HANDOFF_DIR)/SHA256SUMS flow/handoff_model.tcl
 handoff-check: handoff
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	python3 scripts/check_pins.py --def $(PNR_DIR)/6_final.def --lef $(HANDOFF_DIR)/jaleo_me.lef \
 	  --gds $(HANDOFF_DIR)/jaleo_me.gds --technology $(PLATFORM)/KLayout/asap7.lyt
+	@python3 scripts/icg_liberty.py --lib-dir $(PLATFORM)/lib/NLDM --out $(HANDOFF_CHECK_DIR)/liberty
 	@for mode in func shift; do \
 	  pids=""; \
 	  for corner in ss ff; do \
 	    name=$$( [ $$mode = func ] && echo flat_$$corner || echo $${mode}_$$corner ); \
 	    $(STAGE) $$name $(HANDOFF_CHECK_DIR)/$$name.stamp "$(HANDOFF_TIMING_INPUTS)" \
 	      "$(HANDOFF_CHECK_DIR)/$$name.json" "$$(sta -version)" -- \
-	      env JME_PLATFORM=$(PLATFORM) JME_HANDOFF=$(HANDOFF_DIR) JME_MODE=$$mode JME_CORNER=$$corner \
+	      env JME_PLATFORM=$(PLATFORM) JME_HANDOFF=$(HANDOFF_DIR) JME_SEQ_DIR=$(HANDOFF_CHECK_DIR)/liberty \
+	      JME_MODE=$$mode JME_CORNER=$$corner \
 	      JME_OUT=$(HANDOFF_CHECK_DIR) $(HANDOFF_FLAT) & pids="$$pids $$!"; \
 	  done; \
 	  failed=0; for pid in $$pids; do wait $$pid || failed=1; done; [ $$failed = 0 ] || exit 1; \

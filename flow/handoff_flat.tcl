@@ -24,10 +24,14 @@ proc json_number {value} {
 }
 
 # Read the cell and SRAM libraries of the corner
+# The sequential cells come from JME_SEQ_DIR, whose copies drop the condition
+# on the clock-gate arc that blocks the clock in the shift mode.
+set seq_dir $::env(JME_SEQ_DIR)
 set cell_libs {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
 foreach vt {LVT RVT SLVT} {
   foreach {group release} $cell_libs {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
+    set dir [expr {$group eq "SEQ" ? $seq_dir : $lib_dir}]
+    read_liberty $dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
   }
 }
 foreach macro {fakeram_256x128 fakeram7_64x256} {
@@ -112,22 +116,22 @@ foreach clock_name {clk reg_clk} {
 set loop_json {}
 foreach loop [lsort -integer [dict keys $loop_flops]] {
   set flops [dict get $loop_flops $loop]
-  set setup ""
-  set hold ""
+  set loop_setup ""
+  set loop_hold ""
   set flop_early {}
   set flop_late {}
   foreach inst $flops {
     set pin [$inst find_pin D]
     set slack [get_property $pin slack_max]
-    set setup [expr {$setup eq "" ? $slack : min($setup, $slack)}]
+    set loop_setup [expr {$loop_setup eq "" ? $slack : min($loop_setup, $slack)}]
     set slack [get_property $pin slack_min]
-    set hold [expr {$hold eq "" ? $slack : min($hold, $slack)}]
+    set loop_hold [expr {$loop_hold eq "" ? $slack : min($loop_hold, $slack)}]
     set clock_pin [$inst find_pin CLK]
     lappend flop_early [get_property $clock_pin arrival_min_rise]
     lappend flop_late [get_property $clock_pin arrival_max_rise]
   }
   lappend loop_json [format "\{\"list\": %d, \"part\": %d, \"flops\": %d, \"setup_slack_ps\": %s, \"hold_slack_ps\": %s, \"early\": %s, \"late\": %s\}" \
-    [expr {$loop / 5}] [expr {$loop % 5}] [llength $flops] [json_number $setup] [json_number $hold] \
+    [expr {$loop / 5}] [expr {$loop % 5}] [llength $flops] [json_number $loop_setup] [json_number $loop_hold] \
     [summary $flop_early] [summary $flop_late]]
 }
 progress "[llength $loop_json] loop registers timed"

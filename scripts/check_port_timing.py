@@ -59,8 +59,8 @@ def check_flat(flat):
     corner = f"{flat.get('mode', 'func')} {flat['corner'].upper()}"
     setup = number(flat.get("setup_slack_ps"))
     hold = number(flat.get("hold_slack_ps"))
-    report(setup is not None and hold is not None, f"flat timing {corner}",
-           f"worst setup slack {setup} ps, hold {hold} ps with {flat.get('constraints')}")
+    report(setup is not None and hold is not None and min(setup, hold) >= 0.0, f"flat timing {corner}",
+           f"worst setup slack {setup} ps, hold {hold} ps with {flat.get('constraints')} (no negative slack)")
     unexpected = flat.get("unexpected_black_boxes")
     report(unexpected == [], f"netlist {corner}",
            f"{flat.get('instances')} instances, black boxes only {', '.join(sorted(flat.get('black_boxes', {})))}"
@@ -68,7 +68,8 @@ def check_flat(flat):
     lines = flat.get("check_setup")
     extra = None if not isinstance(lines, list) else [line for line in lines if line not in RESET_FINDINGS]
     report(extra == [], f"check_setup {corner}",
-           "only the two reset pins, bounded by set_max_delay" if extra == [] else f"also {extra if extra else lines}")
+           "only the two reset pins, bounded by set_max_delay" if extra == []
+           else f"{len(extra)} more lines, such as {extra[:4]}" if extra else f"not listed: {lines}")
 
 
 def compare(flat, model):
