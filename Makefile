@@ -79,10 +79,13 @@ gds: final
 # registers of the port budgets filled in. The timing models are written in a
 # session of each corner, from the functional constraints without the port
 # driving cell, and the abstract and the netlists from the slow session.
-.PHONY: spef handoff-sdc handoff-check handoff-check-fails
+.PHONY: spef handoff-sdc handoff-check handoff-check-fails doc-pin-table doc-loop-report
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
 HELPER_SDC := /opt/signoff/sdc.tcl
+RUN ?=
+SIGNOFF_DIR ?=
+SIGNOFF_RUN ?=
 
 spef: final
 	@$(STAGE) spef $(VIEWS_DIR)/extract.stamp \
@@ -175,6 +178,18 @@ handoff-check-fails: handoff-check
 	  --def $(PNR_DIR)/6_final.def --technology $(PLATFORM)/KLayout/asap7.lyt --abstract $(VIEWS_DIR)/jaleo_me_abstract.lef \
 	  --out $(HANDOFF_CHECK_DIR)/cases \
 	  --model-command "env JME_PLATFORM=$(PLATFORM) JME_SDC=$(HANDOFF_DIR)/jaleo_me_func.sdc $(HANDOFF_MODEL)"
+
+# Pin table and loop report of the released layout, committed in doc/
+# RUN names the layout run, and SIGNOFF_DIR and SIGNOFF_RUN a sign-off run of
+# the same layout whose timing the loop report quotes.
+doc-pin-table: final
+	python3 scripts/pin_table.py --def $(PNR_DIR)/6_final.def --run $(RUN) --output doc/pin_table.rst
+
+doc-loop-report: report-layout handoff-check
+	python3 scripts/loop_report.py --ss $(LAYOUT_DIR)/layout_ss.json --ff $(LAYOUT_DIR)/layout_ff.json \
+	  --shift $(LAYOUT_DIR)/shift/layout_ss.json \
+	  --flat-ss $(HANDOFF_CHECK_DIR)/flat_ss.json --flat-ff $(HANDOFF_CHECK_DIR)/flat_ff.json \
+	  $(if $(SIGNOFF_DIR),--signoff $(SIGNOFF_DIR) --signoff-run $(SIGNOFF_RUN)) --run $(RUN) --output doc/loop_report.rst
 
 # Layout picture of the routed design
 picture: final
