@@ -358,4 +358,5 @@ signoff: handoff
 	echo "signoff: every own check passed; the verdict of the sign-off is its last line above"
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(SIM_DIR) $(EQUIV_DIR) $(BUILD)/equiv_final $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_DIR) $(BUILD)/handoff $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(SIM_DIR) $(EQUIV_DIR) $(BUILD)/equiv_final $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_DIR) $(BUILD)/handoff $(BUILD)/signoff \
+	  $(VIEWS_DIR) $(HANDOFF_CHECK_DIR)
