@@ -1,89 +1,238 @@
 Integration notes
 =================
 
-``jaleo_me`` is delivered as a flat ASAP7 hard macro with its GDS, LEF,
-Liberty timing models at SS and FF, the routed netlist, SPEF and the SDC of
-each mode. This page lists what the encoder pipe around it must provide.
-
-Clocks
-------
-
-``clk`` and ``reg_clk`` must come from one source, ``reg_clk`` divided by two
-and phase-aligned, so that every rising edge of ``reg_clk`` coincides with a
-rising edge of ``clk``. Paths between the two clocks inside the macro are
-ordinary single-cycle paths timed on that assumption.
-
-The skew between the ``clk`` and ``reg_clk`` pins, as built in the chip, must
-stay within 20 ps at every corner. The block's constraints add these 20 ps to
-the setup and hold uncertainty of every path between the two clocks, and
-hold is repaired against that. The Liberty model leaves out register-to-register
-paths inside the macro, so chip-level timing does not show a larger skew:
-check it when the chip's clock tree is built.
-
-Resets
-------
-
-``rst_n`` and ``reg_rst_n`` are asynchronous, active low, and are synchronized
-inside the macro with synchronous assertion and release. Each must be held low
-for at least eight cycles of its own clock, with the clock running. Transfers
-that complete between the pin falling and the reset taking effect inside are
-discarded; the neighbour is expected to be reset from the same source.
-
-Ports
------
-
-All five wide buses are on the south edge in the order written in the
-interface description (section South-edge pin order), which is the order of
-the neighbouring encoder pipe block. Every port is registered next to its pin.
-The timing budgets outside the macro are 300 ps for source, reconstruction and
-result ports, 370 ps for the reference fill, 330 ps for the predictor seeds,
-and 740 ps each way for AXI4-Lite, measured from the mean clock arrival at
-the port registers.
-
-Power
------
-
-The supply pins are the M9 straps of ``VDD`` and ``VSS``. The macro uses M1 to
-M7 for signals and M8 and M9 for its power mesh; the chip's grid must not route
-signals over it on M8 or M9 except on its own straps.
-
-Scan
-----
-
-There are 16 chains. Chains 0 to 14 are on ``clk`` and chain 15 on
-``reg_clk``. Shift at 200 MHz with ``scan_en`` high on both clocks.
-
-The two clock trees are built to one insertion delay. On the signed-off
-layout the mean arrival at the ``reg_clk`` registers is 8.3 ps later than at
-the ``clk`` registers at SS and 1.4 ps later at FF (run signoff4). The
-timing models carry each clock's own latency, so balance the pins from the
-models rather than assuming equal insertion.
+``jaleo_me`` is a flat ASAP7 hard macro of 326.70 x 163.35 um with 13 SRAM
+macros inside. It runs on two clocks, ``clk`` at 740.7 ps and ``reg_clk`` at
+1,481.4 ps, and has its signal pins on the south and west edges and its supply
+pins on M9. These notes give what you need to place, power, clock and time it
+in the chip. Figures name the run that made them: route15 is the released
+layout, signoff4 its whole sign-off, and handoff1 the read-back of its
+hand-off views (the run record "Hand-off views of route15").
 
 Hand-off views
 --------------
 
-``make handoff`` rebuilds the views from a clean checkout and collects them
-in ``build/handoff``:
+``make handoff`` builds every view from the repository into
+``build/handoff``, and ``make handoff-check`` reads each one back with the
+tool that consumes it.
 
-====================== ==========================================================
-file                   contents
-====================== ==========================================================
-``jaleo_me.gds``       merged layout: the routed design with the cell layouts;
-                       the SRAMs are empty cells, as the kit has no layout of
-                       them
-``jaleo_me.lef``       abstract with pins and obstructions on M1 to M9
-``jaleo_me_ss.lib``    timing model at SS, written in a session of its own
-``jaleo_me_ff.lib``    timing model at FF, written in a session of its own
-``jaleo_me.v``         routed netlist, with tap cells and without fillers
-``jaleo_me_ss.spef``   parasitics of the routed design
-``jaleo_me_ff.spef``   the same extraction, since the kit has one set of rules
-``jaleo_me_func.sdc``  functional constraints as the layout tool writes them
-``jaleo_me_shift.sdc`` scan shift constraints as written in the project
-====================== ==========================================================
+======================== ============================================================
+file                     contents
+======================== ============================================================
+``jaleo_me.gds``         merged and filled layout, as DRC and LVS signed it off; the
+                         SRAMs are empty cells, because the PDK has no layout of them
+``jaleo_me.lef``         abstract: outline, signal pins on M4 and M5, ``VDD`` and
+                         ``VSS`` as M9 straps, obstructions on M1 to M9
+``jaleo_me_ss.lib``      timing model of the functional mode at SS (0.63 V, 100 C)
+``jaleo_me_ff.lib``      timing model of the functional mode at FF (0.77 V, 0 C)
+``jaleo_me.v``           routed netlist with every instance, taps and fillers included
+``jaleo_me_sim.v``       routed netlist without taps and fillers, for simulation
+``jaleo_me_ss.spef``     the sign-off's extraction of the final layout; the PDK has one
+``jaleo_me_tt.spef``     set of RC rules, so the three files are one extraction under
+``jaleo_me_ff.spef``     the name of each corner that the sign-off times
+``jaleo_me_func.sdc``    functional constraints, stand-alone
+``jaleo_me_shift.sdc``   scan shift constraints, stand-alone
+``SHA256SUMS``           checksums of the files above
+======================== ============================================================
 
-The timing models are written from the functional constraints without the
-port driving cell, so that no driver delay is counted into their arcs. They
-leave out path exceptions with ``-through`` or ``-to``, which here is only the
-false path to ``scan_out``. The shift constraints call the sign-off tool's
-helper for the mean clock arrival at the port registers. Read the functional
-file if you do not have it.
+The pin positions are listed in the pin table, and the slack of the
+best-candidate registers in the loop report.
+
+Placement
+---------
+
+Place the block unrotated (R0), so that the south-edge pin order is the order
+that the neighbouring encoder pipe block expects (interface description,
+section South-edge pin order). The neighbour abuts the south edge. The clocks,
+resets, ``axil_*`` and ``scan_*`` ports lie on the west edge, and the north and
+east edges have no pins.
+
+The block keeps its own cells and rows 2.16 um inside its outline, and its rows
+end in tap cells, so it needs no placement halo of its own. Chip rows may end
+at the outline with their own end caps.
+
+The abstract obstructs M1 to M9 over the whole outline, so no chip signal may
+pass over the block on any metal layer. The obstruction is opened one routing
+track around each pin, so that the chip's router reaches a pin from outside the
+outline on its own layer (M5 on the south edge, M4 on the west edge). The
+block routes its signals on M2 to M7 and its power mesh on M8 and M9.
+
+Power
+-----
+
+The supply pins are 37 ``VDD`` and 38 ``VSS`` straps on M9, 0.4 um wide and
+running north to south from y = 2.12 um to 161.23 um. The two nets alternate
+every 4.32 um, so each has a pitch of 8.64 um. Connect the chip's grid to every
+strap, on M9 over the strap or from the pad layer through V9, and draw nothing
+else on M9 over the block.
+
+=============================================== ===================================
+figure (signoff4, workload at TT, 0.70 V)       value
+=============================================== ===================================
+power                                           170.0 mW, 106.3 mW of it in the
+                                                SRAMs, 1.75 mW leakage
+current of each supply net                      243 mA
+largest current through one strap               12.4 mA (``VDD``), 16.4 mA (``VSS``)
+static drop inside the block, fed at its straps 10.3 mV (1.47%) on ``VDD``,
+                                                12.3 mV (1.76%) on ``VSS``
+=============================================== ===================================
+
+The static drop of the chip's grid and the block's add up. With 3% of the
+supply for the whole path from the chip's source to the block's cells, the
+chip's grid may drop at most 1.53% (10.7 mV) on ``VDD`` and 1.24% (8.7 mV) on
+``VSS`` at the block's straps. The SRAM power rests on their typical-only
+views, so the current and the drop are estimates.
+
+Clocks
+------
+
+``clk`` and ``reg_clk`` must come from one source, with ``reg_clk`` divided by
+two and phase-aligned, so that every rising edge of ``reg_clk`` coincides with
+a rising edge of ``clk``. Paths between the two clocks inside the block are
+single-cycle paths timed on that assumption.
+
+The skew between the ``clk`` and ``reg_clk`` pins, as built in the chip, must
+stay within 20 ps at every corner. The block's constraints add these 20 ps to
+the setup and hold uncertainty of every path between the two clocks, and the
+block's hold was repaired against them. The timing models hold no
+register-to-register path, so chip-level timing cannot show a larger skew:
+check it when the chip's clock tree is built.
+
+Each tree has its own insertion delay from its pin to the register clock
+pins. The table gives the early and the late arrival, in ps, on the hand-off
+netlist and extraction (handoff1). The mean of the two is the mean clock
+arrival that the sign-off reports, and signoff4 gives the same figures to
+0.1 ps.
+
+====== =========== ========= ======================== ======================== ========
+corner tree        registers early: least, mean, most late: least, mean, most    mean
+====== =========== ========= ======================== ======================== ========
+SS     ``clk``     19,984    292.9, 302.0, 327.6      341.2, 353.4, 378.8      327.7
+SS     ``reg_clk`` 217       307.8, 311.9, 313.7      353.9, 360.2, 362.7      336.0
+FF     ``clk``     19,984    184.0, 191.5, 215.8      213.1, 222.7, 249.9      207.1
+FF     ``reg_clk`` 217       192.6, 194.2, 195.4      220.9, 222.9, 224.1      208.5
+====== =========== ========= ======================== ======================== ========
+
+The 13 SRAM clock pins are on ``clk`` and come earlier: 244.1 to 267.7 ps
+early and 279.8 to 306.9 ps late at SS, 155.3 to 165.5 ps early and 177.4 to
+189.5 ps late at FF.
+
+Give the chip's tree builder the mean figures as the insertion delay behind
+each pin. The ``reg_clk`` tree is 8.3 ps longer at SS and 1.4 ps longer at FF,
+so balancing the registers behind the two pins skews the pins by that much,
+within the 20 ps. The timing models also carry minimum and maximum clock-tree
+arcs from each clock pin as the layout tool writes them. Balance with the
+table rather than with those arcs.
+
+Resets
+------
+
+Both resets are asynchronous and active low. Each enters a two-flop
+synchronizer in its own clock domain, so both edges take effect two to four
+edges of that clock after the pin changes. Drive each from any source: the pin
+is timed only to the first synchronizer stage, which it must reach within one
+period of its own clock (5,000 ps in the shift mode), and it has no hold check.
+The clock must run while the reset is low.
+
+============= =========== ===================== ===================================================
+reset         clock       minimum low           a reset of this domain alone
+============= =========== ===================== ===================================================
+``rst_n``     ``clk``     8 ``clk`` cycles      empties the queues, the pipeline, the result buffer
+                                                and the event counters; the first seed packet after
+                                                it starts block 0
+``reg_rst_n`` ``reg_clk`` 8 ``reg_clk`` cycles  returns the registers to their reset values; blocks
+                                                that already have a snapshot finish with it
+============= =========== ===================== ===================================================
+
+While a domain is in reset, its ready and valid outputs are low and no
+transfer takes place. The ready outputs rise no later than eight cycles of the
+domain's clock after the pin rises. Transfers completed between the pin
+falling and the reset taking effect are discarded, so reset the neighbour
+from the same source. The interface description gives the cycles around each
+reset.
+
+Timing
+------
+
+Time the block in the chip with the timing model of each corner. A model
+holds the functional mode: the setup and hold of every input against its
+clock pin, the clock-to-output delay of every output, the pin capacitances,
+the minimum period and pulse width of each clock, the outline area
+(53,366.4 um2) and the leakage (2.23 mW at SS and 1.72 mW at FF, 1.68 mW of
+each in the SRAMs' typical views). The models come from the routed design with
+the sign-off's extraction and carry the block's on-chip variation (5% on cells
+and nets, 10% on the SRAMs). Leave the block out of any derate that the chip
+sets on every cell, or the variation is counted twice.
+
+The models were read back and compared with the flat timing of the routed
+netlist at SS and FF (handoff1). For the input setup and hold of ``src_data``,
+``ref_data``, ``rec_data`` and ``axil_wdata`` and the clock-to-output delay of
+``res_data`` and ``axil_rdata``, the two agree within 1.1 ps, except on
+``axil_wdata``. The worst difference is 4.7 ps, on the hold of
+``axil_wdata[8]`` at FF, where the model is optimistic. That pin carries
+11.1 fF of routed net, which the model sees as one lumped load.
+
+The models leave out the following, which you must cover yourself:
+
+- The shift mode. See `Scan`_.
+- The false path to ``scan_out``. A model has clock-to-output arcs on
+  ``scan_out[15:0]``, but with ``scan_en`` low these outputs carry no data.
+  Set a false path through those pins in the chip's functional mode.
+- ``scan_en``, which has no arc. Hold it at 0 by case analysis in the
+  functional mode.
+- The paths inside the block, register to register and through the SRAMs.
+  The block's sign-off timed them flat: +23.1 ps setup at SS and +8.4 ps hold
+  at FF (signoff4), with the 20 ps of pin skew above.
+
+The block was closed against budgets outside it, counted from the mean clock
+arrival at its port registers: 300 ps for the source, reconstruction and
+result ports, 370 ps for the reference fill, 330 ps for the predictor seeds,
+740 ps each way for AXI4-Lite, and 100 ps for ``scan_in`` in the functional
+mode. The models give the real port timing, so the chip is timed against them
+and not against these budgets.
+
+To time the block flat, read ``jaleo_me.v`` with the SPEF of the corner and the
+SDC of the mode. The SDC files stand alone. Their port delays count from a
+reference register of each clock, named in the file, whose clock arrival is
+the nearest to the mean of its clock at both corners. Read back in OpenSTA,
+these files give the sign-off's worst slack of each mode and corner within
+0.6 ps (handoff1 against signoff4).
+
+Paths through the SRAMs rest on typical-only timing views, derated by 10%, so
+every figure through them is an estimate. The ports are registered, so the
+models' port timing does not pass through an SRAM.
+
+Scan
+----
+
+There are 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. They shift on
+the rising edges of their clock while ``scan_en`` is high, at 200 MHz
+(5,000 ps) on both clocks, which stay phase-aligned.
+
+============= =========== ======================= =================================
+chains        clock       flops in each (route15)  ports
+============= =========== ======================= =================================
+0 to 14       ``clk``     1,332 (chains 1, 5, 9    ``scan_in[0]`` to ``[14]``,
+                          and 13: 1,333)           ``scan_out[0]`` to ``[14]``
+15            ``reg_clk`` 217                      ``scan_in[15]``, ``scan_out[15]``
+============= =========== ======================= =================================
+
+The chains hold 20,201 flops. The scan ports lie on the west edge, from
+``scan_out[15]`` at y = 112.476 um up to ``scan_out[0]``, then ``scan_in[15]``
+up to ``scan_in[0]`` at y = 122.892 um, with ``scan_en`` just above them
+(pin table).
+
+The timing models do not hold the shift mode. Time it flat with
+``jaleo_me_shift.sdc``, the routed netlist and its SPEF, or give each scan
+port of the chip the block's shift budget: 1,000 ps outside the block for each
+``scan_in`` and each ``scan_out``, with no hold margin, counted from the mean
+clock arrival of the chain's clock in the table of `Clocks`_. ``scan_en`` is a
+constant in both modes, so neither times its changes: change it only while
+both clocks are stopped.
+
+The PDK's clock-gate cells state their falling clock arc under the condition
+``(ENA) + (!ENA * SE)``. Under the shift mode's case analysis OpenSTA then
+blocks the clock at every gate, and the registers behind it lose their clock.
+For flat timing of the shift mode in OpenSTA, read copies of the sequential
+Liberty without that condition, as the hand-off read-back does. The arc holds
+whenever the gate is open, so the copies change no delay.

@@ -288,3 +288,7 @@ pipe's neighbouring block uses, west to east:
    to ``[127]``
 
 The clocks, resets, ``axil_*`` and ``scan_*`` ports lie on the west edge.
+
+The pin table gives the edge, layer and position of every pin of the final
+layout. It is generated from the final DEF, so that the neighbour can abut
+without reading the LEF.
