@@ -51,11 +51,14 @@ there is no hierarchy to time across.
 | routed netlist against the RTL | equivalent | proved (`make equiv-final`) | route15 | 385f144 |
 
 Run names refer to `runs/runs.csv`; the records in `runs/` give the paths
-behind each figure. The loop report (`make check-layout`, written to
-`build/layout/loop_report.txt`) lists the fifteen best-candidate registers
-with their setup and hold slack at SS and FF, in the functional and the shift
-mode. No skew is scheduled on them: their clock arrives 2 to 4 ps before the
-mean at SS. `runs/signoff4.rst` holds an excerpt.
+behind each figure. The loop report (`doc/loop_report.rst`, from
+`make doc-loop-report`) lists the fifteen best-candidate registers with their
+setup and hold slack at SS and FF on the sign-off's extraction and on the
+flow's. No skew is scheduled on them: their clock arrives within 4 ps of the
+mean. The pin table (`doc/pin_table.rst`, from `make doc-pin-table`) gives
+every pin of the final layout, and the integration notes
+(`doc/integration.rst`) tell a chip team how to place, power, clock and time
+the block.
 
 ## RTL freeze
 
@@ -100,9 +103,15 @@ reason from a report, a review or a failing test.
   clock gate, derived from the kit's functions, because the kit's models let
   a whole chain shift in one edge in Verilator. The reset simulation drives
   idle inputs only.
-- The hand-off shift constraints source the sign-off tool's helper for the
-  mean clock arrival, and the timing models leave out the false path to
-  `scan_out`.
+- The timing models leave out the shift mode and the false path to
+  `scan_out`, which the integration notes hand to the chip. Their port timing
+  agrees with the flat timing within 4.7 ps at SS and FF (run handoff1), and
+  only after a finishing script derates their clock-to-output arcs, which the
+  layout tool writes at nominal delay. The abstract needs the same script to
+  cut its pins out of the obstructions.
+- The flat shift-mode timing in OpenSTA needs copies of the kit's
+  sequential Liberty without the condition on the clock gates' falling arc,
+  which otherwise blocks every gated clock.
 
 ## Building and testing
 
@@ -137,7 +146,9 @@ Other targets:
 | target | result |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, stage by stage, in `build/syn` and `build/pnr` |
-| `make gds`, `views`, `handoff` | merged GDS, abstract, SPEF and timing models; `build/handoff` |
+| `make gds`, `views`, `handoff` | merged GDS, the sign-off's extraction, stand-alone SDC, abstract, timing models and netlists; `build/handoff` |
+| `make handoff-check`, `handoff-check-fails` | read-back of the hand-off views against the final DEF and the flat timing, and the same on bad views |
+| `make doc-pin-table RUN=...`, `doc-loop-report RUN=...` | the pin table and the loop report in `doc/`, from the released layout |
 | `make bench`, `bench-verilator`, `bench-four-state` | the testbench runs on the RTL |
 | `make equiv`, `equiv-final` | equivalence of the synthesized and the routed netlist |
 | `make check-floorplan`, `check-layout`, `scan-sim`, `reset-sim` | the own checks |
