@@ -30,7 +30,9 @@ ROUTE_THREADS := 8
 PNR_ROUTE = laypnr -exit -no_splash -threads $(ROUTE_THREADS)
 CTS = env $(PNR_ENV) JME_DB=$(PNR_DIR)/2_place.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/cts.tcl
 ROUTE = env $(PNR_ENV) JME_DB=$(PNR_DIR)/3_cts.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/route.tcl
-FINAL = env $(PNR_ENV) JME_DB=$(PNR_DIR)/4_route.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/final.tcl
+CONGESTION = env $(PNR_ENV) JME_DB=$(PNR_DIR)/3_cts.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/congestion.tcl
+CLOCK_MATCH = env $(PNR_ENV) JME_DB=$(PNR_DIR)/4_route.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/clock_match.tcl
+FINAL = env $(PNR_ENV) JME_DB=$(PNR_DIR)/4_route.odb JME_CLOCK_SWAPS=$(PNR_DIR)/5_clock_swaps.txt JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/final.tcl
 
 # Timing views, one corner a session
 VIEWS_SS = env $(PNR_ENV) JME_SDC=$(PNR_DIR)/views_func.sdc JME_DB=$(PNR_DIR)/6_final.odb JME_CORNER=ss $(PNR) flow/views.tcl
