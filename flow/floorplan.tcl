@@ -63,8 +63,13 @@ if {[llength $ibc_banks] != 8 || [llength $window_srams] != 4 || [llength $queue
 # Macro band
 # The band sits on a strip of rows that holds the port registers. The macros'
 # pins lie on their west edge, so MY turns them east, and each pair faces its
-# pins into a shared channel while backs meet across two halos. The rows left
-# east of the band hold the result logic next to the res_ and rec_ pins.
+# pins into a shared channel while backs meet across two halos. The channels
+# are sized by the pins that face them: the window channel takes four SRAMs'
+# read and write data (2,048 pins), the queue channel one SRAM's (512) and each
+# IBC channel two banks' (512 on a taller edge). Over a macro M6 is the only
+# horizontal layer, so the stacked window SRAMs stand a gap of rows apart, which
+# lets window data cross the columns on M2 and M4 too. The rows left east of
+# the band hold the result logic next to the res_ and rec_ pins.
 # Positions and widths step by 0.432 um in x (sites and M5 tracks) and 2.16 um
 # in y (rows and M4 tracks), so every macro pin sits on a track.
 set halo 1.08
@@ -78,23 +83,26 @@ set ibc_width [snap_up 16.72 $x_step]
 set sram_width [snap_up 33.25 $x_step]
 set sram_height 46.8
 set band_bottom [expr {$core_bottom + $strip_height}]
-set upper_bottom [snap_up [expr {$band_bottom + $sram_height}] $y_step]
+set window_gap [expr {5 * $y_step}]
+set upper_bottom [snap_up [expr {$band_bottom + $sram_height + $window_gap}] $y_step]
 set back_gap [expr {2 * $halo}]
-set channel_width [snap_up 12.0 $x_step]
+set window_channel [expr {66 * $x_step}]
+set queue_channel [expr {37 * $x_step}]
+set ibc_channel [expr {20 * $x_step}]
 
 # West to east: window columns, source queue, then IBC pairs b and b+4
 set band {}
 lappend band [list [lindex $window_srams 0] MY $sram_width $band_bottom]
 lappend band [list [lindex $window_srams 1] MY $sram_width $upper_bottom]
-lappend band channel
+lappend band [list channel $window_channel window]
 lappend band [list [lindex $window_srams 2] R0 $sram_width $band_bottom]
 lappend band [list [lindex $window_srams 3] R0 $sram_width $upper_bottom]
-lappend band channel
+lappend band [list channel $queue_channel queue]
 lappend band [list [lindex $queue_srams 0] R0 $sram_width $band_bottom]
 foreach b {0 1 2 3} {
-  lappend band back
+  lappend band [list back $back_gap]
   lappend band [list [lindex $ibc_banks $b] MY $ibc_width $band_bottom]
-  lappend band channel
+  lappend band [list channel $ibc_channel ibc$b]
   lappend band [list [lindex $ibc_banks [expr {$b + 4}]] R0 $ibc_width $band_bottom]
 }
 
@@ -102,9 +110,14 @@ foreach b {0 1 2 3} {
 set x $core_left
 set column_x $x
 foreach item $band {
-  switch -- $item {
-    channel { set x [expr {$x + $channel_width}] }
-    back { set x [expr {$x + $back_gap}] }
+  lassign $item name
+  switch -- $name {
+    channel {
+      lassign $item name width label
+      set channel_centre($label) [expr {$x + $width / 2}]
+      set x [expr {$x + $width}]
+    }
+    back { set x [expr {$x + [lindex $item 1]}] }
     default {
       lassign $item name orient width y
       if {$y != $band_bottom} {
@@ -154,13 +167,17 @@ proc port_list {patterns} {
 }
 
 # South edge, west to east, in the neighbouring pipe's order
-set south_pins [port_list {
-  ref_valid ref_ready ref_last ref_addr[*] ref_data[*]
-  seed_valid seed_ready seed_last seed_data[*]
-  src_valid src_ready src_last src_data[*]
+# The order is fixed, the spacing is not: the fill pins sit under the window
+# channel and the source pins under the queue channel, so that their data rise
+# straight into the channels rather than running along the strip.
+set fill_pins [port_list {ref_valid ref_ready ref_last ref_addr[*] ref_data[*]}]
+set seed_pins [port_list {seed_valid seed_ready seed_last seed_data[*]}]
+set source_pins [port_list {src_valid src_ready src_last src_data[*]}]
+set result_pins [port_list {
   res_valid res_ready res_last res_issue res_data[*]
   rec_valid rec_ready rec_addr[*] rec_data[*]
 }]
+set south_pins [concat $fill_pins $seed_pins $source_pins $result_pins]
 
 # West edge, north to south, above the macro band
 set west_pins [port_list {
@@ -184,18 +201,35 @@ foreach port [get_ports *] {
   }
 }
 
-# Space the south pins evenly on M5 tracks
+# Place the south pins on M5 tracks
 set south_layer M5
 set south_track 0.048
 set south_offset 0.012
+set dense_step [expr {4 * $south_track}]
 set south_first [expr {$core_left + 1.0}]
 set south_last [expr {$core_right - 1.0}]
-set south_step [expr {floor(($south_last - $south_first) / ([llength $south_pins] - 1) / $south_track) * $south_track}]
-set x [expr {ceil(($south_first - $south_offset) / $south_track) * $south_track + $south_offset}]
-foreach name $south_pins {
-  place_pin -pin_name $name -layer $south_layer -location [list $x 0] -force_to_die_boundary
-  set x [expr {$x + $south_step}]
+proc on_track {x} {
+  return [expr {round(($x - $::south_offset) / $::south_track) * $::south_track + $::south_offset}]
 }
+proc place_south {names first step} {
+  set x [on_track $first]
+  foreach name $names {
+    place_pin -pin_name $name -layer $::south_layer -location [list $x 0] -force_to_die_boundary
+    set x [expr {$x + $step}]
+  }
+  return [expr {$x - $step}]
+}
+set fill_first [expr {$channel_centre(window) - ([llength $fill_pins] - 1) * $dense_step / 2}]
+set seed_end [place_south [concat $fill_pins $seed_pins] $fill_first $dense_step]
+set source_first [expr {$channel_centre(queue) - ([llength $source_pins] - 1) * $dense_step / 2}]
+if {$fill_first < $south_first || $source_first < $seed_end + $dense_step} {
+  error "the fill and source pins do not fit under their channels"
+}
+set source_end [place_south $source_pins $source_first $dense_step]
+set result_first [expr {$source_end + $dense_step}]
+set result_step [expr {floor(($south_last - $result_first) / ([llength $result_pins] - 1) / $south_track) * $south_track}]
+place_south $result_pins $result_first $result_step
+set south_step $result_step
 
 # West pins run on M4 tracks from the top of the core down to the band
 set west_layer M4
@@ -209,8 +243,8 @@ foreach name $west_pins {
   place_pin -pin_name $name -layer $west_layer -location [list 0 $y] -force_to_die_boundary
   set y [expr {$y - $west_step}]
 }
-puts [format "pins: %d south at %.3f um, %d west at %.3f um" \
-  [llength $south_pins] $south_step [llength $west_pins] $west_step]
+puts [format "pins: %d south, fill and source at %.3f um and results at %.3f um, %d west at %.3f um" \
+  [llength $south_pins] $dense_step $south_step [llength $west_pins] $west_step]
 
 # Swap in scan flops and build the power grid
 source [file join [file dirname [info script]] scan_swap.tcl]

@@ -3,9 +3,27 @@
 set start_db $::env(JME_DB)
 source [file join [file dirname [info script]] setup.tcl]
 
+# Keep the port strip for the port registers
+# Without a limit the placer packs the strip under the macros with logic that
+# joins the SRAM channels, and the strip's few horizontal tracks overflow. The
+# limit binds the global placer only, and is lifted after it, since the
+# legalizer takes the tap cells under it for misplaced cells.
+set block [ord::get_db_block]
+set band_bottom 1e12
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set band_bottom [expr {min($band_bottom, [lindex [$inst getLocation] 1])}]
+  }
+}
+set core [$block getCoreArea]
+set strip_density 40
+set strip [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $band_bottom]
+$strip setMaxDensity $strip_density
+
 # Place for timing
 set place_density 0.60
 global_placement -timing_driven -density $place_density
+odb::dbBlockage_destroy $strip
 
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -15,7 +15,9 @@ ASPECT_TOLERANCE = 0.002
 FROZEN_DIE_UM = (326.70, 163.35)
 FROZEN_CORE_UM = (322.38, 159.03)
 KEEPOUT_UM = 1.0
-CHANNEL_UM = (10.0, 16.0)
+# Channel widths of the mirrored pairs, sized by the pins that face them
+IBC_CHANNEL_UM = (8.0, 12.0)
+WINDOW_CHANNEL_UM = (24.0, 32.0)
 TOP_SIGNAL_LAYER = 7
 CORE_CHAINS = 15
 REGISTER_CHAIN = 15
@@ -305,14 +307,14 @@ def check_macros(design, masters):
 
     # Mirrored pairs facing a shared channel
     if len(ibc) == 8 and len(west) == 4:
-        pairs = [(ibc[b], ibc[b + 4]) for b in range(4)]
-        pairs.append((west[0], west[2]))
-        pairs.append((west[1], west[3]))
-        for west_macro, east_macro in pairs:
+        pairs = [(ibc[b], ibc[b + 4], IBC_CHANNEL_UM) for b in range(4)]
+        pairs.append((west[0], west[2], WINDOW_CHANNEL_UM))
+        pairs.append((west[1], west[3], WINDOW_CHANNEL_UM))
+        for west_macro, east_macro, limits in pairs:
             a = components[west_macro]
             b = components[east_macro]
             channel = instance_box(b, masters)[0] - instance_box(a, masters)[2]
-            ok = a["orient"] == "FN" and b["orient"] == "N" and CHANNEL_UM[0] <= channel <= CHANNEL_UM[1]
+            ok = a["orient"] == "FN" and b["orient"] == "N" and limits[0] <= channel <= limits[1]
             report(ok, "macro pair", f"{west_macro} {a['orient']} and {east_macro} {b['orient']} "
                    f"face a {channel:.2f} um channel")
 
