@@ -11,12 +11,13 @@ FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/p
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl
 ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl
+CLOCK_MATCH_SCRIPTS := flow/setup.tcl flow/clock_match.tcl
 FINAL_SCRIPTS := flow/setup.tcl flow/final.tcl
 VIEWS_SCRIPTS := flow/setup.tcl flow/views.tcl
 LAYOUT_SCRIPTS := flow/setup.tcl flow/report_layout.tcl
 LAYOUT_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/1_floorplan.def constraints/func.sdc constraints/shift.sdc $(LAYOUT_SCRIPTS)
 
-.PHONY: all synth floorplan place cts route final gds views handoff picture doc-picture bench bench-verilator bench-four-state equiv equiv-final \
+.PHONY: all synth floorplan place cts congestion route clock-match final gds views handoff picture doc-picture bench bench-verilator bench-four-state equiv equiv-final \
   check-floorplan check-floorplan-fails report-layout check-layout check-layout-fails \
   check-layout-exception-fails scan-sim scan-sim-fails reset-sim reset-sim-fails ci signoff-ci signoff clean build-folder
 
@@ -59,10 +60,25 @@ route: cts
 	  "$(PNR_DIR)/3_cts.odb constraints/func.sdc $(ROUTE_SCRIPTS)" \
 	  "$(PNR_DIR)/4_route.odb $(PNR_DIR)/4_route.def" "$(TOOL_VERSIONS)" -- $(ROUTE)
 
+# Congestion map at global route, to judge a placement before routing
+congestion: cts
+	@$(STAGE) congestion $(PNR_DIR)/congestion.stamp \
+	  "$(PNR_DIR)/3_cts.odb constraints/func.sdc flow/setup.tcl flow/congestion.tcl" \
+	  "$(PNR_DIR)/congestion.rpt" "$(TOOL_VERSIONS)" -- $(CONGESTION)
+	python3 scripts/congestion_map.py --def $(PNR_DIR)/3_cts.def --congestion $(PNR_DIR)/congestion.rpt \
+	  --lef $(PLATFORM)/lef/fakeram_256x128.lef --lef $(PLATFORM)/lef/fakeram7_64x256.lef \
+	  --png $(PNR_DIR)/congestion.png
+
+# Match the reg_clk tree to the clk tree on the extracted routes
+clock-match: route
+	@$(STAGE) clock-match $(PNR_DIR)/5_clock.stamp \
+	  "$(PNR_DIR)/4_route.odb constraints/func.sdc $(CLOCK_MATCH_SCRIPTS)" \
+	  "$(PNR_DIR)/5_clock_swaps.txt $(PNR_DIR)/5_clock.rpt" "$(TOOL_VERSIONS)" -- $(CLOCK_MATCH)
+
 # Fill, final layout, netlist and constraints
-final: route
+final: clock-match
 	@$(STAGE) final $(PNR_DIR)/6_final.stamp \
-	  "$(PNR_DIR)/4_route.odb constraints/func.sdc $(FINAL_SCRIPTS)" \
+	  "$(PNR_DIR)/4_route.odb $(PNR_DIR)/5_clock_swaps.txt constraints/func.sdc $(FINAL_SCRIPTS)" \
 	  "$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/jaleo_me_func.sdc" \
 	  "$(TOOL_VERSIONS)" -- $(FINAL)
 

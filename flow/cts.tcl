@@ -63,24 +63,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
 estimate_parasitics -placement
 puts "cts: trees built at [elapsed] s"
 
-# Find the arrival statistics of the register clock pins of one clock
-proc register_arrivals {clock property} {
-  set values {}
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    if {[string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
-      continue
-    }
-    lappend values [get_property $pin $property]
-  }
-  set values [lsort -real $values]
-  set sum 0.0
-  foreach value $values {
-    set sum [expr {$sum + $value}]
-  }
-  set mean [expr {$sum / [llength $values]}]
-  return [list [llength $values] [lindex $values 0] $mean [lindex $values end]]
-}
-
 # Find the nets of an ungated, buffered branch of clk
 # A tap below a clock gate would stop the SRAM clock with the gate.
 proc driver_iterm {net} {

@@ -9,6 +9,19 @@ if {[info exists ::env(JME_THREADS)]} {
 set block [ord::get_db_block]
 set stage_start [clock seconds]
 
+# Set the reg_clk delay chain to the flavours that the clock match chose
+set file [open $::env(JME_CLOCK_SWAPS) r]
+foreach line [split [string trim [read $file]] "\n"] {
+  lassign $line name suffix
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no chain buffer $name in the routed design"
+  }
+  swap_flavour $inst $suffix
+  puts "final: $name is [[$inst getMaster] getName]"
+}
+close $file
+
 # Write the netlist before the fillers, which have no pins
 write_verilog $build/6_final.v
 
@@ -26,6 +39,7 @@ write_sdc -digits 3 $build/jaleo_me_func.sdc
 puts "final: layout written at [expr {[clock seconds] - $stage_start}] s"
 
 # Time the extracted routes at both corners
+set_cut_resistance
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set timing_report $build/6_final_timing.rpt
 file delete -force $timing_report

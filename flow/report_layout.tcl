@@ -183,6 +183,7 @@ set start_taps_pct [expr {100.0 * ([dict get $start_area cell] + [dict get $star
 progress [format "utilisation %.2f%% at the start, %.2f%% final" $start_pct $final_pct]
 
 # Time the extracted routes
+set_cut_resistance
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 progress "parasitics extracted"
 

@@ -78,3 +78,39 @@ proc repair_design_all {} {
   repair_design
   set_case_analysis 0 [get_ports scan_en]
 }
+
+# Find the arrival statistics of the register clock pins of one clock
+proc register_arrivals {clock property} {
+  set values {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
+      continue
+    }
+    lappend values [get_property $pin $property]
+  }
+  set values [lsort -real $values]
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  set mean [expr {$sum / [llength $values]}]
+  return [list [llength $values] [lindex $values 0] $mean [lindex $values end]]
+}
+
+# Give the cut layers the platform's via resistance, in ohms, before extraction
+# The technology LEF gives the cuts none, so without this every via of an
+# extracted net counts as a short.
+proc set_cut_resistance {} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
+# Swap a cell to another threshold-voltage flavour of the same footprint
+proc swap_flavour {inst suffix} {
+  set name [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] "_ASAP7_75t_$suffix"]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $name]
+  $inst setDoNotTouch $held
+}

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set corner $::env(JME_CORNER)
 
 # Extract the routes and write the parasitics
+set_cut_resistance
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/jaleo_me_$corner.spef
 read_spef $build/jaleo_me_$corner.spef
