@@ -225,31 +225,35 @@ reset-sim-fails: final
 
 # Checks of every landing
 # Every step runs even when an earlier one fails, so one log shows them all.
-# The layout checks of the sign-off run on the routed design in the
-# background, beside the checks of the sources, because their timing audit
-# is the longest step. A miss that signoff/pending lists leaves a check open
-# rather than failed.
-CI_SOURCE_CHECKS := lock,design,bench,goals,mutants,coverage
-CI_LAYOUT_CHECKS := constrained,sdc,macros,grid,routing,slack
+# The sign-off's checks of the sources start at once, beside the flow, and its
+# layout checks of the routed design (macros, power grid, routing, and the
+# outline goal with the bench figures that it bounds) beside the own checks.
+# The whole sign-off's timing audit takes about an hour, so CI times the
+# routed design with the flow's own extraction instead: the layout check fails
+# on negative slack that signoff/pending does not list, and the early
+# sign-off of the routed DEF on an unconstrained endpoint or a constraint that
+# matches nothing.
+CI_SOURCE_CHECKS := lock,design,bench,mutants,coverage
+CI_LAYOUT_CHECKS := bench,placement,goals,macros,grid,routing
 ci signoff-ci: build-folder
-	@failed=""; layout_pid=""; \
+	@failed=""; layout_pid=""; start=$$(date +%s); \
+	mkdir -p $(BUILD)/signoff; \
+	echo "ci: sign-off of the sources and the testbench, in the background"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_SOURCE_CHECKS) --out $(BUILD)/signoff/ci \
+	  > $(BUILD)/signoff/ci.log 2>&1 & sources_pid=$$!; \
 	echo "ci: flow through detailed routing and fill"; \
 	if $(MAKE) --no-print-directory final; then \
+	  echo "ci: flow done after $$(( $$(date +%s) - start )) s"; \
 	  echo "ci: sign-off layout checks of the routed design, in the background"; \
-	  mkdir -p $(BUILD)/signoff; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout \
 	    > $(BUILD)/signoff/layout.log 2>&1 & layout_pid=$$!; \
-	else \
-	  failed="$$failed flow"; \
-	fi; \
-	echo "ci: sign-off of the sources and the testbench"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_SOURCE_CHECKS) --out $(BUILD)/signoff/ci || failed="$$failed sources"; \
-	if [ -n "$$layout_pid" ]; then \
 	  echo "ci: early sign-off of the placed design"; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early || failed="$$failed early"; \
+	  echo "ci: early sign-off of the routed design"; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PNR_DIR)/6_final.def --out $(BUILD)/signoff/early-final || failed="$$failed early-final"; \
 	  echo "ci: floorplan and scan targets"; \
 	  $(MAKE) --no-print-directory check-floorplan || failed="$$failed floorplan"; \
-	  echo "ci: layout targets and loop report"; \
+	  echo "ci: layout targets, slack and loop report"; \
 	  $(MAKE) --no-print-directory check-layout || failed="$$failed check-layout"; \
 	  echo "ci: scan shift through every chain"; \
 	  $(MAKE) --no-print-directory scan-sim || failed="$$failed scan-sim"; \
@@ -257,17 +261,23 @@ ci signoff-ci: build-folder
 	  $(MAKE) --no-print-directory reset-sim || failed="$$failed reset-sim"; \
 	  echo "ci: equivalence of the routed netlist and the RTL"; \
 	  $(MAKE) --no-print-directory equiv-final || failed="$$failed equiv-final"; \
+	else \
+	  failed="$$failed flow"; \
 	fi; \
 	echo "ci: checks on bad inputs"; \
 	$(MAKE) --no-print-directory check-floorplan-fails || failed="$$failed floorplan-fails"; \
 	$(MAKE) --no-print-directory check-layout-fails || failed="$$failed layout-fails"; \
 	echo "ci: equivalence of the synthesized netlist and the RTL"; \
 	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
+	echo "ci: waiting for the sign-off of the sources"; \
+	wait $$sources_pid || failed="$$failed sources"; \
+	cat $(BUILD)/signoff/ci.log; \
 	if [ -n "$$layout_pid" ]; then \
 	  echo "ci: waiting for the sign-off layout checks"; \
 	  wait $$layout_pid || failed="$$failed layout"; \
 	  cat $(BUILD)/signoff/layout.log; \
 	fi; \
+	echo "ci: finished after $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "ci: FAILED:$$failed"; exit 1; fi; \
 	echo "ci: every step passed"
 

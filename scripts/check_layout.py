@@ -101,6 +101,31 @@ def check_clocks(layout):
            f"difference {show(difference, ' ps')} (within {CLOCK_DIFFERENCE_PS:.0f} ps)")
 
 
+def slack_pending(path):
+    """Return the pending rows that leave negative slack open."""
+    try:
+        with open(path) as source:
+            rows = [line.split()[0] for line in source if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        report(False, "pending list", f"cannot read {path}: {error}")
+        return []
+    return [row for row in rows if row.startswith(("jaleo_me:slack", "jaleo_me:*"))]
+
+
+def check_slack(layout, mode, pending):
+    corner = layout.get("corner", "?").upper()
+    checks = [("setup", "design_setup_slack_ps")] if corner == "SS" else []
+    checks += [("hold", "design_hold_slack_ps")] if corner == "FF" or mode == "shift" else []
+    for kind, key in checks:
+        slack = layout.get(key)
+        name = f"design {kind} {corner}" + (" shift" if mode == "shift" else "")
+        if isinstance(slack, (int, float)) and slack < 0 and pending:
+            print(f"OPEN {name}: worst slack {show(slack, ' ps')}, listed as {pending[0]}", flush=True)
+            continue
+        ok = isinstance(slack, (int, float)) and not math.isnan(slack) and slack >= 0
+        report(ok, name, f"worst slack {show(slack, ' ps')} on the flow's extraction")
+
+
 def check_loops(ss, ff):
     period = figure(ss, "period_ps")
     for layout in (ss, ff):
@@ -283,6 +308,7 @@ def main():
     parser.add_argument("--ff", required=True, help="layout figures at FF")
     parser.add_argument("--shift", help="layout figures at SS in the shift mode")
     parser.add_argument("--loop-report", help="text loop report to write")
+    parser.add_argument("--pending", default="signoff/pending", help="open items of the sign-off")
     args = parser.parse_args()
 
     print(f"reading {args.ss} and {args.ff}", flush=True)
@@ -293,6 +319,9 @@ def main():
         return 1
 
     check_same_layout(ss, ff)
+    pending = slack_pending(args.pending)
+    check_slack(ss, "func", pending)
+    check_slack(ff, "func", pending)
     check_cells(ss)
     check_hold_buffers(ss)
     check_utilisation(ss)
@@ -308,6 +337,7 @@ def main():
         same = shift.get("database") == ss.get("database") and \
             figure(shift, "cells", "total") == figure(ss, "cells", "total")
         report(same, "report shift", f"shift mode of {shift.get('database')}")
+        check_slack(shift, "shift", pending)
         check_shift_loops(shift)
         sessions.append(shift)
     check_constraint_files(sessions)

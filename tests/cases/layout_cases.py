@@ -122,6 +122,18 @@ def shift_exception(ss, ff):
         report["constraint_files"][1]["exceptions"] = ["shift.sdc:40: set_false_path -to [get_ports {res_data[*]}]"]
 
 
+def negative_design_setup(ss, ff):
+    ss["design_setup_slack_ps"] = -2.5
+
+
+def negative_design_hold(ss, ff):
+    ff["design_hold_slack_ps"] = -0.8
+
+
+def missing_design_slack(ss, ff):
+    del ss["design_setup_slack_ps"]
+
+
 def missing_final_utilisation(ss, ff):
     for report in (ss, ff):
         del report["utilisation"]["final_pct"]
@@ -139,6 +151,9 @@ CASES = [
     ("starting_utilisation_63", starting_utilisation, ["starting utilisation"]),
     ("shift_mode_exception", shift_exception, ["exceptions of every mode"]),
     ("missing_final_utilisation", missing_final_utilisation, ["final utilisation"]),
+    ("negative_design_setup", negative_design_setup, ["design setup SS"]),
+    ("negative_design_hold", negative_design_hold, ["design hold FF"]),
+    ("missing_design_slack", missing_design_slack, ["design setup SS"]),
 ]
 
 
