@@ -47,6 +47,12 @@ LAYOUT_SHIFT = env $(LAYOUT_ENV) JME_SDC=constraints/shift.sdc JME_OUT=$(LAYOUT_
 LAYOUT_EXCEPTION_FF = env $(LAYOUT_ENV) JME_SDC=tests/cases/loop_false_path.sdc JME_OUT=$(LAYOUT_DIR)/exception \
   JME_CORNER=ff $(PNR) flow/report_layout.tcl
 
+# Clock trees and crossings on the sign-off's parasitics, one corner a session
+CLOCK_REPORT_SS = env $(LAYOUT_ENV) JME_SDC=constraints/func.sdc JME_OUT=$(LAYOUT_DIR) JME_CORNER=ss \
+  JME_SPEF=$(BUILD)/signoff/jaleo_me/parasitics/SS.spef $(PNR) flow/clock_report.tcl
+CLOCK_REPORT_FF = env $(LAYOUT_ENV) JME_SDC=constraints/func.sdc JME_OUT=$(LAYOUT_DIR) JME_CORNER=ff \
+  JME_SPEF=$(BUILD)/signoff/jaleo_me/parasitics/FF.spef $(PNR) flow/clock_report.tcl
+
 # Simulation
 SIM_DIR := $(BUILD)/bench
 BENCH = tools/bench.sh
