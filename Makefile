@@ -19,7 +19,7 @@ LAYOUT_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/1_floorplan.def constraints/fu
 
 .PHONY: all synth floorplan place cts congestion route clock-match final gds views handoff picture doc-picture bench bench-verilator bench-four-state equiv equiv-final \
   check-floorplan check-floorplan-fails report-layout check-layout check-layout-fails \
-  check-layout-exception-fails scan-sim scan-sim-fails reset-sim reset-sim-fails ci signoff-ci signoff clean build-folder
+  check-layout-exception-fails clock-report scan-sim scan-sim-fails reset-sim reset-sim-fails ci signoff-ci signoff clean build-folder
 
 all: place
 
@@ -198,6 +198,12 @@ check-layout-exception-fails: report-layout
 	  echo "check-layout-exception-fails: rejected, but not for the false path"; exit 1; \
 	fi
 
+# Clock trees and the paths between them on the sign-off's extraction
+clock-report: final
+	@$(CLOCK_REPORT_SS)
+	@$(CLOCK_REPORT_FF)
+	@cat $(LAYOUT_DIR)/clock_ss.txt $(LAYOUT_DIR)/clock_ff.txt
+
 # Scan shift through every chain of the final netlist
 scan-sim: final
 	@echo "scan-sim: every chain of $(PNR_DIR)/6_final.v"
@@ -236,7 +242,7 @@ reset-sim-fails: final
 CI_SOURCE_CHECKS := lock,design,bench,mutants,coverage
 CI_LAYOUT_CHECKS := bench,placement,goals,macros,grid,routing
 ci signoff-ci: build-folder
-	@failed=""; layout_pid=""; start=$$(date +%s); \
+	@failed=""; layout_pid=""; routed_pid=""; start=$$(date +%s); \
 	mkdir -p $(BUILD)/signoff; \
 	echo "ci: sign-off of the sources and the testbench, in the background"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_SOURCE_CHECKS) --out $(BUILD)/signoff/ci \
@@ -247,10 +253,11 @@ ci signoff-ci: build-folder
 	  echo "ci: sign-off layout checks of the routed design, in the background"; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout \
 	    > $(BUILD)/signoff/layout.log 2>&1 & layout_pid=$$!; \
+	  echo "ci: early sign-off of the routed design, in the background"; \
+	  signoff run $(SIGNOFF_CONFIG) -j 3 --early $(PNR_DIR)/6_final.def --out $(BUILD)/signoff/early-final \
+	    > $(BUILD)/signoff/early-final.log 2>&1 & routed_pid=$$!; \
 	  echo "ci: early sign-off of the placed design"; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early || failed="$$failed early"; \
-	  echo "ci: early sign-off of the routed design"; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PNR_DIR)/6_final.def --out $(BUILD)/signoff/early-final || failed="$$failed early-final"; \
 	  echo "ci: floorplan and scan targets"; \
 	  $(MAKE) --no-print-directory check-floorplan || failed="$$failed floorplan"; \
 	  echo "ci: layout targets, slack and loop report"; \
@@ -273,6 +280,9 @@ ci signoff-ci: build-folder
 	wait $$sources_pid || failed="$$failed sources"; \
 	cat $(BUILD)/signoff/ci.log; \
 	if [ -n "$$layout_pid" ]; then \
+	  echo "ci: waiting for the early sign-off of the routed design"; \
+	  wait $$routed_pid || failed="$$failed early-final"; \
+	  cat $(BUILD)/signoff/early-final.log; \
 	  echo "ci: waiting for the sign-off layout checks"; \
 	  wait $$layout_pid || failed="$$failed layout"; \
 	  cat $(BUILD)/signoff/layout.log; \
@@ -282,9 +292,13 @@ ci signoff-ci: build-folder
 	echo "ci: every step passed"
 
 # Whole sign-off and own checks, outside CI
+# SIGNOFF_FLAGS passes --release or --record to the sign-off.
+SIGNOFF_THREADS := 6
+SIGNOFF_FLAGS :=
 signoff: handoff
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory check-layout || failed="$$failed check-layout"; \
 	$(MAKE) --no-print-directory scan-sim || failed="$$failed scan-sim"; \

@@ -208,6 +208,7 @@ foreach iterm [$root_net getITerms] {
   }
 }
 lassign [[[lindex $root_loads 0] getInst] getLocation] chain_x chain_y
+# LVT buffers leave the clock match room to trim both ways, to SLVT and RVT.
 set chain_master BUFx2_ASAP7_75t_L
 set chain_length 0
 set chain_names {}
