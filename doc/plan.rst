@@ -293,6 +293,27 @@ Synthesized areas are before the scan flops are swapped in; placed cells
 exclude tap cells and macros. ``LANES`` is 12. The runs are recorded in the run
 record "Sizing of the lane count".
 
+The 76,863 placed cells of the sizing run were counted before port buffers,
+clock trees and hold repair. The complete flow places about 81,600 cells at
+12 lanes, which is the planned size (4.6% over the 78,000 of the statement of
+work, and 12 is the lowest lane count that the plan accepts). The cells come
+from these steps (run route18, counted by ``scripts/cell_breakdown.py`` in
+each stage's DEF):
+
+=================================================== ============
+step                                                cells
+=================================================== ============
+synthesis, 20,201 of them flops                     69,984
+scan swap (each flop replaced by its scan twin)     0
+synthesized cells removed or merged by the repairs  -949
+repair of slew, load and setup at placement and     7,108
+global route
+port buffers                                        869
+clock trees, SRAM clock taps and the reg_clk chain  844
+hold buffers                                        3,748
+placed, without taps, fillers and macros            81,604
+=================================================== ============
+
 Floorplan
 ---------
 
@@ -306,12 +327,31 @@ utilisation of 61.95% (61.84% with the netlist of run place12b). A margin of 2.1
 The macros lie in a band along the south edge, above a strip of rows 10.8 um
 high that holds the port registers. From west to east the band holds the
 four window SRAMs in two columns of two, the source queue SRAM, and the eight
-IBC banks as four mirrored pairs (banks b and b + 4), whose pins face a shared
-channel of 12.1 um that holds the write registers and the read registers. The
-lanes fill the north half of the die, with the reduction at the centre of the
-lane row. The five wide buses lie on the south edge in the order of the
-interface description, and the clocks, resets, ``axil_`` and ``scan_`` ports
-on the west edge.
+IBC banks as four mirrored pairs (banks b and b + 4). Each pair faces its pins
+into a shared channel, which is sized by the pins that face it:
+
+============================ ======== ===================================================
+channel                      width    faced by
+============================ ======== ===================================================
+window (columns 0/1 and 2/3) 28.5 um  2,048 pins of four SRAMs, 1,042 of each column used
+queue                        16.0 um  the queue SRAM's 512 data pins
+IBC pair                     8.6 um   two banks' 512 data pins on an 84 um edge
+============================ ======== ===================================================
+
+The stacked window SRAMs stand five rows (10.8 um) apart. Over a macro M6 is
+the only horizontal signal layer, so the gap lets window data cross the
+columns on M2 and M4 as well. During global placement the strip may be
+filled to 40% at most, which keeps the logic that joins the SRAM channels out
+of it. The lanes fill the north half of the die, with the reduction at the
+centre of the lane row.
+
+The five wide buses lie on the south edge in the order of the interface
+description. The fill pins (``ref_``) and the seed pins follow each other at
+0.192 um, centred under the window channel, and the source pins at 0.192 um
+under the queue channel, so that their data rise straight into the channels
+that they feed. The result and reconstruction pins share the rest of the edge
+evenly (0.720 um). The clocks, resets, ``axil_`` and ``scan_`` ports are on
+the west edge.
 
 The power grid has M1 and M2 rails and an M8 (horizontal) and M9 (vertical)
 mesh joined to the rails and to the SRAMs' M4 supply pins by via stacks. M3

@@ -17,3 +17,13 @@ route13,61e487c,12,detailed route,14.0,0.0,8.9,2368 tracks on 2274 edges over ad
 signoff2,61e487c,12,whole sign-off,19.2,,8.4,,0,13921,82353,2 items failed: SE slew 362 ps and reset pins in shift
 route14,d976c92,12,detailed route,6.0,0.0,8.9,1017 tracks on 911 edges over adjusted capacity (0 short of tracks),0,13846,82055,scan_en repaired; chain end on a loop register
 route15,385f144,12,detailed route,19.5,0.0,8.5,794 tracks on 728 edges over adjusted capacity (0 short of tracks),0,14006,83322,chain ends off the loop registers
+cong1,tree before f8e2e28,12,global route,0.4,,,603 tracks over adjusted capacity,not routed,,,fill and source pins under their channels
+cong2,tree before f8e2e28,12,global route,1.6,,,236 tracks over adjusted capacity,not routed,,,25% density limit on the port strip
+cong3,tree before f8e2e28,12,global route,4.2,,,180 tracks over adjusted capacity,not routed,,,five-row gap between stacked window SRAMs
+cong4,tree before f8e2e28,12,detailed route,11.0,0.0,8.4,103 tracks over adjusted capacity (0 short of tracks),0,,82232,28.5 um window channel and 8.6 um IBC channels
+cong5b,tree before f8e2e28,12,global route,12.6,,,512 tracks over adjusted capacity,not routed,,,35% limit on the window channel; rejected
+cong5,tree before f8e2e28,12,global route,2.0,,,90 tracks over adjusted capacity,not routed,,,strip limit at 40%
+route16,3fc77d4,12,detailed route,19.3,0.0,6.5,90 tracks on 75 edges over adjusted capacity (0 short of tracks),0,13960,81604,clock match trims 3 of 14 chain buffers to SLVT: +11.8 ps SS and -12.4 ps FF
+route17,tree before c675e47,12,detailed route,,,,91 tracks over adjusted capacity (0 short of tracks),0,,,SLVT delay chain of 17: +21.6 ps SS and +1.6 ps FF with no trim left; rejected
+cong6,tree before c675e47,12,global route,12.2,,,100 tracks over adjusted capacity,not routed,,,window column 2 moved 0.432 um east; rejected
+route18,c675e47,12,detailed route,19.3,0.0,6.5,90 tracks on 75 edges over adjusted capacity (0 short of tracks),0,13960,81604,same layout as route16
