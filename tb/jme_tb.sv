@@ -299,6 +299,7 @@ module jme_tb;
     `include "jme_tb_traffic.svh"
     `include "jme_tb_tests.svh"
     `include "jme_tb_tests2.svh"
+    `include "jme_tb_faults.svh"
 
     // take the lane count from INFO, so that the model scores the groups the engine has
     task automatic read_lanes();
@@ -344,9 +345,9 @@ module jme_tb;
         prefill_ibc();
       case (test_name)
         "workload":     test_workload();
-        "dr1_recon":    test_dr1_recon();
+        "dr1_recon":    begin test_dr1_recon(); test_deadline_race(); end
         "dr2_window":   test_dr2_window();
-        "dr3_ctu":      test_dr3_ctu();
+        "dr3_ctu":      begin test_dr3_ctu(); test_stale_ctu(); end
         "dr4_resets":   test_dr4_resets();
         "dr5_lists":    test_dr5_lists();
         "dr6_regs":     test_dr6_regs();
@@ -374,6 +375,7 @@ module jme_tb;
     bench.issue_edge();
     bench.result_edge();
     bench.reset_check_edge();
+    bench.reset_assert_edge();
     bench.watchdog_edge();
     edges_done = edges_done + 1;
   end
