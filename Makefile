@@ -18,7 +18,7 @@ LAYOUT_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/1_floorplan.def constraints/fu
 
 .PHONY: all synth floorplan place cts route final gds views handoff picture doc-picture bench bench-verilator bench-four-state equiv equiv-final \
   check-floorplan check-floorplan-fails report-layout check-layout check-layout-fails \
-  check-layout-exception-fails scan-sim scan-sim-fails reset-sim reset-sim-fails ci signoff-ci signoff clean build-folder
+  check-layout-exception-fails scan-sim scan-sim-fails reset-sim reset-sim-fails check-constraints reduce-sim ci signoff-ci signoff clean build-folder
 
 all: place
 
@@ -207,6 +207,15 @@ reset-sim-fails: final
 	@echo "reset-sim-fails: a copy of $(PNR_DIR)/6_final.v with one unknown control flop must fail"
 	@scripts/reset_sim_fails.sh $(PNR_DIR)/6_final.v $(RESET_DIR)/bad $(THREADS)
 
+# Clock periods, uncertainties and derates of both modes
+check-constraints:
+	@tclsh scripts/check_constraints.tcl func constraints/func.sdc
+	@tclsh scripts/check_constraints.tcl shift constraints/shift.sdc
+
+# Reduction on its own: saturated costs, masked lanes and equal keys
+reduce-sim: build-folder
+	@scripts/reduce_sim.sh $(BUILD)/reduce $(THREADS)
+
 # Checks of every landing
 # Every step runs even when an earlier one fails, so one log shows them all.
 # The layout checks of the sign-off run on the routed design in the
@@ -242,6 +251,9 @@ ci signoff-ci: build-folder
 	  echo "ci: equivalence of the routed netlist and the RTL"; \
 	  $(MAKE) --no-print-directory equiv-final || failed="$$failed equiv-final"; \
 	fi; \
+	echo "ci: constraints and the reduction testbench"; \
+	$(MAKE) --no-print-directory check-constraints || failed="$$failed constraints"; \
+	$(MAKE) --no-print-directory reduce-sim || failed="$$failed reduce-sim"; \
 	echo "ci: checks on bad inputs"; \
 	$(MAKE) --no-print-directory check-floorplan-fails || failed="$$failed floorplan-fails"; \
 	$(MAKE) --no-print-directory check-layout-fails || failed="$$failed layout-fails"; \
@@ -267,4 +279,4 @@ signoff: handoff
 	echo "signoff: every own check passed; the verdict of the sign-off is its last line above"
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(SIM_DIR) $(EQUIV_DIR) $(BUILD)/equiv_final $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_DIR) $(BUILD)/handoff $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(SIM_DIR) $(EQUIV_DIR) $(BUILD)/equiv_final $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_DIR) $(BUILD)/reduce $(BUILD)/handoff $(BUILD)/signoff
