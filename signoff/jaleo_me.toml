@@ -59,3 +59,72 @@ scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous register reset pin, sampled by the two-flop reset synchronizer on reg_clk"
+
+# Planted faults of the design review, one or more a case, each caught by the
+# bench run or own check that it names
+[[fault]]
+patch = "tests/faults/dr1_tile_frontier.patch"
+fails = "bench:run/test=dr1_recon"
+
+[[fault]]
+patch = "tests/faults/dr2_tv_before_fill.patch"
+fails = "bench:run/test=dr2_window"
+
+[[fault]]
+patch = "tests/faults/dr3_no_ctu_clear.patch"
+fails = "bench:run/test=dr3_ctu"
+
+[[fault]]
+patch = "tests/faults/dr4_gate_off_in_reset.patch"
+fails = "bench:run/test=dr4_resets"
+
+[[fault]]
+patch = "tests/faults/dr5_winners_kept.patch"
+fails = "bench:run/test=dr5_lists"
+
+[[fault]]
+patch = "tests/faults/dr5_later_tie.patch"
+fails = "bench:run/test=dr5_lists"
+
+[[fault]]
+patch = "tests/faults/dr5_no_result_credit.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/dr5_cost_wraps.patch"
+command = "make reduce-sim"
+says = "REDUCE FAIL"
+
+[[fault]]
+patch = "tests/faults/dr7_no_ocv_derate.patch"
+command = "make check-constraints"
+says = "check-constraints: FAIL late cell derate"
+
+[[fault]]
+patch = "tests/faults/r2_1_frontier_ignores_tag.patch"
+fails = "bench:run/test=dr3_ctu"
+
+[[fault]]
+patch = "tests/faults/r2_2_fill_ahead_of_snapshot.patch"
+fails = "bench:run/test=dr2_window"
+
+[[fault]]
+patch = "tests/faults/r2_3_async_reset_assert.patch"
+fails = "bench:run/test=dr4_resets"
+
+[[fault]]
+patch = "tests/faults/r2_4_empty_block_no_result.patch"
+fails = "bench:run/test=dr5_lists"
+
+[[fault]]
+patch = "tests/faults/r2_5_no_pin_skew.patch"
+command = "make check-constraints"
+says = "check-constraints: FAIL inter-clock"
+
+[[fault]]
+patch = "tests/faults/r2_6_late_visibility.patch"
+fails = "bench:run/test=dr1_recon"
+
+[[fault]]
+patch = "tests/faults/r2_6_deadline_write_late.patch"
+fails = "bench:run/test=dr1_recon"
