@@ -5,44 +5,45 @@ The plan was reviewed against the requirements before design work, in passes
 that each hunted one kind of fault (ordinary operation, limits and mode
 changes, budgets), and again later in a second reading of the plan. Each row
 is a fault that a concrete case showed, with the fix that the specification
-now carries and the bench run or flow run that covers it. Bench runs are named
-by their ``+test=`` argument.
+now carries, the bench run or flow run that covers it, and the faults planted
+to show that the cover works. Bench runs are named by their ``+test=``
+argument.
 
 First review
 ------------
 
-===== ======== ================================================= ================================================= ==========================
-id    severity failing case                                      fix                                               covered by
-===== ======== ================================================= ================================================= ==========================
-DR-1  high     The IBC valid bit was computed a group early, two The reconstructed term is taken at group issue    ``dr1_recon``
+===== ======== ================================================= ================================================= ========================== ================================
+id    severity failing case                                      fix                                               covered by                 planted fault
+===== ======== ================================================= ================================================= ========================== ================================
+DR-1  high     The IBC valid bit was computed a group early, two The reconstructed term is taken at group issue    ``dr1_recon``              ``dr1_tile_frontier``
                lanes a cycle, and per 16x16 tile. A sample       from a row frontier per word column, advanced
                became usable 17 to 30 cycles after its beat,     when the write lands in its bank. Rows of a
                and a fully written reference block across a      word column arrive in increasing order within a
                partly written tile stayed masked.                CTU row (interface rule).
-DR-2  high     Temporal reads used the same SRAMs every cycle,   Row-rotated window mapping, a four-entry fill     ``dr2_window``,
+DR-2  high     Temporal reads used the same SRAMs every cycle,   Row-rotated window mapping, a four-entry fill     ``dr2_window``,            ``dr2_tv_before_fill``
                so fills had no write slot; a block could score   buffer, one fill packet a block, TV and pair      ``workload``
                an unfilled window; untagged fills could          groups wait for their own packet, fills of later
                deadlock.                                         blocks wait only on earlier blocks' read areas,
                                                                  BV groups first.
-DR-3  high     The reconstructed map was cleared only at reset,  The frontier clears a CTU's eight columns when    ``dr3_ctu``
-               so at the third CTU of a row a BV hit columns     its first block's snapshot is taken, and all
+DR-3  high     The reconstructed map was cleared only at reset,  The frontier clears a CTU's eight columns when    ``dr3_ctu``                ``dr3_no_ctu_clear``
+               so at the third CTU of a row a BV hit columns     its first block's snapshot is taken, and all      (``stale_ctu``)
                still marked from two CTUs earlier.               sixteen at a new CTU row.
-DR-4  medium   A beat could be accepted and lost at reset, and   Ready outputs and ``res_valid`` are low from the  ``dr4_resets``
+DR-4  medium   A beat could be accepted and lost at reset, and   Ready outputs and ``res_valid`` are low from the  ``dr4_resets``             ``dr4_gate_off_in_reset``
                a clock gate that was off kept the register file  first edge of the synchronized reset; a domain's
                from being reset.                                 reset forces its clock gates on. Assertion is
                                                                  synchronized too (second review, case 3).
-DR-5  medium   Lists without a group in a block kept the         Key {invalid, cost}; all fifteen registers are    ``dr5_lists``,
-               previous block's winners; a masked lane tied a    copied and invalidated when the block's last      ``backpressure``
-               saturated cost; the last block before a pause was group result is registered; a two-block result
-               never reported; ``res_ready`` low overran the     buffer with issue held by credit.
+DR-5  medium   Lists without a group in a block kept the         Key {invalid, cost}; all fifteen registers are    ``dr5_lists``,             ``dr5_winners_kept``
+               previous block's winners; a masked lane tied a    copied and invalidated when the block's last      ``backpressure``           ``dr5_later_tie``
+               saturated cost; the last block before a pause was group result is registered; a two-block result    reduction testbench        ``dr5_no_result_credit``
+               never reported; ``res_ready`` low overran the     buffer with issue held by credit.                                            ``dr5_cost_wraps``
                result buffer.
 DR-6  low      Vector costs of a block's first group were        The snapshot is taken when the first group's      ``dr6_regs``
                computed before its snapshot, so a lambda write   preparation starts and travels with the block.
                just before a block mixed two lambdas.
-DR-7  medium   About 650 ps of logic a stage was planned; scan   Budget restated as 550 to 580 ps; one reduction   placement run record
-               flops, uncertainty and OCV leave 550 to 580 ps,   level a stage, the top level alone.
+DR-7  medium   About 650 ps of logic a stage was planned; scan   Budget restated as 550 to 580 ps; one reduction   placement run record       ``dr7_no_ocv_derate``
+               flops, uncertainty and OCV leave 550 to 580 ps,   level a stage, the top level alone.               constraints check
                and two reduction levels need more.
-DR-8  medium   Hold buffers at 2,424 SRAM inputs, scan shift and SRAM clock pins tapped early on the register   hold-buffer area script
+DR-8  medium   Hold buffers at 2,424 SRAM inputs, scan shift and SRAM clock pins tapped early on the register      hold-buffer area script    none (see below)
                the register clock could pass 7% of cell area.    tree, both trees to one insertion delay, chains   (after clock tree)
                                                                  stitched within clock clusters.
 DR-9  low      "Each bank is free every other cycle" is false    The write deadline allows a two-cycle wait.       ``dr9_banks``
@@ -51,30 +52,88 @@ DR-10 low      Status counters in the register domain missed or  Counters are ke
                merged one-cycle core events.                     timed paths through the register read data.
 DR-11 low      Power straps on M3 to M7, which the requirements  M1/M2 rails and an M8/M9 mesh joined by via       floorplan check, IR drop
                give to signals.                                  stacks; no straps on M3 to M7.                    run
-===== ======== ================================================= ================================================= ==========================
+===== ======== ================================================= ================================================= ========================== ================================
 
 Second review
 -------------
 
-===== ======== ================================================= ================================================= ==========================
-case  severity failing case                                      fix                                               covered by
-===== ======== ================================================= ================================================= ==========================
-R2-1  high     In a picture 15 CTUs wide, late beats of the old  A row tag in the seed packet and in              ``dr3_ctu``
+===== ======== ================================================= ================================================= ========================== ================================
+case  severity failing case                                      fix                                               covered by                 planted fault
+===== ======== ================================================= ================================================= ========================== ================================
+R2-1  high     In a picture 15 CTUs wide, late beats of the old  A row tag in the seed packet and in               ``dr3_ctu``                ``r2_1_frontier_ignores_tag``
                row's last CTU advance the frontier of the new    ``rec_addr[11]``; a beat with the other tag is    (``late_rec_old_row``)
                row's first CTU, which shares its word columns.   written but leaves the frontier alone.
-R2-2  high     A fill that runs ahead overwrites window words    A fill beat of packet k waits until every block   ``dr2_window``
+R2-2  high     A fill that runs ahead overwrites window words    A fill beat of packet k waits until every block   ``dr2_window``             ``r2_2_fill_ahead_of_snapshot``
                of a queued block that has no snapshot yet.       before k has its snapshot, then checks their      (``fill_ahead``)
                                                                  read areas.
-R2-3  medium   Asynchronous reset assertion reaches ready        Both edges of each reset are synchronized; every  ``dr4_resets``
+R2-3  medium   Asynchronous reset assertion reaches ready        Both edges of each reset are synchronized; every  ``dr4_resets``             ``r2_3_async_reset_assert``
                outputs and register bits at arbitrary times.     reset, enable and ready is a timed path from the
                                                                  synchronizer.
-R2-4  medium   A block with no groups never returns a result.    Such a block takes one empty group slot whose     ``dr5_lists``
+R2-4  medium   A block with no groups never returns a result.    Such a block takes one empty group slot whose     ``dr5_lists``              ``r2_4_empty_block_no_result``
                                                                  lanes are all invalid, and returns fifteen beats  (``empty_block``)
                                                                  with found clear.
-R2-5  medium   Skew between the ``clk`` and ``reg_clk`` pins     The integration notes allow 20 ps; the            timing sign-off
-               outside the macro fails hold on crossings.        constraints add it to the uncertainty of paths
+R2-5  medium   Skew between the ``clk`` and ``reg_clk`` pins     The integration notes allow 20 ps; the            timing sign-off            ``r2_5_no_pin_skew``
+               outside the macro fails hold on crossings.        constraints add it to the uncertainty of paths    constraints check
                                                                  between the two clocks.
-R2-6  medium   Results depend on group issue times that no port  The output ``res_issue`` marks every issue; the   ``dr1_recon``
-               shows, so the 7-cycle rule cannot be verified.    7-cycle rule is stated against it, with the
+R2-6  medium   Results depend on group issue times that no port  The output ``res_issue`` marks every issue; the   ``dr1_recon``              ``r2_6_late_visibility``
+               shows, so the 7-cycle rule cannot be verified.    7-cycle rule is stated against it, with the       (``deadline_race``)        ``r2_6_deadline_write_late``
                                                                  undecided window given.
-===== ======== ================================================= ================================================= ==========================
+===== ======== ================================================= ================================================= ========================== ================================
+
+Planted faults
+--------------
+
+Each planted fault is a patch in ``tests/faults`` of the same name, whose
+first lines say which case it breaks and what must catch it. The sign-off
+applies each patch to a copy of the project and requires the run or check
+that its ``[[fault]]`` entry in ``signoff/jaleo_me.toml`` names to fail there,
+where it passes without the patch. Most faults name a bench run. The two
+constraints faults are caught by ``make check-constraints``, which holds both
+modes' SDC to the timing budget of the specification, and ``dr5_cost_wraps``
+by ``make reduce-sim``. To try a fault by hand, apply it with ``patch -p1`` in
+a scratch copy and run what its header names. Run faults1 records the result
+of every fault.
+
+Three faults were missed by the bench as it stood, and the bench was
+sharpened until each was caught:
+
+- ``dr3_no_ctu_clear``: the block at (256,0) in ``dr3_ctu`` searches CTU 1
+  only, so no vector reached the columns written two CTUs earlier. The case
+  ``stale_ctu`` now starts CTU 2 of a row whose CTU 0 is fully written and
+  reads those columns beside the block.
+- ``r2_3_async_reset_assert``: no check looked at the edges right after the
+  pin falls. Assertion takes effect two to four edges after the pin changes,
+  so the bench now requires ``rec_ready`` to be still high at the first edge
+  after ``rst_n`` falls.
+- ``r2_6_deadline_write_late``: no run raced a beat that waits until its
+  write deadline against the group that reads it. The case ``deadline_race``
+  in ``dr1_recon`` sends a burst into the beat's bank pair first and puts the
+  group issue 7 edges after the beat in most trials.
+
+The cost saturation guards a sum that the ports never reach, because the
+specification bounds every cost at the ports under 700,000. No bench run can
+therefore see ``dr5_cost_wraps``. The reduction testbench drives
+``jme_reduce`` alone with sums past 2^20 - 1, with a masked lane ahead of a
+saturated valid lane (the tie of DR-5), with equal keys, and with random
+groups against the selection rule.
+
+DR-7 and R2-5 are planted in the constraints. The RTL side of DR-7, one
+reduction level a stage, shows only in the timing of a layout, which the
+setup slack of the sign-off covers. The pin skew of R2-5 lies outside the
+block, so the fault removes the uncertainty that models it.
+
+DR-8 has no planted fault. Its fix lies in the clock trees and the scan
+stitching, which only a layout run through clock tree synthesis builds, and
+every fault copy would have to repeat that run. It is covered by the
+hold-buffer share that ``make check-layout`` holds under 7% (2.63% on route15)
+and by the hold slack of the sign-off. ``make check-layout-fails`` shows the
+layout check rejecting a layout with 8% of its area in hold buffers.
+
+One variant of R2-6 is not caught. With the claim of a waiting write raised at
+age 3 instead of 2, a beat that waits until its deadline is written at edge
+t + 7 and counts only from t + 8. With it, every result of every run is
+still right. In ``deadline_race`` the group issues fall 4, 6 or 8 edges after
+the raced beat, never 7, because the claims and their stalls move with the
+variant, so ``dr1_recon`` fails only on the test's own check that some trial
+fell at exactly 7 edges. That is no catch of the fault, so the variant is not
+planted, and it stays listed as a weakness until a test shows it.

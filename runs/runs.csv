@@ -17,3 +17,4 @@ route13,61e487c,12,detailed route,14.0,0.0,8.9,2368 tracks on 2274 edges over ad
 signoff2,61e487c,12,whole sign-off,19.2,,8.4,,0,13921,82353,2 items failed: SE slew 362 ps and reset pins in shift
 route14,d976c92,12,detailed route,6.0,0.0,8.9,1017 tracks on 911 edges over adjusted capacity (0 short of tracks),0,13846,82055,scan_en repaired; chain end on a loop register
 route15,385f144,12,detailed route,19.5,0.0,8.5,794 tracks on 728 edges over adjusted capacity (0 short of tracks),0,14006,83322,chain ends off the loop registers
+faults1,14b1d31,12,faults check,,,,,,,,16 of 16 planted faults caught in 428 s

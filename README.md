@@ -103,6 +103,9 @@ reason from a report, a review or a failing test.
 - The hand-off shift constraints source the sign-off tool's helper for the
   mean clock arrival, and the timing models leave out the false path to
   `scan_out`.
+- A reconstruction write that claims its bank one cycle late, and so counts
+  only eight edges after its beat when it waits until its deadline, is caught
+  by no bench result (design review, section Planted faults).
 
 ## Building and testing
 
