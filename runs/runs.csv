@@ -27,3 +27,4 @@ route16,3fc77d4,12,detailed route,19.3,0.0,6.5,90 tracks on 75 edges over adjust
 route17,tree before c675e47,12,detailed route,,,,91 tracks over adjusted capacity (0 short of tracks),0,,,SLVT delay chain of 17: +21.6 ps SS and +1.6 ps FF with no trim left; rejected
 cong6,tree before c675e47,12,global route,12.2,,,100 tracks over adjusted capacity,not routed,,,window column 2 moved 0.432 um east; rejected
 route18,c675e47,12,detailed route,19.3,0.0,6.5,90 tracks on 75 edges over adjusted capacity (0 short of tracks),0,13960,81604,same layout as route16
+faults1,14b1d31,12,faults check,,,,,,,,16 of 16 planted faults caught in 428 s
