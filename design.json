@@ -66,7 +66,8 @@
       "+test=dr6_regs",
       "+test=dr9_banks",
       "+test=dr10_axil",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=claims"
     ]
   },
   "spec": "doc/plan.rst",

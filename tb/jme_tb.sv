@@ -299,6 +299,7 @@ module jme_tb;
     `include "jme_tb_traffic.svh"
     `include "jme_tb_tests.svh"
     `include "jme_tb_tests2.svh"
+    `include "jme_tb_tests3.svh"
 
     // take the lane count from INFO, so that the model scores the groups the engine has
     task automatic read_lanes();
@@ -353,6 +354,7 @@ module jme_tb;
         "dr9_banks":    test_dr9_banks();
         "dr10_axil":    test_dr10_axil();
         "backpressure": test_backpressure();
+        "claims":       test_claims();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
