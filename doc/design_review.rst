@@ -42,11 +42,11 @@ DR-6  low      Vector costs of a block's first group were        The snapshot is
 DR-7  medium   About 650 ps of logic a stage was planned; scan   Budget restated as 550 to 580 ps; one reduction   placement run record
                flops, uncertainty and OCV leave 550 to 580 ps,   level a stage, the top level alone.
                and two reduction levels need more.
-DR-8  medium   Hold buffers at 2,424 SRAM inputs, scan shift and SRAM clock pins tapped early on the register   hold-buffer area script
+DR-8  medium   Hold buffers at 2,424 SRAM inputs, scan shift and SRAM clock pins tapped early on the register      hold-buffer area script
                the register clock could pass 7% of cell area.    tree, both trees to one insertion delay, chains   (after clock tree)
                                                                  stitched within clock clusters.
-DR-9  low      "Each bank is free every other cycle" is false    The write deadline allows a two-cycle wait.       ``dr9_banks``
-               where a group boundary repeats a row parity.
+DR-9  low      "Each bank is free every other cycle" is false    The write deadline allows a two-cycle wait.       ``dr9_banks``,
+               where a group boundary repeats a row parity.                                                        ``claims``
 DR-10 low      Status counters in the register domain missed or  Counters are kept in the core domain and read as  ``dr10_axil``
                merged one-cycle core events.                     timed paths through the register read data.
 DR-11 low      Power straps on M3 to M7, which the requirements  M1/M2 rails and an M8/M9 mesh joined by via       floorplan check, IR drop
@@ -59,7 +59,7 @@ Second review
 ===== ======== ================================================= ================================================= ==========================
 case  severity failing case                                      fix                                               covered by
 ===== ======== ================================================= ================================================= ==========================
-R2-1  high     In a picture 15 CTUs wide, late beats of the old  A row tag in the seed packet and in              ``dr3_ctu``
+R2-1  high     In a picture 15 CTUs wide, late beats of the old  A row tag in the seed packet and in               ``dr3_ctu``
                row's last CTU advance the frontier of the new    ``rec_addr[11]``; a beat with the other tag is    (``late_rec_old_row``)
                row's first CTU, which shares its word columns.   written but leaves the frontier alone.
 R2-2  high     A fill that runs ahead overwrites window words    A fill beat of packet k waits until every block   ``dr2_window``
@@ -78,3 +78,97 @@ R2-6  medium   Results depend on group issue times that no port  The output ``re
                shows, so the 7-cycle rule cannot be verified.    7-cycle rule is stated against it, with the
                                                                  undecided window given.
 ===== ======== ================================================= ================================================= ==========================
+
+Surviving mutants
+-----------------
+
+Run signoff4 left five mutants of the sign-off's draw alive. The bench run
+``claims`` now fails on three of them. Each was applied by hand to a copy of
+the RTL, outside the repository, and the run failed in both simulators. The
+mutant check of run mutants5 confirms the three kills and leaves three
+survivors, for which no port and no state that the specification defines
+shows a difference in either mode. The names are those the sign-off prints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - mutant
+     - what shows it
+     - covered by
+   * - 93, ``rtl/jme_sad_lane.sv:99: u_bcast.g_region[1].g_lane[5].u_lane.write_bottom
+       stuck at 1 as the condition of 'if (write_bottom) begin', in the logic of
+       u_bcast.g_region[1].g_lane[5].u_lane.sum_br``
+     - A stalled row slot in rows 9 to 15 adds the slot's half-row sum, which pairs
+       one row's source with the previous row's reference, to the bottom-right sum
+       of lane 11. The run stalls row 9 of a group whose lane 11 copies the source
+       exactly, so the cost of partitions 0 and 4 must stay 0.
+     - ``claims``
+   * - 98, ``rtl/jme_fill.sv:194: bit 2 of 'rec_age_q[i] + 3'd1' stuck at 1, in the
+       logic of u_fill.rec_age_q (Yosys's $add, pin Y, bit 2 of 3)``
+     - The age of write-buffer entry 0 skips 1 to 3, so a beat that waits there never
+       claims its bank from the buffer and claims four edges late from the write
+       register. At
+       entry 0 neither read phase raises STALLS, and in the one-beat-a-cycle stream a
+       beat misses its deadline, the buffer overruns and later copies of the stream
+       find wrong samples.
+     - ``claims``
+   * - 103, ``rtl/jme_fill.sv:213: u_fill.pin_age_q[5] inverted (Yosys's $dff, pin Q,
+       bit 2 of 3)``
+     - A beat that enters the write register of bank pair 1 at age 1 reaches the claim
+       age four edges late, so the claim that the specification requires two edges
+       before the deadline is missing and STALLS does not rise in either read phase.
+       The write still lands in time, because no bank is read three cycles running,
+       so the test rests on STALLS alone.
+     - ``claims``
+   * - 16, ``rtl/jme_clock_gate.sv:9: u_bcast.g_region[0].u_gate.test_enable inverted
+       at pin SE of u_bcast.g_region[0].u_gate.icg``
+     - No port in either mode (argued below). The scan simulation of the netlist
+       shows it.
+     - ``make scan-sim``
+   * - 24, ``rtl/jme_reduce.sv:81: 'write_position == COUNT_BITS'(entry)' stuck at 1,
+       in the logic of u_reduce.queue_entry[2].load``
+     - No port in either mode (argued below).
+     - none
+   * - 90, ``rtl/jme_fill.sv:394: 'fill_used_q == 3'(i)' stuck at 1, in the logic of
+       u_fill.fill_in_stay``
+     - No port in either mode (argued below). Run signoff4 set it aside by the
+       sign-off's rule; in run mutants5 that rule's proof did not finish within its
+       time limit, so it counts as a survivor.
+     - none
+
+Mutant 16 turns the test enable of region 0's clock gate around. With
+``scan_en`` low the gate then passes every edge to the region's registers and
+lanes 0 to 5, and with ``scan_en`` high it follows its enable, as the real gate
+does with ``scan_en`` low. The extra edges only reload registers whose contents
+are used under a valid that keeps the gate open: the row and stage valids
+reload zeros, and the lane sums and the held quadrant sums load only under
+``write_top``, ``write_bottom`` and ``finish``, which are low whenever the gate
+is off. The RTL has no scan chains (``scan_out`` is tied low), so the only
+thing that shows the fault is a scan shift through the region's flops. With
+the same change made by hand to a copy of the routed netlist of route15,
+``scripts/scan_sim.sh`` fails chains 9 to 11, whose first differing flops lie
+in lanes 0 and 4 of region 0.
+
+Mutant 24 concerns entry 2, the tail of the reduction's metadata queue. The
+tail loads the incoming group at every edge of its clock, so the mutant only
+adds clock edges, in each cycle in which a group's metadata arrives. With a
+write position of 0 or 1, entry 2 holds no group after that edge, and the
+group that next fills it is loaded at its own edge. With a write position of
+3 the queue would overflow, and the real design would lose a group as well.
+That needs the metadata of a fourth group before the result of the first. The
+next group issues only after the last row of the current one, so a stall
+delays both alike. In every bench run without a core reset (a reset empties
+the queue) the fourth group's metadata arrived at least 12 edges after the
+first group's result, measured on a scratch copy of the RTL that printed the
+queue events. With ``scan_en`` high the real gate passes every edge, as the
+mutant's does.
+
+Mutant 90 loads the incoming fill beat into entry 3 of the fill buffer in
+every cycle without a write, whatever the buffer count. The count, the beat in
+the port register and the ready that is on its way to the pin never add up to
+more than four, because the ready is registered from that sum, so a beat
+arrives only while the count is 3 or less. At 3, entry 3 is the right place.
+Below 3, entry 3 holds no beat after that edge and becomes valid again only by
+the load at a count of 3. Entry 3 is read only by the shift into entry 2 at a
+write with a count of 4, when no beat can arrive.

@@ -17,3 +17,5 @@ route13,61e487c,12,detailed route,14.0,0.0,8.9,2368 tracks on 2274 edges over ad
 signoff2,61e487c,12,whole sign-off,19.2,,8.4,,0,13921,82353,2 items failed: SE slew 362 ps and reset pins in shift
 route14,d976c92,12,detailed route,6.0,0.0,8.9,1017 tracks on 911 edges over adjusted capacity (0 short of tracks),0,13846,82055,scan_en repaired; chain end on a loop register
 route15,385f144,12,detailed route,19.5,0.0,8.5,794 tracks on 728 edges over adjusted capacity (0 short of tracks),0,14006,83322,chain ends off the loop registers
+mutants5,8c2cc62,12,mutant check,,,,,,,,28 of 30 and 19 of 20 caught; 16 and 24 and 90 survive; claims run added
+bench5,8c2cc62,12,bench and coverage,,,,,,,,11 runs pass; 100% lines and 99.2% branches

@@ -33,8 +33,8 @@ there is no hierarchy to time across.
 | cycles a block (workload) | at most 690 | 688.0 | signoff4 | 385f144 |
 | cycles a group (workload) | at most 16.0 | 16.00 (one write-deadline stall in 2,107 groups in Verilator) | signoff4 | 385f144 |
 | groups a block (workload) | at least 43 | 43.0 | signoff4 | 385f144 |
-| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | signoff4 | 385f144 |
-| coverage | 90% of lines and branches | 100% and 99.2% | signoff4 | 385f144 |
+| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | mutants5 | 8c2cc62 |
+| coverage | 90% of lines and branches | 100% and 99.2% | bench5 | 8c2cc62 |
 | placed cells | about 78,000 | 83,322 and 13 SRAMs | signoff4 | 385f144 |
 | starting utilisation | 62% | 61.87% (final 64.80%) | route15 | 385f144 |
 | outline | 2:1, long edge south | die 326.70 x 163.35 um | route15 | 385f144 |
@@ -73,12 +73,30 @@ reason from a report, a review or a failing test.
 
 ## Known weaknesses
 
-- Five mutants survive the bench. Two of the general draw: an inverted test
-  enable on one clock gate of the broadcast (visible only in scan), and an
-  extra load of an empty entry of the reduction's metadata queue. Three of
-  the control draw: `write_bottom` stuck at 1 in lane 5 of region 1, bit 2 of
-  the reconstruction age counter stuck at 1, and bit 2 of the fill pin age
-  inverted. The scores stay above the bars, and none has a better test yet.
+- Three mutants survive the bench in run mutants5, and no port shows any of
+  them in either mode. The design review gives the full argument for each.
+  - `u_bcast.g_region[0].u_gate.test_enable inverted at pin SE of
+    u_bcast.g_region[0].u_gate.icg`: the gate then passes every edge with
+    `scan_en` low and gates as usual with it high, and the extra edges reload
+    only registers that are read under a valid that keeps the gate open. Only
+    a scan shift shows it, and the RTL has no chains. On a hand-edited copy
+    of the route15 netlist the scan simulation fails chains 9 to 11.
+  - `'write_position == COUNT_BITS'(entry)' stuck at 1, in the logic of
+    u_reduce.queue_entry[2].load`: the extra loads write the metadata queue's
+    tail only while it holds no group, or on an overflow that also breaks
+    the real design. In every bench run without a core reset the fourth
+    group's metadata arrived at least 12 edges after the first group's
+    result.
+  - `'fill_used_q == 3'(i)' stuck at 1, in the logic of u_fill.fill_in_stay`:
+    the extra loads write entry 3 of the fill buffer only while it holds no
+    beat. Run signoff4 set this mutant aside by the sign-off's rule. In run
+    mutants5 that rule's proof did not finish in its time limit, so it
+    survives.
+
+  The `claims` run kills the other three survivors of signoff4: `write_bottom`
+  stuck at 1 in lane 5 of region 1, bit 2 of the write-buffer age stuck at 1,
+  and bit 2 of the write register age inverted. The last one changes only
+  which cycles stall, so its test rests on the STALLS counter.
 - The workload's group figure includes one write-deadline stall in 2,107
   groups in Verilator (16.0005 cycles, printed as 16.00).
 - Global routing ends with 794 tracks over the adjusted capacity on 728
