@@ -28,3 +28,5 @@ route17,tree before c675e47,12,detailed route,,,,91 tracks over adjusted capacit
 cong6,tree before c675e47,12,global route,12.2,,,100 tracks over adjusted capacity,not routed,,,window column 2 moved 0.432 um east; rejected
 route18,c675e47,12,detailed route,19.3,0.0,6.5,90 tracks on 75 edges over adjusted capacity (0 short of tracks),0,13960,81604,same layout as route16
 faults1,14b1d31,12,faults check,,,,,,,,16 of 16 planted faults caught in 428 s
+mutants5,8c2cc62,12,mutant check,,,,,,,,28 of 30 and 19 of 20 caught; 16 and 24 and 90 survive; claims run added
+bench5,8c2cc62,12,bench and coverage,,,,,,,,11 runs pass; 100% lines and 99.2% branches
