@@ -11,14 +11,16 @@ FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/p
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl
 ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl
+CLOCK_MATCH_SCRIPTS := flow/setup.tcl flow/clock_match.tcl
 FINAL_SCRIPTS := flow/setup.tcl flow/final.tcl
 VIEWS_SCRIPTS := flow/setup.tcl flow/views.tcl
 LAYOUT_SCRIPTS := flow/setup.tcl flow/report_layout.tcl
 LAYOUT_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/1_floorplan.def constraints/func.sdc constraints/shift.sdc $(LAYOUT_SCRIPTS)
 
-.PHONY: all synth floorplan place cts route final gds views handoff picture doc-picture bench bench-verilator bench-four-state equiv equiv-final \
+.PHONY: all synth floorplan place cts congestion route clock-match final gds views handoff picture doc-picture bench bench-verilator bench-four-state equiv equiv-final \
   check-floorplan check-floorplan-fails report-layout check-layout check-layout-fails \
-  check-layout-exception-fails scan-sim scan-sim-fails reset-sim reset-sim-fails ci signoff-ci signoff clean build-folder
+  check-layout-exception-fails clock-report scan-sim scan-sim-fails reset-sim reset-sim-fails check-constraints reduce-sim \
+  ci signoff-ci signoff clean build-folder
 
 all: place
 
@@ -59,10 +61,25 @@ route: cts
 	  "$(PNR_DIR)/3_cts.odb constraints/func.sdc $(ROUTE_SCRIPTS)" \
 	  "$(PNR_DIR)/4_route.odb $(PNR_DIR)/4_route.def" "$(TOOL_VERSIONS)" -- $(ROUTE)
 
+# Congestion map at global route, to judge a placement before routing
+congestion: cts
+	@$(STAGE) congestion $(PNR_DIR)/congestion.stamp \
+	  "$(PNR_DIR)/3_cts.odb constraints/func.sdc flow/setup.tcl flow/congestion.tcl" \
+	  "$(PNR_DIR)/congestion.rpt" "$(TOOL_VERSIONS)" -- $(CONGESTION)
+	python3 scripts/congestion_map.py --def $(PNR_DIR)/3_cts.def --congestion $(PNR_DIR)/congestion.rpt \
+	  --lef $(PLATFORM)/lef/fakeram_256x128.lef --lef $(PLATFORM)/lef/fakeram7_64x256.lef \
+	  --png $(PNR_DIR)/congestion.png
+
+# Match the reg_clk tree to the clk tree on the extracted routes
+clock-match: route
+	@$(STAGE) clock-match $(PNR_DIR)/5_clock.stamp \
+	  "$(PNR_DIR)/4_route.odb constraints/func.sdc $(CLOCK_MATCH_SCRIPTS)" \
+	  "$(PNR_DIR)/5_clock_swaps.txt $(PNR_DIR)/5_clock.rpt" "$(TOOL_VERSIONS)" -- $(CLOCK_MATCH)
+
 # Fill, final layout, netlist and constraints
-final: route
+final: clock-match
 	@$(STAGE) final $(PNR_DIR)/6_final.stamp \
-	  "$(PNR_DIR)/4_route.odb constraints/func.sdc $(FINAL_SCRIPTS)" \
+	  "$(PNR_DIR)/4_route.odb $(PNR_DIR)/5_clock_swaps.txt constraints/func.sdc $(FINAL_SCRIPTS)" \
 	  "$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/jaleo_me_func.sdc" \
 	  "$(TOOL_VERSIONS)" -- $(FINAL)
 
@@ -273,6 +290,12 @@ check-layout-exception-fails: report-layout
 	  echo "check-layout-exception-fails: rejected, but not for the false path"; exit 1; \
 	fi
 
+# Clock trees and the paths between them on the sign-off's extraction
+clock-report: final
+	@$(CLOCK_REPORT_SS)
+	@$(CLOCK_REPORT_FF)
+	@cat $(LAYOUT_DIR)/clock_ss.txt $(LAYOUT_DIR)/clock_ff.txt
+
 # Scan shift through every chain of the final netlist
 scan-sim: final
 	@echo "scan-sim: every chain of $(PNR_DIR)/6_final.v"
@@ -298,33 +321,47 @@ reset-sim-fails: final
 	@echo "reset-sim-fails: a copy of $(PNR_DIR)/6_final.v with one unknown control flop must fail"
 	@scripts/reset_sim_fails.sh $(PNR_DIR)/6_final.v $(RESET_DIR)/bad $(THREADS)
 
+# Clock periods, uncertainties and derates of both modes
+check-constraints:
+	@tclsh scripts/check_constraints.tcl func constraints/func.sdc
+	@tclsh scripts/check_constraints.tcl shift constraints/shift.sdc
+
+# Reduction on its own: saturated costs, masked lanes and equal keys
+reduce-sim: build-folder
+	@scripts/reduce_sim.sh $(BUILD)/reduce $(THREADS)
+
 # Checks of every landing
 # Every step runs even when an earlier one fails, so one log shows them all.
-# The layout checks of the sign-off run on the routed design in the
-# background, beside the checks of the sources, because their timing audit
-# is the longest step. A miss that signoff/pending lists leaves a check open
-# rather than failed.
-CI_SOURCE_CHECKS := lock,design,bench,goals,mutants,coverage
-CI_LAYOUT_CHECKS := constrained,sdc,macros,grid,routing,slack
+# The sign-off's checks of the sources start at once, beside the flow, and its
+# layout checks of the routed design (macros, power grid, routing, and the
+# outline goal with the bench figures that it bounds) beside the own checks.
+# The whole sign-off's timing audit takes about an hour, so CI times the
+# routed design with the flow's own extraction instead: the layout check fails
+# on negative slack that signoff/pending does not list, and the early
+# sign-off of the routed DEF on an unconstrained endpoint or a constraint that
+# matches nothing.
+CI_SOURCE_CHECKS := lock,design,bench,mutants,coverage
+CI_LAYOUT_CHECKS := bench,placement,goals,macros,grid,routing
 ci signoff-ci: build-folder
-	@failed=""; layout_pid=""; \
+	@failed=""; layout_pid=""; routed_pid=""; start=$$(date +%s); \
+	mkdir -p $(BUILD)/signoff; \
+	echo "ci: sign-off of the sources and the testbench, in the background"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_SOURCE_CHECKS) --out $(BUILD)/signoff/ci \
+	  > $(BUILD)/signoff/ci.log 2>&1 & sources_pid=$$!; \
 	echo "ci: flow through detailed routing and fill"; \
 	if $(MAKE) --no-print-directory final; then \
+	  echo "ci: flow done after $$(( $$(date +%s) - start )) s"; \
 	  echo "ci: sign-off layout checks of the routed design, in the background"; \
-	  mkdir -p $(BUILD)/signoff; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout \
 	    > $(BUILD)/signoff/layout.log 2>&1 & layout_pid=$$!; \
-	else \
-	  failed="$$failed flow"; \
-	fi; \
-	echo "ci: sign-off of the sources and the testbench"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_SOURCE_CHECKS) --out $(BUILD)/signoff/ci || failed="$$failed sources"; \
-	if [ -n "$$layout_pid" ]; then \
+	  echo "ci: early sign-off of the routed design, in the background"; \
+	  signoff run $(SIGNOFF_CONFIG) -j 3 --early $(PNR_DIR)/6_final.def --out $(BUILD)/signoff/early-final \
+	    > $(BUILD)/signoff/early-final.log 2>&1 & routed_pid=$$!; \
 	  echo "ci: early sign-off of the placed design"; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early || failed="$$failed early"; \
 	  echo "ci: floorplan and scan targets"; \
 	  $(MAKE) --no-print-directory check-floorplan || failed="$$failed floorplan"; \
-	  echo "ci: layout targets and loop report"; \
+	  echo "ci: layout targets, slack and loop report"; \
 	  $(MAKE) --no-print-directory check-layout || failed="$$failed check-layout"; \
 	  echo "ci: scan shift through every chain"; \
 	  $(MAKE) --no-print-directory scan-sim || failed="$$failed scan-sim"; \
@@ -332,24 +369,40 @@ ci signoff-ci: build-folder
 	  $(MAKE) --no-print-directory reset-sim || failed="$$failed reset-sim"; \
 	  echo "ci: equivalence of the routed netlist and the RTL"; \
 	  $(MAKE) --no-print-directory equiv-final || failed="$$failed equiv-final"; \
+	else \
+	  failed="$$failed flow"; \
 	fi; \
+	echo "ci: constraints and the reduction testbench"; \
+	$(MAKE) --no-print-directory check-constraints || failed="$$failed constraints"; \
+	$(MAKE) --no-print-directory reduce-sim || failed="$$failed reduce-sim"; \
 	echo "ci: checks on bad inputs"; \
 	$(MAKE) --no-print-directory check-floorplan-fails || failed="$$failed floorplan-fails"; \
 	$(MAKE) --no-print-directory check-layout-fails || failed="$$failed layout-fails"; \
 	echo "ci: equivalence of the synthesized netlist and the RTL"; \
 	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
+	echo "ci: waiting for the sign-off of the sources"; \
+	wait $$sources_pid || failed="$$failed sources"; \
+	cat $(BUILD)/signoff/ci.log; \
 	if [ -n "$$layout_pid" ]; then \
+	  echo "ci: waiting for the early sign-off of the routed design"; \
+	  wait $$routed_pid || failed="$$failed early-final"; \
+	  cat $(BUILD)/signoff/early-final.log; \
 	  echo "ci: waiting for the sign-off layout checks"; \
 	  wait $$layout_pid || failed="$$failed layout"; \
 	  cat $(BUILD)/signoff/layout.log; \
 	fi; \
+	echo "ci: finished after $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "ci: FAILED:$$failed"; exit 1; fi; \
 	echo "ci: every step passed"
 
 # Whole sign-off and own checks, outside CI
+# SIGNOFF_FLAGS passes --release or --record to the sign-off.
+SIGNOFF_THREADS := 6
+SIGNOFF_FLAGS :=
 signoff: handoff
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory check-layout || failed="$$failed check-layout"; \
 	$(MAKE) --no-print-directory scan-sim || failed="$$failed scan-sim"; \
@@ -358,5 +411,5 @@ signoff: handoff
 	echo "signoff: every own check passed; the verdict of the sign-off is its last line above"
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(SIM_DIR) $(EQUIV_DIR) $(BUILD)/equiv_final $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_DIR) $(BUILD)/handoff $(BUILD)/signoff \
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(SIM_DIR) $(EQUIV_DIR) $(BUILD)/equiv_final $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_DIR) $(BUILD)/reduce $(BUILD)/handoff $(BUILD)/signoff \
 	  $(VIEWS_DIR) $(HANDOFF_CHECK_DIR)

@@ -30,7 +30,9 @@ ROUTE_THREADS := 8
 PNR_ROUTE = laypnr -exit -no_splash -threads $(ROUTE_THREADS)
 CTS = env $(PNR_ENV) JME_DB=$(PNR_DIR)/2_place.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/cts.tcl
 ROUTE = env $(PNR_ENV) JME_DB=$(PNR_DIR)/3_cts.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/route.tcl
-FINAL = env $(PNR_ENV) JME_DB=$(PNR_DIR)/4_route.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/final.tcl
+CONGESTION = env $(PNR_ENV) JME_DB=$(PNR_DIR)/3_cts.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/congestion.tcl
+CLOCK_MATCH = env $(PNR_ENV) JME_DB=$(PNR_DIR)/4_route.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/clock_match.tcl
+FINAL = env $(PNR_ENV) JME_DB=$(PNR_DIR)/4_route.odb JME_CLOCK_SWAPS=$(PNR_DIR)/5_clock_swaps.txt JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/final.tcl
 
 # Hand-off views
 # The parasitics are extracted by OpenROAD from the final DEF, as the
@@ -66,6 +68,12 @@ LAYOUT_FF = env $(LAYOUT_ENV) JME_SDC=constraints/func.sdc JME_OUT=$(LAYOUT_DIR)
 LAYOUT_SHIFT = env $(LAYOUT_ENV) JME_SDC=constraints/shift.sdc JME_OUT=$(LAYOUT_DIR)/shift JME_CORNER=ss $(PNR) flow/report_layout.tcl
 LAYOUT_EXCEPTION_FF = env $(LAYOUT_ENV) JME_SDC=tests/cases/loop_false_path.sdc JME_OUT=$(LAYOUT_DIR)/exception \
   JME_CORNER=ff $(PNR) flow/report_layout.tcl
+
+# Clock trees and crossings on the sign-off's parasitics, one corner a session
+CLOCK_REPORT_SS = env $(LAYOUT_ENV) JME_SDC=constraints/func.sdc JME_OUT=$(LAYOUT_DIR) JME_CORNER=ss \
+  JME_SPEF=$(BUILD)/signoff/jaleo_me/parasitics/SS.spef $(PNR) flow/clock_report.tcl
+CLOCK_REPORT_FF = env $(LAYOUT_ENV) JME_SDC=constraints/func.sdc JME_OUT=$(LAYOUT_DIR) JME_CORNER=ff \
+  JME_SPEF=$(BUILD)/signoff/jaleo_me/parasitics/FF.spef $(PNR) flow/clock_report.tcl
 
 # Simulation
 SIM_DIR := $(BUILD)/bench
