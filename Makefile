@@ -187,7 +187,8 @@ handoff-check: handoff
 	done
 	python3 scripts/check_port_timing.py --flat $(HANDOFF_CHECK_DIR)/flat_ss.json $(HANDOFF_CHECK_DIR)/flat_ff.json \
 	  --model $(HANDOFF_CHECK_DIR)/model_ss.json $(HANDOFF_CHECK_DIR)/model_ff.json \
-	  --shift $(HANDOFF_CHECK_DIR)/shift_ss.json $(HANDOFF_CHECK_DIR)/shift_ff.json
+	  --shift $(HANDOFF_CHECK_DIR)/shift_ss.json $(HANDOFF_CHECK_DIR)/shift_ff.json \
+	  --liberty $(HANDOFF_DIR)/jaleo_me_ss.lib $(HANDOFF_DIR)/jaleo_me_ff.lib
 
 # Show that the read-back rejects a moved pin and a changed arc
 handoff-check-fails: handoff-check

@@ -116,12 +116,17 @@ takes as one lumped capacitance on the driver. The check allows 5 ps.
 Bad views
 ---------
 
-``make handoff-check-fails`` rejects four bad views, each for its own fault::
+``make handoff-check-fails`` rejects five bad views, each for its own fault::
 
   FAIL LEF pin layers and positions: 1 pins differ, such as src_data[0]: LEF M5 (148.8 0) (148.824 0.084), DEF M5 (148.752 0) (148.776 0.084)
   FAIL GDS pin layers and positions: 1 pins differ, such as res_data[3]: GDS M5 (207.12 0) (207.144 0.084), DEF M5 (207.072 0) (207.096 0.084)
   FAIL LEF obstructions clear of pins: overlaps on M4, M5, M9
   FAIL src_data setup SS: worst difference -29.45 ps at src_data[5] (slack flat 767.70, model 738.25) over 128 ports, within 5 ps
+  FAIL port arcs build/handoff_check/cases/retyped_hold_ss.lib: 1 pins without their arcs, such as ref_data[7] (input) lacks hold_rising
+
+The check of each model's area, leakage and port arcs came after the run, so
+it and its bad case were run directly on the run's files, with the same
+command lines. Both models pass it: 882 pins, each with its arcs.
 
 Not checked
 -----------

@@ -4,6 +4,7 @@
 import argparse
 import json
 import math
+import re
 import sys
 
 # A model may differ from the flat timing of a port by this much. The model's
@@ -26,6 +27,14 @@ RESET_FINDINGS = {
     "u_core_reset.stage$_DFF_P_/D",
     "u_reg_reset.stage$_DFF_P_/D",
 }
+
+# Ports that have no arc of their own in the functional mode: the clocks, the
+# scan enable, which the mode holds at 0, and the four write-data bits that
+# every register drops.
+NO_ARCS = {"clk", "reg_clk", "scan_en", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"}
+# The reset pins are bounded by a path delay with no hold check, so their
+# models have a setup arc alone.
+SETUP_ONLY = {"rst_n", "reg_rst_n"}
 
 failures = []
 
@@ -70,6 +79,42 @@ def check_flat(flat):
     report(extra == [], f"check_setup {corner}",
            "only the two reset pins, bounded by set_max_delay" if extra == []
            else f"{len(extra)} more lines, such as {extra[:4]}" if extra else f"not listed: {lines}")
+
+
+def check_arcs(path):
+    """Check that the model has the area, the leakage and each port's arcs."""
+    try:
+        with open(path) as source:
+            text = source.read()
+    except OSError as error:
+        report(False, f"model {path}", f"cannot read it: {error}")
+        return
+    area = re.search(r"^\s*area\s*:\s*([0-9.]+)\s*;", text, re.MULTILINE)
+    leakage = re.search(r"^\s*cell_leakage_power\s*:\s*([0-9.eE+-]+)\s*;", text, re.MULTILINE)
+    report(bool(area) and bool(leakage) and float(area.group(1)) > 0 and float(leakage.group(1)) > 0,
+           f"area and leakage {path}", f"area {area.group(1) if area else 'missing'}, "
+           f"leakage {leakage.group(1) if leakage else 'missing'}")
+
+    # Collect the timing types of each pin group
+    pins = {}
+    for match in re.finditer(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text, re.MULTILINE):
+        end = text.find("\n    pin(", match.end())
+        body = text[match.end():end if end > 0 else len(text)]
+        direction = re.search(r"direction\s*:\s*(\w+)", body)
+        pins[match.group(1)] = (direction.group(1) if direction else "", set(re.findall(r"timing_type\s*:\s*(\w+)", body)))
+    problems = []
+    for name, (direction, kinds) in sorted(pins.items()):
+        if name in NO_ARCS:
+            expected = set()
+        elif direction == "input":
+            expected = {"setup_rising"} if name in SETUP_ONLY else {"setup_rising", "hold_rising"}
+        else:
+            expected = {"rising_edge"}
+        if not expected <= kinds:
+            problems.append(f"{name} ({direction}) lacks {', '.join(sorted(expected - kinds))}")
+    report(len(pins) > 0 and not problems, f"port arcs {path}",
+           f"{len(pins)} pins, each with its arcs" if not problems
+           else f"{len(problems)} pins without their arcs, such as {problems[0]}")
 
 
 def compare(flat, model):
@@ -127,6 +172,7 @@ def main():
     parser.add_argument("--flat", nargs="+", required=True, help="flat timing reports, one a corner")
     parser.add_argument("--model", nargs="+", required=True, help="model timing reports of the same corners")
     parser.add_argument("--shift", nargs="*", default=[], help="flat timing reports of the shift mode")
+    parser.add_argument("--liberty", nargs="*", default=[], help="timing models whose arcs to check")
     args = parser.parse_args()
     if len(args.flat) != len(args.model):
         print("port timing check FAILED: one model report is needed for each flat report")
@@ -146,6 +192,8 @@ def main():
         if found is not None and (worst is None or abs(found[0]) > abs(worst[0])):
             worst = found + (flat["corner"].upper(),)
     report(sorted(corners) == ["ff", "ss"], "corners", f"compared at {', '.join(corner.upper() for corner in corners)}")
+    for liberty in args.liberty:
+        check_arcs(liberty)
     for shift_path in args.shift:
         print(f"reading the shift mode in {shift_path}", flush=True)
         shift = read(shift_path, "shift")

@@ -77,6 +77,18 @@ def change_arc(source, target, pin):
         file.write(text)
 
 
+def retype_hold(source, target, pin):
+    """Turn the hold check of one input pin of the timing model into a falling-edge one."""
+    with open(source) as file:
+        text = file.read()
+    start = text.find(f'pin("{pin}")')
+    hold = text.find("timing_type : hold_rising;", start) if start >= 0 else -1
+    if hold < 0:
+        sys.exit(f"handoff_cases: no hold arc of {pin} in {source}")
+    with open(target, "w") as file:
+        file.write(text[:hold] + "timing_type : hold_falling;" + text[hold + len("timing_type : hold_rising;"):])
+
+
 def expect_failure(name, command, message, log_path, env=None):
     print(f"handoff_cases: {name}", flush=True)
     with open(log_path, "w") as log:
@@ -144,6 +156,17 @@ def main():
                "--model", os.path.join(model_out, "model_ss.json"), os.path.join(args.check, "model_ff.json")]
     passed.append(expect_failure("timing model with the setup of src_data[5] changed", compare,
                                  "FAIL src_data setup SS: worst difference", os.path.join(args.out, "changed_arc.log")))
+
+    # Timing model with one hold check on the wrong clock edge
+    retyped = os.path.join(args.out, "retyped_hold_ss.lib")
+    retype_hold(os.path.join(args.handoff, "jaleo_me_ss.lib"), retyped, "ref_data[7]")
+    arcs = [sys.executable, "scripts/check_port_timing.py",
+            "--flat", os.path.join(args.check, "flat_ss.json"), os.path.join(args.check, "flat_ff.json"),
+            "--model", os.path.join(args.check, "model_ss.json"), os.path.join(args.check, "model_ff.json"),
+            "--liberty", retyped]
+    passed.append(expect_failure("timing model with the hold of ref_data[7] on the falling edge", arcs,
+                                 "pins without their arcs, such as ref_data[7] (input) lacks hold_rising",
+                                 os.path.join(args.out, "retyped_hold.log")))
 
     if not all(passed):
         print("handoff_cases: FAILED, a bad view passed or was rejected for another reason")
