@@ -53,8 +53,8 @@ VIEWS_ENV = JME_PLATFORM=$(PLATFORM) JME_DB=$(PNR_DIR)/6_final.odb JME_SPEF=$(HA
 VIEWS_SS = env $(VIEWS_ENV) JME_CORNER=ss $(PNR) flow/views.tcl
 VIEWS_FF = env $(VIEWS_ENV) JME_CORNER=ff $(PNR) flow/views.tcl
 
-# Read-back of the hand-off views in OpenSTA, the timer that chip teams share
-# with the sign-off. Each session takes its inputs from JME_ variables that the
+# Read-back of the hand-off views in OpenSTA, the timer that the sign-off runs
+# inside OpenROAD. Each session takes its inputs from JME_ variables that the
 # Makefile sets.
 TIMER = sta -no_splash -exit -threads 2
 HANDOFF_FLAT = $(TIMER) flow/handoff_flat.tcl
