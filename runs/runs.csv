@@ -30,3 +30,4 @@ route18,c675e47,12,detailed route,19.3,0.0,6.5,90 tracks on 75 edges over adjust
 faults1,14b1d31,12,faults check,,,,,,,,16 of 16 planted faults caught in 428 s
 mutants5,8c2cc62,12,mutant check,,,,,,,,28 of 30 and 19 of 20 caught; 16 and 24 and 90 survive; claims run added
 bench5,8c2cc62,12,bench and coverage,,,,,,,,11 runs pass; 100% lines and 99.2% branches
+handoff1,b0e8992,12,hand-off views read back,23.1,,8.4,,,14006,83322,views of route15 on the sign-off extraction; models within 4.7 ps of the flat port timing
