@@ -404,6 +404,7 @@ signoff: handoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory handoff-check || failed="$$failed handoff-check"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory check-layout || failed="$$failed check-layout"; \
 	$(MAKE) --no-print-directory scan-sim || failed="$$failed scan-sim"; \
