@@ -5,9 +5,10 @@ Integration notes
 macros inside. It runs on two clocks, ``clk`` at 740.7 ps and ``reg_clk`` at
 1,481.4 ps, and has its signal pins on the south and west edges and its supply
 pins on M9. These notes give what you need to place, power, clock and time it
-in the chip. Figures name the run that made them: route15 is the released
-layout, signoff4 its whole sign-off, and handoff1 the read-back of its
-hand-off views (the run record "Hand-off views of route15").
+in the chip. Figures name the run that made them: route18 is the released
+layout, signoff5 its whole sign-off, and handoff2 the read-back of its
+hand-off views (the run record "Hand-off views of route18"). The release run
+of the same layout from a clean checkout is named in the README.
 
 Hand-off views
 --------------
@@ -60,26 +61,27 @@ block routes its signals on M2 to M7 and its power mesh on M8 and M9.
 Power
 -----
 
-The supply pins are 37 ``VDD`` and 38 ``VSS`` straps on M9, 0.4 um wide and
-running north to south from y = 2.12 um to 161.23 um. The two nets alternate
-every 4.32 um, so each has a pitch of 8.64 um. Connect the chip's grid to every
+The supply pins are the M9 straps of ``VDD`` (37 pin shapes) and ``VSS``
+(40 pin shapes), 0.4 um wide and running north to south. The two nets
+alternate every 4.32 um, so each has a pitch of 8.64 um; the pin table and the
+LEF give every shape. Connect the chip's grid to every
 strap, on M9 over the strap or from the pad layer through V9, and draw nothing
 else on M9 over the block.
 
 =============================================== ===================================
-figure (signoff4, workload at TT, 0.70 V)       value
+figure (signoff5, workload at TT, 0.70 V)       value
 =============================================== ===================================
-power                                           170.0 mW, 106.3 mW of it in the
+power                                           170.1 mW, 106.3 mW of it in the
                                                 SRAMs, 1.75 mW leakage
 current of each supply net                      243 mA
-largest current through one strap               12.4 mA (``VDD``), 16.4 mA (``VSS``)
-static drop inside the block, fed at its straps 10.3 mV (1.47%) on ``VDD``,
-                                                12.3 mV (1.76%) on ``VSS``
+largest current through one strap               12.1 mA (``VDD``), 13.6 mA (``VSS``)
+static drop inside the block, fed at its straps 12.4 mV (1.78%) on ``VDD``,
+                                                8.8 mV (1.26%) on ``VSS``
 =============================================== ===================================
 
 The static drop of the chip's grid and the block's add up. With 3% of the
 supply for the whole path from the chip's source to the block's cells, the
-chip's grid may drop at most 1.53% (10.7 mV) on ``VDD`` and 1.24% (8.7 mV) on
+chip's grid may drop at most 1.22% (8.6 mV) on ``VDD`` and 1.74% (12.2 mV) on
 ``VSS`` at the block's straps. The SRAM power rests on their typical-only
 views, so the current and the drop are estimates.
 
@@ -100,29 +102,43 @@ check it when the chip's clock tree is built.
 
 Each tree has its own insertion delay from its pin to the register clock
 pins. The table gives the early and the late arrival, in ps, on the hand-off
-netlist and extraction (handoff1). The mean of the two is the mean clock
-arrival that the sign-off reports, and signoff4 gives the same figures to
+netlist and extraction (handoff2). The mean of the two is the mean clock
+arrival that the sign-off reports, and signoff5 gives the same figures to
 0.1 ps.
 
 ====== =========== ========= ======================== ======================== ========
 corner tree        registers early: least, mean, most late: least, mean, most    mean
 ====== =========== ========= ======================== ======================== ========
-SS     ``clk``     19,984    292.9, 302.0, 327.6      341.2, 353.4, 378.8      327.7
-SS     ``reg_clk`` 217       307.8, 311.9, 313.7      353.9, 360.2, 362.7      336.0
-FF     ``clk``     19,984    184.0, 191.5, 215.8      213.1, 222.7, 249.9      207.1
-FF     ``reg_clk`` 217       192.6, 194.2, 195.4      220.9, 222.9, 224.1      208.5
+SS     ``clk``     19,984    305.5, 311.2, 318.6      355.1, 363.9, 372.3      337.6
+SS     ``reg_clk`` 217       315.3, 316.9, 318.7      366.5, 367.6, 368.7      342.2
+FF     ``clk``     19,984    193.5, 199.1, 206.7      221.6, 231.5, 240.6      215.3
+FF     ``reg_clk`` 217       180.1, 181.3, 182.4      207.2, 208.2, 209.0      194.7
 ====== =========== ========= ======================== ======================== ========
 
-The 13 SRAM clock pins are on ``clk`` and come earlier: 244.1 to 267.7 ps
-early and 279.8 to 306.9 ps late at SS, 155.3 to 165.5 ps early and 177.4 to
-189.5 ps late at FF.
+The 13 SRAM clock pins are on ``clk`` and come earlier: 240.5 to 281.6 ps
+early and 273.9 to 322.6 ps late at SS, 156.3 to 174.8 ps early and 177.4 to
+199.1 ps late at FF.
 
-Give the chip's tree builder the mean figures as the insertion delay behind
-each pin. The ``reg_clk`` tree is 8.3 ps longer at SS and 1.4 ps longer at FF,
-so balancing the registers behind the two pins skews the pins by that much,
-within the 20 ps. The timing models also carry minimum and maximum clock-tree
-arcs from each clock pin as the layout tool writes them. Balance with the
-table rather than with those arcs.
+The ``reg_clk`` tree ends in a chain of BUFx2 buffers, trimmed on the routed
+design, whose delay grows more from FF to SS than that of the ``clk`` tree
+with its long wires. Its mean arrival is 4.6 ps later than that of ``clk`` at
+SS and 20.6 ps earlier at FF. Balance the two pins, not the registers behind
+them: the chip's tree must bring ``clk`` and ``reg_clk`` to the pins within
+20 ps of each other at every corner, and the block's own timing already holds
+the difference inside, with the 20 ps on top. With the pins balanced, the
+worst paths between the clocks have these slacks on the sign-off's extraction
+(signoff5, ``make clock-report``):
+
+================== ================ ================
+path               setup at SS      hold at FF
+================== ================ ================
+clk to reg_clk     +229.0 ps        +30.5 ps
+reg_clk to clk     +40.0 ps         +19.8 ps
+================== ================ ================
+
+The timing models carry minimum and maximum clock-tree arcs from each clock
+pin as the layout tool writes them. Use the table for the insertion delay
+that the chip's tree builder sees behind each pin.
 
 Resets
 ------
@@ -165,12 +181,11 @@ and nets, 10% on the SRAMs). Leave the block out of any derate that the chip
 sets on every cell, or the variation is counted twice.
 
 The models were read back and compared with the flat timing of the routed
-netlist at SS and FF (handoff1). For the input setup and hold of ``src_data``,
+netlist at SS and FF (handoff2). For the input setup and hold of ``src_data``,
 ``ref_data``, ``rec_data`` and ``axil_wdata`` and the clock-to-output delay of
-``res_data`` and ``axil_rdata``, the two agree within 1.1 ps, except on
-``axil_wdata``. The worst difference is 4.7 ps, on the hold of
-``axil_wdata[8]`` at FF, where the model is optimistic. That pin carries
-11.1 fF of routed net, which the model sees as one lumped load.
+``res_data`` and ``axil_rdata``, the two agree within 0.82 ps. The worst
+difference is on the hold of ``rec_data[94]`` at SS, where the model is
+0.82 ps optimistic.
 
 The models leave out the following, which you must cover yourself:
 
@@ -181,8 +196,8 @@ The models leave out the following, which you must cover yourself:
 - ``scan_en``, which has no arc. Hold it at 0 by case analysis in the
   functional mode.
 - The paths inside the block, register to register and through the SRAMs.
-  The block's sign-off timed them flat: +23.1 ps setup at SS and +8.4 ps hold
-  at FF (signoff4), with the 20 ps of pin skew above.
+  The block's sign-off timed them flat: +24.5 ps setup at SS and +7.8 ps hold
+  at FF (signoff5), with the 20 ps of pin skew above.
 
 The block was closed against budgets outside it, counted from the mean clock
 arrival at its port registers: 300 ps for the source, reconstruction and
@@ -196,7 +211,7 @@ SDC of the mode. The SDC files stand alone. Their port delays count from a
 reference register of each clock, named in the file, whose clock arrival is
 the nearest to the mean of its clock at both corners. Read back in OpenSTA,
 these files give the sign-off's worst slack of each mode and corner within
-0.6 ps (handoff1 against signoff4).
+1.6 ps (handoff2 against signoff5).
 
 Paths through the SRAMs rest on typical-only timing views, derated by 10%, so
 every figure through them is an estimate. The ports are registered, so the
@@ -210,7 +225,7 @@ the rising edges of their clock while ``scan_en`` is high, at 200 MHz
 (5,000 ps) on both clocks, which stay phase-aligned.
 
 ============= =========== ======================= =================================
-chains        clock       flops in each (route15)  ports
+chains        clock       flops in each (route18)  ports
 ============= =========== ======================= =================================
 0 to 14       ``clk``     1,332 (chains 1, 5, 9    ``scan_in[0]`` to ``[14]``,
                           and 13: 1,333)           ``scan_out[0]`` to ``[14]``
@@ -218,8 +233,8 @@ chains        clock       flops in each (route15)  ports
 ============= =========== ======================= =================================
 
 The chains hold 20,201 flops. The scan ports lie on the west edge, from
-``scan_out[15]`` at y = 112.476 um up to ``scan_out[0]``, then ``scan_in[15]``
-up to ``scan_in[0]`` at y = 122.892 um, with ``scan_en`` just above them
+``scan_out[15]`` at y = 126.108 um up to ``scan_out[0]``, then ``scan_in[15]``
+up to ``scan_in[0]`` at y = 133.548 um, with ``scan_en`` just above them
 (pin table).
 
 The timing models do not hold the shift mode. Time it flat with
