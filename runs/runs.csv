@@ -33,3 +33,5 @@ bench5,8c2cc62,12,bench and coverage,,,,,,,,11 runs pass; 100% lines and 99.2% b
 handoff1,b0e8992,12,hand-off views read back,23.1,,8.4,,,14006,83322,views of route15 on the sign-off extraction; models within 4.7 ps of the flat port timing
 signoff5,c675e47,12,whole sign-off,24.5,,7.8,90 tracks over adjusted capacity (route18),0,13775,81604,route18: 28 passed; record failed on wire length 4.9% under route15's; testbench merged during its mutant run
 handoff2,3477243,12,hand-off read-back,24.5,,7.4,,,,,route18: SPEF equal to signoff5's; models within 0.82 ps of flat timing
+ci2,2e9ab19,12,CI on a clean clone,,,,,,,,passed in 1007 s with a clean make signoff beside it
+signoff6,2e9ab19,12,whole sign-off from a clean checkout,24.5,,7.8,90 tracks over adjusted capacity (route18),0,13775,81604,SIGNOFF PASS (29 passed) and every own check; --record

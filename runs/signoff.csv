@@ -2,16 +2,16 @@ name,figure,value
 jaleo_me,bench_block_cycles,688
 jaleo_me,bench_group_cycles,16
 jaleo_me,bench_groups_per_block,43
-jaleo_me,cell_area_um2,14006.2
+jaleo_me,cell_area_um2,13775.2
 jaleo_me,core_area_um2,51268.1
 jaleo_me,die_area_um2,53366.4
 jaleo_me,excepted_endpoints,24
 jaleo_me,exceptions,9
-jaleo_me,hold_slack_ns,0.008432
+jaleo_me,hold_slack_ns,0.007756
 jaleo_me,max_delays_ns,7.2221
 jaleo_me,period_ns,0.7407
-jaleo_me,power_mw,170.02
-jaleo_me,setup_slack_ns,0.023065
+jaleo_me,power_mw,170.097
+jaleo_me,setup_slack_ns,0.024465
 jaleo_me,synth_cells,69984
 jaleo_me,timed_endpoints,86040
-jaleo_me,wire_length_um,886476
+jaleo_me,wire_length_um,843450
