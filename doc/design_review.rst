@@ -127,7 +127,7 @@ block, so the fault removes the uncertainty that models it.
 DR-8 has no planted fault. Its fix lies in the clock trees and the scan
 stitching, which only a layout run through clock tree synthesis builds, and
 every fault copy would have to repeat that run. It is covered by the
-hold-buffer share that ``make check-layout`` holds under 7% (2.63% on route15)
+hold-buffer share that ``make check-layout`` holds under 7% (2.34% on route18)
 and by the hold slack of the sign-off. ``make check-layout-fails`` shows the
 layout check rejecting a layout with 8% of its area in hold buffers.
 
@@ -193,9 +193,9 @@ shows a difference in either mode. The names are those the sign-off prints.
      - none
    * - 90, ``rtl/jme_fill.sv:394: 'fill_used_q == 3'(i)' stuck at 1, in the logic of
        u_fill.fill_in_stay``
-     - No port in either mode (argued below). Run signoff4 set it aside by the
-       sign-off's rule; in run mutants5 that rule's proof did not finish within its
-       time limit, so it counts as a survivor.
+     - No port in either mode (argued below). Runs signoff4 and signoff6 set it
+       aside by the sign-off's rule; in run mutants5 that rule's proof did not
+       finish within its time limit, so it counted as a survivor.
      - none
 
 Mutant 16 turns the test enable of region 0's clock gate around. With
