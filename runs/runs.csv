@@ -35,3 +35,4 @@ signoff5,c675e47,12,whole sign-off,24.5,,7.8,90 tracks over adjusted capacity (r
 handoff2,3477243,12,hand-off read-back,24.5,,7.4,,,,,route18: SPEF equal to signoff5's; models within 0.82 ps of flat timing
 ci2,2e9ab19,12,CI on a clean clone,,,,,,,,passed in 1007 s with a clean make signoff beside it
 signoff6,2e9ab19,12,whole sign-off from a clean checkout,24.5,,7.8,90 tracks over adjusted capacity (route18),0,13775,81604,SIGNOFF PASS (29 passed) and every own check; --record
+signoff7,f1d223b,12,release sign-off from a clean checkout,24.5,,7.8,90 tracks over adjusted capacity (route18),0,13775,81604,SIGNOFF PASS with --release (30 passed) and every own check

@@ -24,11 +24,13 @@ there is no hierarchy to time across.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`: commit 2e9ab19 with the records of
-run signoff6 (`runs/signoff.csv`, `runs/signoff6.rst`) and this file. Its
-release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-the tagged commit with an empty build folder, is recorded in the commit after
-the tag.
+Release 1.0 is commit f1d223b, tagged `v1.0`: commit 2e9ab19 with the
+records of run signoff6 (`runs/signoff.csv`, `runs/signoff6.rst`) and the
+README. Its release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of f1d223b with an empty build folder (run signoff7, 102 minutes),
+gives **SIGNOFF PASS** with the release bars, which allow nothing open and
+compare the main figures with the record, and every own check passes
+(`runs/signoff7.rst`). Later commits change only documents and records.
 
 | | |
 |---|---|
