@@ -2,21 +2,29 @@
 # Testbench runs in Verilator and Poppy
 set -uo pipefail
 
-# Read the simulator (verilator, four-state or both) and the build folder
+# Read the simulator (verilator, four-state or both), the build folder, the
+# design description and the sign-off configuration that names the macro models
 simulator=${1:-both}
 out=${2:-build/bench}
+design=${3:-design.json}
+config=${4:-signoff/jaleo_me.toml}
 mkdir -p "$out"
 
 # Collect the files, top, period and runs from the design description
-python3 - "$out" <<'PYTHON' || exit 1
-import glob, json, sys, tomllib
-out = sys.argv[1]
-design = json.load(open("design.json"))
-config = tomllib.load(open("signoff/jaleo_me.toml", "rb"))
+# The bench's own folder, which holds the cell models, is the one of the file
+# named after the bench top, so a patched copy reads its own cells.
+echo "bench: reading $design and $config"
+python3 - "$out" "$design" "$config" <<'PYTHON' || exit 1
+import glob, json, os, sys, tomllib
+out, design_path, config_path = sys.argv[1:4]
+design = json.load(open(design_path))
+config = tomllib.load(open(config_path, "rb"))
 bench = design["bench"]
 models = [path for macro in config.get("macro", []) for path in macro.get("model", [])]
-cells = sorted(glob.glob("tb/cells/*.v"))
-folders = list(dict.fromkeys(bench.get("inc", []) + ["tb"]))
+top_file = next(path for path in bench["files"] if os.path.basename(path).split(".")[0] == bench["top"])
+bench_folder = os.path.dirname(top_file)
+cells = sorted(glob.glob(f"{bench_folder}/cells/*.v"))
+folders = list(dict.fromkeys(bench.get("inc", []) + [bench_folder]))
 with open(f"{out}/files.f", "w") as listing:
     listing.write("".join(f"+incdir+{folder}\n" for folder in folders))
     listing.write("".join(f"{path}\n" for path in models + cells + design["files"] + bench["files"]))

@@ -2,14 +2,24 @@
 # Netlist against the RTL
 set -euo pipefail
 
-# Read the kit folder, the thread count, the netlist and the job name
-# The netlist is named relative to the build folder: syn/jaleo_me.v for the
-# synthesized netlist, pnr/6_final.v for the routed one.
+# Read the kit folder, the thread count, the netlist, the job name, the RTL
+# folder and the synthesis stages
+# The netlist, the job and the stages are named relative to the build folder:
+# syn/jaleo_me.v for the synthesized netlist, pnr/6_final.v for the routed one.
+# The RTL folder holds rtl/files.f, whose paths are relative to it.
 platform=$1
 threads=$2
 netlist=${3:-syn/jaleo_me.v}
 job=${4:-equiv}
+rtl_root=${5:-.}
+hints=${6:-syn/stages}
 lib_dir=$platform/lib/NLDM
+
+# Tell a synthesized netlist from a layout netlist, which has scan
+case $netlist in
+  syn/* | */syn/*) layout=no ;;
+  *) layout=yes ;;
+esac
 
 # List the SS libraries of every flavour
 # Layout repairs may place flops and clock cells of any flavour.
@@ -30,19 +40,22 @@ build=$(realpath build)
 out=$build/$job
 mkdir -p "$out"
 reference_options=()
-if [ "$netlist" != syn/jaleo_me.v ]; then
+if [ $layout = yes ]; then
   reference_options=(--remove-port scan_out)
 fi
-echo "$job: writing the reference"
-gatesyn ref --top jaleo_me $(printf -- '--lib %s ' "${libraries[@]}") --threads "$threads" \
-  "${reference_options[@]}" -o "$out/ref.v" --findings "$out/ref.findings" $(cat rtl/files.f)
+echo "$job: writing the reference from $rtl_root/rtl/files.f"
+(
+  cd "$rtl_root"
+  gatesyn ref --top jaleo_me $(printf -- '--lib %s ' "${libraries[@]}") --threads "$threads" \
+    "${reference_options[@]}" -o "$out/ref.v" --findings "$out/ref.findings" $(cat rtl/files.f)
+)
 
 # Take the scan outputs and the taps off a copy of a layout netlist
 # The RTL ties scan_out low and the chains drive it, so it is compared only
 # in the scan simulation. Tap cells have no pins and no timing view.
 design=$netlist
 constants=""
-if [ "$netlist" != syn/jaleo_me.v ]; then
+if [ $layout = yes ]; then
   design=$job/netlist.v
   echo "$job: copying $netlist without scan outputs and taps"
   sed -e '/^ *scan_out,$/d' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
@@ -73,7 +86,7 @@ coarse_cells: true
 clock: ['clk', 'reg_clk']
 control_rule: off
 $constants
-hints: ['syn/stages']
+hints: ['$hints']
 threads: $threads
 budget_wall_s: 1800
 report_json: '$job/report.json'
