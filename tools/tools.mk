@@ -89,3 +89,16 @@ EQUIV_DIR := $(BUILD)/equiv
 EQUIV_SCRIPTS := tools/equiv.sh
 EQUIV = tools/equiv.sh $(PLATFORM) $(THREADS) syn/jaleo_me.v equiv
 EQUIV_FINAL = tools/equiv.sh $(PLATFORM) $(THREADS) pnr/6_final.v equiv_final
+
+# Patched copy of the release 1.1 ECO
+# Synthesis runs inside the copy, so the relative paths of its rtl/files.f
+# name the patched RTL. Every other path is given from the project root.
+ECO_DIR := $(BUILD)/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/syn
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/jaleo_me.v
+ECO_SIM_DIR := $(ECO_DIR)/bench
+ECO_SYNTH = env -C $(ECO_SRC) JME_PLATFORM=$(PLATFORM) JME_FILELIST=rtl/files.f \
+  JME_SDC=$(CURDIR)/constraints/func.sdc JME_OUT=$(CURDIR)/$(ECO_SYNTH_DIR) JME_THREADS=$(THREADS) \
+  gatesyn $(CURDIR)/tools/synth.tcl
+ECO_EQUIV = tools/equiv.sh $(PLATFORM) $(THREADS) eco1/syn/jaleo_me.v eco1/equiv $(ECO_SRC) eco1/syn/stages
