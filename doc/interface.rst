@@ -203,10 +203,59 @@ offset register      kind reset    fields
                                    the search
 0x050  INFO          RO            [7:0] LANES, [15:8] scan chains (16),
                                    [31:16] 0x4A4D
+0x054  CLEAR         WO            [0] clear BLOCKS, [1] clear GROUPS, [2] clear
+                                   STALLS (release 1.1)
 ====== ============= ==== ======== ==============================================
 
 The counters BLOCKS, GROUPS and STALLS are 32 bits, wrap, count every event
-exactly, also on consecutive cycles, and are cleared by ``rst_n``.
+exactly, also on consecutive cycles, and are cleared by ``rst_n`` and, from
+release 1.1, by a write to CLEAR.
+
+Counter clear (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to CLEAR with ``axil_wstrb[0]`` high clears each counter whose bit in
+``axil_wdata[2:0]`` is set. Other bits, and a write with ``axil_wstrb[0]`` low,
+clear nothing. A write and a read of CLEAR both return OKAY, and a read
+returns zero. The other registers and the search are not touched.
+
+Each counter counts an event at one rising edge of ``clk``. GROUPS counts at
+the edge that launches the group's ``res_issue`` pulse, so that a testbench
+sampling at rising edges sees the pulse one edge later. BLOCKS counts at the
+edge after the one at which the block's last result beat is taken. STALLS
+counts at the edge that ends the stalled cycle, which no port shows, so its
+clear is checked against the reference model. ``reg_clk`` is ``clk`` divided by
+two and in phase with it, so each ``reg_clk`` cycle holds two ``clk`` cycles
+and every ``reg_clk`` edge is also a ``clk`` edge.
+
+Let ``h`` be the ``reg_clk`` edge at which the write's last half (AW or W) is
+accepted. Every other write takes effect at edge ``h + 1`` and raises
+``axil_bvalid`` from edge ``h + 1``. A write to CLEAR:
+
+- sends its request to the core at edge ``h + 1``;
+- clears at the ``clk`` edge ``t`` one ``clk`` period after edge ``h + 1``,
+  that is at the end of the first ``clk`` cycle of ``reg_clk`` cycle
+  ``h + 1``. A cleared counter then holds exactly the events counted at edge
+  ``t`` and later: an event counted at ``t`` itself (in the first ``clk``
+  cycle) is kept, and so is one counted at edge ``h + 2`` (in the second
+  ``clk`` cycle); an event counted at edge ``h + 1`` or earlier is cleared;
+- raises ``axil_bvalid`` at edge ``h + 2``, one ``reg_clk`` cycle later than
+  any other write, once the core domain has acknowledged the clear. The
+  response therefore leaves only after the clear has taken effect.
+
+``axil_wready`` stays low from edge ``h + 1`` until the response has been
+accepted, so a second write, to CLEAR or elsewhere, is accepted no earlier
+than the edge after the first's B handshake. Two clears can therefore never
+be requested in consecutive ``reg_clk`` cycles; back-to-back clears are two
+writes each accepted at the first edge that the interface allows, and each
+clears once, at its own edge ``t``.
+
+A read returns a counter as it stands one ``clk`` period before the
+``reg_clk`` edge that captures the read data, which is the edge after the
+read address is accepted. A read whose address is accepted at edge ``h`` or
+earlier therefore returns the count before the clear. A read whose address is
+accepted at edge ``h + 1`` or later, and so every read accepted after the
+clear's B response, returns only the events counted at edge ``t`` and later.
 
 Where requests meet
 -------------------
@@ -230,6 +279,40 @@ register write and block start   each block uses the registers as they stand
                                  against a snapshot is free
 AXI4-Lite write and read in one  the read returns the value before the write
 cycle, one address
+CLEAR and an event in the first  the event is counted after the clear, so the
+``clk`` cycle of ``reg_clk``     counter holds that event (see `Counter clear
+cycle ``h + 1``                  (release 1.1)`_)
+CLEAR and an event in the second the event is counted after the clear too
+``clk`` cycle of that cycle
+CLEAR and an event counted at    the event is cleared
+edge ``h + 1`` or earlier
+CLEAR and a read of the same     a read accepted at edge ``h`` or earlier
+counter                          returns the count before the clear; one
+                                 accepted at ``h + 1`` or later, every read
+                                 after the B response among them, returns only
+                                 events counted from edge ``t``
+CLEAR while ``rst_n`` is         the counters stay at zero; the write completes
+asserted                         with OKAY at edge ``h + 2``, and nothing is
+                                 cleared after the reset ends. The counters
+                                 read zero from the second ``clk`` edge after
+                                 the one at which the ready outputs fall
+CLEAR while ``reg_rst_n`` is     no write is accepted while the register file
+asserted                         is in reset
+``reg_rst_n`` reaching the       a write accepted at edge ``h`` before the
+register file during a clear     synchronized reset is asserted has sent its
+                                 request at ``h + 1`` and still clears at ``t``;
+                                 its B response is dropped with the rest of the
+                                 transaction. A write accepted at the edge at
+                                 which the reset is asserted clears nothing
+``rst_n`` reaching the core      the counters read zero from the second edge
+during a clear                   after the ready outputs fall, whether or not
+                                 the clear has acted; the write completes with
+                                 OKAY
+CLEAR in the first cycle after   acts as at any other time
+either reset ends
+two clears back to back          the second is accepted after the first's B
+                                 handshake; each clears once at its own edge
+                                 ``t``
 AW and W channels                either may come first; the write happens when
                                  both have been accepted
 ``res_ready`` low                results wait in a two-block buffer; group issue
