@@ -102,3 +102,17 @@ ECO_SYNTH = env -C $(ECO_SRC) JME_PLATFORM=$(PLATFORM) JME_FILELIST=rtl/files.f 
   JME_SDC=$(CURDIR)/constraints/func.sdc JME_OUT=$(CURDIR)/$(ECO_SYNTH_DIR) JME_THREADS=$(THREADS) \
   gatesyn $(CURDIR)/tools/synth.tcl
 ECO_EQUIV = tools/equiv.sh $(PLATFORM) $(THREADS) eco1/syn/jaleo_me.v eco1/equiv $(ECO_SRC) eco1/syn/stages
+
+# Release 1.1 ECO on the final layout
+# The stage reads route18's final database, the sign-off's parasitics of it
+# and the edits of the netlist comparison.
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_LAYOUT = env JME_PLATFORM=$(PLATFORM) JME_SDC=constraints/func.sdc JME_OUT=$(ECO_PNR_DIR) \
+  JME_DB=$(PNR_DIR)/6_final.odb JME_SPEF=$(HANDOFF_SPEF) JME_EDITS=$(ECO_PNR_DIR)/edits.tsv \
+  JME_CHAINS=$(PNR_DIR)/scan_chains.txt JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/eco.tcl
+ECO_EQUIV_FINAL = tools/equiv.sh $(PLATFORM) $(THREADS) eco1/pnr/6_final.v eco1/equiv_final $(ECO_SRC) eco1/syn/stages
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_LAYOUT_ENV = JME_PLATFORM=$(PLATFORM) JME_DB=$(ECO_PNR_DIR)/6_final.odb JME_FLOORPLAN=$(PNR_DIR)/1_floorplan.def
+ECO_LAYOUT_SS = env $(ECO_LAYOUT_ENV) JME_SDC=constraints/func.sdc JME_OUT=$(ECO_LAYOUT_DIR) JME_CORNER=ss $(PNR) flow/report_layout.tcl
+ECO_LAYOUT_FF = env $(ECO_LAYOUT_ENV) JME_SDC=constraints/func.sdc JME_OUT=$(ECO_LAYOUT_DIR) JME_CORNER=ff $(PNR) flow/report_layout.tcl
+ECO_LAYOUT_SHIFT = env $(ECO_LAYOUT_ENV) JME_SDC=constraints/shift.sdc JME_OUT=$(ECO_LAYOUT_DIR)/shift JME_CORNER=ss $(PNR) flow/report_layout.tcl
