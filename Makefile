@@ -479,6 +479,88 @@ eco-equiv: eco-synth
 eco-bench: eco-src
 	@$(BENCH) both $(ECO_SIM_DIR) $(ECO_DIR)/design.json $(ECO_SIGNOFF_CONFIG)
 
+
+# Release 1.1 ECO on the final layout
+# The netlist comparison reads route18's final netlist and DEF and the patched
+# netlist, and writes the edits. The ECO stage applies them to route18's final
+# database with the sign-off's parasitics of it, places, joins clocks and scan
+# chains, routes and repairs the touched nets, and refills.
+.PHONY: eco eco-diff eco-layout eco-gds eco-picture eco-equiv-final eco-report-layout eco-check-layout \
+  eco-check-floorplan eco-scan-sim eco-reset-sim eco-pin-table
+ECO_DIFF_INPUTS = $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.def $(ECO_SYNTH_NETLIST) scripts/eco_diff.py
+eco-diff: final eco-synth
+	@$(STAGE) eco-diff $(ECO_PNR_DIR)/diff.stamp "$(ECO_DIFF_INPUTS)" \
+	  "$(ECO_PNR_DIR)/patch.json $(ECO_PNR_DIR)/edits.tsv" "" -- \
+	  python3 scripts/eco_diff.py --database $(PNR_DIR)/6_final.v --placed $(PNR_DIR)/6_final.def \
+	  --new $(ECO_SYNTH_NETLIST) --liberty '$(PLATFORM)/lib/NLDM/asap7sc7p5t_*_SS_*' \
+	  '$(PLATFORM)/lib/NLDM/fakeram*.lib' --output $(ECO_PNR_DIR)/patch.json --edits $(ECO_PNR_DIR)/edits.tsv
+	@grep '"figures"' -A 6 $(ECO_PNR_DIR)/patch.json | tr -d '\n '; echo
+
+ECO_LAYOUT_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/scan_chains.txt $(HANDOFF_SPEF) $(ECO_PNR_DIR)/edits.tsv \
+  constraints/func.sdc flow/setup.tcl flow/eco.tcl
+eco-layout: eco-diff spef
+	@$(STAGE) eco-layout $(ECO_PNR_DIR)/6_final.stamp "$(ECO_LAYOUT_INPUTS)" \
+	  "$(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.v $(ECO_PNR_DIR)/scan_chains.txt" \
+	  "$(TOOL_VERSIONS)" -- $(ECO_LAYOUT)
+	@grep '^eco: ' $(ECO_PNR_DIR)/6_final.log
+
+eco-gds: eco-layout
+	@$(STAGE) eco-gds $(ECO_PNR_DIR)/6_final_gds.stamp \
+	  "$(ECO_PNR_DIR)/6_final.def scripts/gds_merge.py" "$(ECO_PNR_DIR)/6_final.gds" "$$(klayout -v)" -- \
+	  klayout -zz -r scripts/gds_merge.py -rd platform=$(PLATFORM) \
+	  -rd def=$(ECO_PNR_DIR)/6_final.def -rd out=$(ECO_PNR_DIR)/6_final.gds
+
+# Whole ECO from a clean checkout through GDS
+eco: eco-gds
+
+eco-picture: eco-layout
+	@$(STAGE) eco-picture $(ECO_PNR_DIR)/6_final_picture.stamp \
+	  "$(ECO_PNR_DIR)/6_final.def flow/picture.tcl" "$(ECO_PNR_DIR)/6_final.png" "" -- \
+	  env QT_QPA_PLATFORM=offscreen JME_PLATFORM=$(PLATFORM) JME_DEF=$(ECO_PNR_DIR)/6_final.def \
+	  JME_PICTURE=$(ECO_PNR_DIR)/6_final.png openroad -no_splash -exit flow/picture.tcl
+
+# Routed ECO netlist against the patched RTL, with scan_en low
+eco-equiv-final: eco-layout
+	@$(STAGE) eco-equiv-final $(ECO_DIR)/equiv_final/equiv.stamp \
+	  "$(ECO_SRC)/rtl/files.f $(ECO_RTL_FILES) $(ECO_PNR_DIR)/6_final.v $(EQUIV_SCRIPTS)" \
+	  "$(ECO_DIR)/equiv_final/report.json" "$(TOOL_VERSIONS)" -- $(ECO_EQUIV_FINAL)
+
+# Own checks of the ECO layout
+ECO_LAYOUT_INPUTS_REPORT = $(ECO_PNR_DIR)/6_final.odb $(PNR_DIR)/1_floorplan.def constraints/func.sdc constraints/shift.sdc $(LAYOUT_SCRIPTS)
+eco-report-layout: eco-layout
+	@$(STAGE) eco-layout-ss $(ECO_LAYOUT_DIR)/layout_ss.stamp "$(ECO_LAYOUT_INPUTS_REPORT)" \
+	  "$(ECO_LAYOUT_DIR)/layout_ss.json" "$(TOOL_VERSIONS)" -- $(ECO_LAYOUT_SS)
+	@$(STAGE) eco-layout-ff $(ECO_LAYOUT_DIR)/layout_ff.stamp "$(ECO_LAYOUT_INPUTS_REPORT)" \
+	  "$(ECO_LAYOUT_DIR)/layout_ff.json" "$(TOOL_VERSIONS)" -- $(ECO_LAYOUT_FF)
+	@$(STAGE) eco-layout-shift $(ECO_LAYOUT_DIR)/shift/layout_ss.stamp "$(ECO_LAYOUT_INPUTS_REPORT)" \
+	  "$(ECO_LAYOUT_DIR)/shift/layout_ss.json" "$(TOOL_VERSIONS)" -- $(ECO_LAYOUT_SHIFT)
+
+eco-check-layout: eco-report-layout
+	python3 scripts/check_layout.py --ss $(ECO_LAYOUT_DIR)/layout_ss.json --ff $(ECO_LAYOUT_DIR)/layout_ff.json \
+	  --shift $(ECO_LAYOUT_DIR)/shift/layout_ss.json --loop-report $(ECO_LAYOUT_DIR)/loop_report.txt
+
+eco-check-floorplan: eco-layout place
+	python3 scripts/check_floorplan.py --platform $(PLATFORM) \
+	  --floorplan $(PNR_DIR)/1_floorplan.def --placed $(ECO_PNR_DIR)/6_final.def
+
+eco-scan-sim: eco-layout
+	@echo "eco-scan-sim: every chain of $(ECO_PNR_DIR)/6_final.v"
+	@scripts/scan_sim.sh $(ECO_PNR_DIR)/6_final.v $(ECO_PNR_DIR)/scan_chains.txt $(ECO_DIR)/scan $(THREADS)
+
+eco-reset-sim: eco-layout eco-src
+	@echo "eco-reset-sim: final ECO netlist"
+	@$(RESET_SIM) $(ECO_DIR)/reset/final $(THREADS) $(ECO_PNR_DIR)/6_final.v
+
+# Pin table of the ECO layout, which must equal the committed one
+eco-pin-table: eco-layout
+	python3 scripts/pin_table.py --def $(ECO_PNR_DIR)/6_final.def --run route18 --output $(ECO_DIR)/pin_table.rst
+	@if cmp -s $(ECO_DIR)/pin_table.rst doc/pin_table.rst; then \
+	  echo "eco-pin-table: equal to doc/pin_table.rst"; \
+	else \
+	  diff doc/pin_table.rst $(ECO_DIR)/pin_table.rst | head -20; \
+	  echo "eco-pin-table: FAILED, the ECO's pins differ from the committed table"; exit 1; \
+	fi
+
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(SIM_DIR) $(EQUIV_DIR) $(BUILD)/equiv_final $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_DIR) $(BUILD)/reduce $(BUILD)/handoff $(BUILD)/signoff \
 	  $(VIEWS_DIR) $(HANDOFF_CHECK_DIR) $(ECO_DIR)

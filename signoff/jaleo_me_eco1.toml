@@ -35,19 +35,30 @@ except = [
   "u_regs.clr_wait_q*",
   # flop on clk that finds the request's first cycle and acknowledges it
   "u_candgen.clr_seen_q*",
+  # gates of the old write response, read response and counter logic that
+  # drive nothing once the patched cones are in, listed by the ECO's netlist
+  # comparison (build/eco1/pnr/patch.json, "remove")
+  "_087267_", "_087268_", "_087278_", "_087523_", "_087524_", "_095520_",
+  "_095523_", "_098227_", "_098228_", "_098614_", "_098615_", "_098889_",
+  "_098890_", "_098893_", "_098896_", "_098898_", "_098903_", "_098906_",
+  "_098911_", "_098914_", "_098920_", "_098925_", "_098943_", "_098959_",
+  "_107367_", "_107370_", "_107373_", "_107383_", "_107393_", "_107401_",
+  "_116466_", "_116470_",
 ]
-reason = "the ECO adds two flops, u_regs.clr_wait_q on reg_clk and u_candgen.clr_seen_q on clk, which join their clock trees as new sinks"
+reason = "the ECO adds two flops, u_regs.clr_wait_q on reg_clk and u_candgen.clr_seen_q on clk, which join their clock trees as new sinks, and removes 32 gates of route18 that the patched cones leave without a load"
 
 # Size of the ECO
-# Each bound is 0 until it is set from the patch's size, before the first ECO
-# run, so that a run that disturbs more of the layout fails.
+# The netlist comparison of the patch gives 135 cells to add, 32 to remove
+# and 349 nets whose pins change. The bounds leave room for the repair of the
+# touched nets (buffers and the router's detours round them), and none for
+# resizing or moving a cell of route18.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 200
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 32
 
 [[goal]]
 figure = "cells_resized"
@@ -59,7 +70,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 500
 
 [[mode]]
 name = "func"
