@@ -23,7 +23,9 @@ if [ -n "$netlist" ]; then
   { cat "$out/cells/cells.f"; echo "$netlist"; echo tb/reset/jme_reset_tb.sv; } > "$out/files.f"
 else
   design=RTL
-  { ls macros/*.v tb/cells/*.v; cat rtl/files.f; echo tb/reset/jme_reset_tb.sv; } > "$out/files.f"
+  rtl_root=${JME_RTL_ROOT:-.}
+  design="RTL in $rtl_root"
+  { ls macros/*.v tb/cells/*.v; sed "s|^|$rtl_root/|" "$rtl_root/rtl/files.f"; echo tb/reset/jme_reset_tb.sv; } > "$out/files.f"
 fi
 
 # Run from an unknown start, without cell delays or timing checks

@@ -39,16 +39,16 @@ FINAL = env $(PNR_ENV) JME_DB=$(PNR_DIR)/4_route.odb JME_CLOCK_SWAPS=$(PNR_DIR)/
 # sign-off's timing extracts them. The stand-alone constraints and the timing
 # views come from laypnr sessions on the final database, one corner a session
 # for the timing models.
-VIEWS_DIR := $(BUILD)/views
+VIEWS_DIR := $(RELEASE_DIR)/views
 HANDOFF_SPEF := $(VIEWS_DIR)/jaleo_me.spef
-EXTRACT = env JME_PLATFORM=$(PLATFORM) JME_DEF=$(PNR_DIR)/6_final.def JME_SPEF=$(HANDOFF_SPEF) \
+EXTRACT = env JME_PLATFORM=$(PLATFORM) JME_DEF=$(FINAL_DIR)/6_final.def JME_SPEF=$(HANDOFF_SPEF) \
   openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl
-HANDOFF_SDC_ENV = JME_PLATFORM=$(PLATFORM) JME_DB=$(PNR_DIR)/6_final.odb JME_SPEF=$(HANDOFF_SPEF) JME_OUT=$(VIEWS_DIR)
+HANDOFF_SDC_ENV = JME_PLATFORM=$(PLATFORM) JME_DB=$(FINAL_DIR)/6_final.odb JME_SPEF=$(HANDOFF_SPEF) JME_OUT=$(VIEWS_DIR)
 HANDOFF_SDC_FUNC = env $(HANDOFF_SDC_ENV) JME_SDC=constraints/func.sdc JME_HANDOFF_SDC=$(VIEWS_DIR)/jaleo_me_func.sdc \
   $(PNR) flow/handoff_sdc.tcl
 HANDOFF_SDC_SHIFT = env $(HANDOFF_SDC_ENV) JME_SDC=constraints/shift.sdc JME_HANDOFF_SDC=$(VIEWS_DIR)/jaleo_me_shift.sdc \
   $(PNR) flow/handoff_sdc.tcl
-VIEWS_ENV = JME_PLATFORM=$(PLATFORM) JME_DB=$(PNR_DIR)/6_final.odb JME_SPEF=$(HANDOFF_SPEF) \
+VIEWS_ENV = JME_PLATFORM=$(PLATFORM) JME_DB=$(FINAL_DIR)/6_final.odb JME_SPEF=$(HANDOFF_SPEF) \
   JME_SDC=$(VIEWS_DIR)/model_func.sdc JME_OUT=$(VIEWS_DIR)
 VIEWS_SS = env $(VIEWS_ENV) JME_CORNER=ss $(PNR) flow/views.tcl
 VIEWS_FF = env $(VIEWS_ENV) JME_CORNER=ff $(PNR) flow/views.tcl
@@ -61,8 +61,8 @@ HANDOFF_FLAT = $(TIMER) flow/handoff_flat.tcl
 HANDOFF_MODEL = $(TIMER) flow/handoff_model.tcl
 
 # Layout figures, one corner a session
-LAYOUT_DIR := $(BUILD)/layout
-LAYOUT_ENV = JME_PLATFORM=$(PLATFORM) JME_DB=$(PNR_DIR)/6_final.odb JME_FLOORPLAN=$(PNR_DIR)/1_floorplan.def
+LAYOUT_DIR := $(RELEASE_DIR)/layout
+LAYOUT_ENV = JME_PLATFORM=$(PLATFORM) JME_DB=$(FINAL_DIR)/6_final.odb JME_FLOORPLAN=$(PNR_DIR)/1_floorplan.def
 LAYOUT_SS = env $(LAYOUT_ENV) JME_SDC=constraints/func.sdc JME_OUT=$(LAYOUT_DIR) JME_CORNER=ss $(PNR) flow/report_layout.tcl
 LAYOUT_FF = env $(LAYOUT_ENV) JME_SDC=constraints/func.sdc JME_OUT=$(LAYOUT_DIR) JME_CORNER=ff $(PNR) flow/report_layout.tcl
 LAYOUT_SHIFT = env $(LAYOUT_ENV) JME_SDC=constraints/shift.sdc JME_OUT=$(LAYOUT_DIR)/shift JME_CORNER=ss $(PNR) flow/report_layout.tcl
@@ -71,24 +71,25 @@ LAYOUT_EXCEPTION_FF = env $(LAYOUT_ENV) JME_SDC=tests/cases/loop_false_path.sdc 
 
 # Clock trees and crossings on the sign-off's parasitics, one corner a session
 CLOCK_REPORT_SS = env $(LAYOUT_ENV) JME_SDC=constraints/func.sdc JME_OUT=$(LAYOUT_DIR) JME_CORNER=ss \
-  JME_SPEF=$(BUILD)/signoff/jaleo_me/parasitics/SS.spef $(PNR) flow/clock_report.tcl
+  JME_SPEF=$(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef $(PNR) flow/clock_report.tcl
 CLOCK_REPORT_FF = env $(LAYOUT_ENV) JME_SDC=constraints/func.sdc JME_OUT=$(LAYOUT_DIR) JME_CORNER=ff \
-  JME_SPEF=$(BUILD)/signoff/jaleo_me/parasitics/FF.spef $(PNR) flow/clock_report.tcl
+  JME_SPEF=$(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/FF.spef $(PNR) flow/clock_report.tcl
 
 # Simulation
 SIM_DIR := $(BUILD)/bench
 BENCH = tools/bench.sh
 
 # Scan shift and reset simulations
-SCAN_DIR := $(BUILD)/scan
-RESET_DIR := $(BUILD)/reset
-RESET_SIM = tools/reset_sim.sh
+SCAN_DIR := $(RELEASE_DIR)/scan
+RESET_DIR := $(RELEASE_DIR)/reset
+RESET_SIM = env JME_RTL_ROOT=$(RTL_ROOT) tools/reset_sim.sh
 
 # Equivalence
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_SCRIPTS := tools/equiv.sh
 EQUIV = tools/equiv.sh $(PLATFORM) $(THREADS) syn/jaleo_me.v equiv
-EQUIV_FINAL = tools/equiv.sh $(PLATFORM) $(THREADS) pnr/6_final.v equiv_final
+EQUIV_FINAL = tools/equiv.sh $(PLATFORM) $(THREADS) $(patsubst $(BUILD)/%,%,$(FINAL_DIR))/6_final.v \
+  $(patsubst $(BUILD)/%,%,$(RELEASE_DIR)/equiv_final) $(RTL_ROOT) $(if $(filter 1.0,$(RELEASE)),syn/stages,eco1/syn/stages)
 
 # Patched copy of the release 1.1 ECO
 # Synthesis runs inside the copy, so the relative paths of its rtl/files.f
@@ -107,12 +108,7 @@ ECO_EQUIV = tools/equiv.sh $(PLATFORM) $(THREADS) eco1/syn/jaleo_me.v eco1/equiv
 # The stage reads route18's final database, the sign-off's parasitics of it
 # and the edits of the netlist comparison.
 ECO_PNR_DIR := $(ECO_DIR)/pnr
+RELEASE_SPEF := $(BUILD)/views/jaleo_me.spef
 ECO_LAYOUT = env JME_PLATFORM=$(PLATFORM) JME_SDC=constraints/func.sdc JME_OUT=$(ECO_PNR_DIR) \
-  JME_DB=$(PNR_DIR)/6_final.odb JME_SPEF=$(HANDOFF_SPEF) JME_EDITS=$(ECO_PNR_DIR)/edits.tsv \
+  JME_DB=$(PNR_DIR)/6_final.odb JME_SPEF=$(RELEASE_SPEF) JME_EDITS=$(ECO_PNR_DIR)/edits.tsv \
   JME_CHAINS=$(PNR_DIR)/scan_chains.txt JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/eco.tcl
-ECO_EQUIV_FINAL = tools/equiv.sh $(PLATFORM) $(THREADS) eco1/pnr/6_final.v eco1/equiv_final $(ECO_SRC) eco1/syn/stages
-ECO_LAYOUT_DIR := $(ECO_DIR)/layout
-ECO_LAYOUT_ENV = JME_PLATFORM=$(PLATFORM) JME_DB=$(ECO_PNR_DIR)/6_final.odb JME_FLOORPLAN=$(PNR_DIR)/1_floorplan.def
-ECO_LAYOUT_SS = env $(ECO_LAYOUT_ENV) JME_SDC=constraints/func.sdc JME_OUT=$(ECO_LAYOUT_DIR) JME_CORNER=ss $(PNR) flow/report_layout.tcl
-ECO_LAYOUT_FF = env $(ECO_LAYOUT_ENV) JME_SDC=constraints/func.sdc JME_OUT=$(ECO_LAYOUT_DIR) JME_CORNER=ff $(PNR) flow/report_layout.tcl
-ECO_LAYOUT_SHIFT = env $(ECO_LAYOUT_ENV) JME_SDC=constraints/shift.sdc JME_OUT=$(ECO_LAYOUT_DIR)/shift JME_CORNER=ss $(PNR) flow/report_layout.tcl
