@@ -2,7 +2,31 @@
 
 BUILD := build
 STAGE := scripts/stage.sh
-SIGNOFF_CONFIG := signoff/jaleo_me.toml
+
+# Release whose layout the hand-off, the own checks and the sign-off read
+# Release 1.1 is the ECO on route18, release 1.0 route18 itself, which the
+# ECO starts from and which make still rebuilds from the same files.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+  RELEASE_DIR := $(BUILD)
+  FINAL_TARGET := final
+  GDS_TARGET := gds
+  SIGNOFF_CONFIG := signoff/jaleo_me.toml
+  SIGNOFF_NAME := jaleo_me
+  FINAL_RTL_INPUTS = rtl/files.f $(RTL_FILES)
+  RTL_ROOT := .
+else ifeq ($(RELEASE),1.1)
+  RELEASE_DIR := $(BUILD)/eco1
+  FINAL_TARGET := eco-layout
+  GDS_TARGET := eco-gds
+  SIGNOFF_CONFIG := signoff/jaleo_me_eco1.toml
+  SIGNOFF_NAME := jaleo_me_eco1
+  FINAL_RTL_INPUTS = $(ECO_SRC)/rtl/files.f $(ECO_RTL_FILES)
+  RTL_ROOT := $(BUILD)/eco1/src
+else
+  $(error RELEASE is 1.0 or 1.1)
+endif
+FINAL_DIR := $(RELEASE_DIR)/pnr
 
 include tools/tools.mk
 
@@ -15,7 +39,7 @@ CLOCK_MATCH_SCRIPTS := flow/setup.tcl flow/clock_match.tcl
 FINAL_SCRIPTS := flow/setup.tcl flow/final.tcl
 VIEWS_SCRIPTS := flow/setup.tcl flow/views.tcl
 LAYOUT_SCRIPTS := flow/setup.tcl flow/report_layout.tcl
-LAYOUT_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/1_floorplan.def constraints/func.sdc constraints/shift.sdc $(LAYOUT_SCRIPTS)
+LAYOUT_INPUTS = $(FINAL_DIR)/6_final.odb $(PNR_DIR)/1_floorplan.def constraints/func.sdc constraints/shift.sdc $(LAYOUT_SCRIPTS)
 
 .PHONY: all synth floorplan place cts congestion route clock-match final gds views handoff picture doc-picture bench bench-verilator bench-four-state equiv equiv-final \
   check-floorplan check-floorplan-fails report-layout check-layout check-layout-fails \
@@ -97,33 +121,33 @@ gds: final
 # session of each corner, from the functional constraints without the port
 # driving cell, and the abstract and the netlists from the slow session.
 .PHONY: spef handoff-sdc handoff-check handoff-check-fails doc-pin-table doc-loop-report
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
+HANDOFF_DIR := $(RELEASE_DIR)/handoff
+HANDOFF_CHECK_DIR := $(RELEASE_DIR)/handoff_check
 HELPER_SDC := /opt/signoff/sdc.tcl
 RUN ?=
 SIGNOFF_DIR ?=
 SIGNOFF_RUN ?=
 
-spef: final
+spef: $(FINAL_TARGET)
 	@$(STAGE) spef $(VIEWS_DIR)/extract.stamp \
-	  "$(PNR_DIR)/6_final.def flow/extract.tcl" "$(HANDOFF_SPEF)" "$$(openroad -version)" -- $(EXTRACT)
+	  "$(FINAL_DIR)/6_final.def flow/extract.tcl" "$(HANDOFF_SPEF)" "$$(openroad -version)" -- $(EXTRACT)
 
 handoff-sdc: spef
 	@$(STAGE) sdc-func $(VIEWS_DIR)/sdc_func.stamp \
-	  "$(PNR_DIR)/6_final.odb $(HANDOFF_SPEF) constraints/func.sdc $(HELPER_SDC) flow/setup.tcl flow/handoff_sdc.tcl" \
+	  "$(FINAL_DIR)/6_final.odb $(HANDOFF_SPEF) constraints/func.sdc $(HELPER_SDC) flow/setup.tcl flow/handoff_sdc.tcl" \
 	  "$(VIEWS_DIR)/jaleo_me_func.sdc" "$(TOOL_VERSIONS)" -- $(HANDOFF_SDC_FUNC)
 	@$(STAGE) sdc-shift $(VIEWS_DIR)/sdc_shift.stamp \
-	  "$(PNR_DIR)/6_final.odb $(HANDOFF_SPEF) constraints/shift.sdc $(HELPER_SDC) flow/setup.tcl flow/handoff_sdc.tcl" \
+	  "$(FINAL_DIR)/6_final.odb $(HANDOFF_SPEF) constraints/shift.sdc $(HELPER_SDC) flow/setup.tcl flow/handoff_sdc.tcl" \
 	  "$(VIEWS_DIR)/jaleo_me_shift.sdc" "$(TOOL_VERSIONS)" -- $(HANDOFF_SDC_SHIFT)
 
 views: handoff-sdc
 	@grep -v '^set_driving_cell' $(VIEWS_DIR)/jaleo_me_func.sdc > $(VIEWS_DIR)/model_func.sdc
 	@$(STAGE) views-ss $(VIEWS_DIR)/views_ss.stamp \
-	  "$(PNR_DIR)/6_final.odb $(HANDOFF_SPEF) $(VIEWS_DIR)/model_func.sdc flow/setup.tcl flow/views.tcl" \
+	  "$(FINAL_DIR)/6_final.odb $(HANDOFF_SPEF) $(VIEWS_DIR)/model_func.sdc flow/setup.tcl flow/views.tcl" \
 	  "$(VIEWS_DIR)/jaleo_me_ss.lib $(VIEWS_DIR)/jaleo_me_ss.json $(VIEWS_DIR)/jaleo_me_abstract.lef \
 	  $(VIEWS_DIR)/jaleo_me.v $(VIEWS_DIR)/jaleo_me_sim.v" "$(TOOL_VERSIONS)" -- $(VIEWS_SS)
 	@$(STAGE) views-ff $(VIEWS_DIR)/views_ff.stamp \
-	  "$(PNR_DIR)/6_final.odb $(HANDOFF_SPEF) $(VIEWS_DIR)/model_func.sdc flow/setup.tcl flow/views.tcl" \
+	  "$(FINAL_DIR)/6_final.odb $(HANDOFF_SPEF) $(VIEWS_DIR)/model_func.sdc flow/setup.tcl flow/views.tcl" \
 	  "$(VIEWS_DIR)/jaleo_me_ff.lib $(VIEWS_DIR)/jaleo_me_ff.json" "$(TOOL_VERSIONS)" -- $(VIEWS_FF)
 	@mkdir -p $(VIEWS_DIR)/finished
 	python3 scripts/finish_views.py lef --abstract $(VIEWS_DIR)/jaleo_me_abstract.lef \
@@ -137,10 +161,10 @@ views: handoff-sdc
 # Hand-off views in one folder, linked to the built files
 # The kit has one set of extraction rules, so the parasitics of SS, TT and
 # FF are one file under three names.
-handoff: gds views
+handoff: $(GDS_TARGET) views
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
-	@ln $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/jaleo_me.gds
+	@ln $(FINAL_DIR)/6_final.gds $(HANDOFF_DIR)/jaleo_me.gds
 	@for file in jaleo_me.lef jaleo_me_ss.lib jaleo_me_ff.lib; do \
 	  ln $(VIEWS_DIR)/finished/$$file $(HANDOFF_DIR)/$$file; \
 	done
@@ -163,7 +187,7 @@ HANDOFF_TIMING_INPUTS = $(HANDOFF_DIR)/SHA256SUMS flow/handoff_flat.tcl scripts/
 HANDOFF_MODEL_INPUTS = $(HANDOFF_DIR)/SHA256SUMS flow/handoff_model.tcl
 handoff-check: handoff
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	python3 scripts/check_pins.py --def $(PNR_DIR)/6_final.def --lef $(HANDOFF_DIR)/jaleo_me.lef \
+	python3 scripts/check_pins.py --def $(FINAL_DIR)/6_final.def --lef $(HANDOFF_DIR)/jaleo_me.lef \
 	  --gds $(HANDOFF_DIR)/jaleo_me.gds --technology $(PLATFORM)/KLayout/asap7.lyt
 	@python3 scripts/icg_liberty.py --lib-dir $(PLATFORM)/lib/NLDM --out $(HANDOFF_CHECK_DIR)/liberty
 	@for mode in func shift; do \
@@ -193,15 +217,15 @@ handoff-check: handoff
 # Show that the read-back rejects a moved pin and a changed arc
 handoff-check-fails: handoff-check
 	python3 tests/cases/handoff_cases.py --handoff $(HANDOFF_DIR) --check $(HANDOFF_CHECK_DIR) \
-	  --def $(PNR_DIR)/6_final.def --technology $(PLATFORM)/KLayout/asap7.lyt --abstract $(VIEWS_DIR)/jaleo_me_abstract.lef \
+	  --def $(FINAL_DIR)/6_final.def --technology $(PLATFORM)/KLayout/asap7.lyt --abstract $(VIEWS_DIR)/jaleo_me_abstract.lef \
 	  --out $(HANDOFF_CHECK_DIR)/cases \
 	  --model-command "env JME_PLATFORM=$(PLATFORM) JME_SDC=$(HANDOFF_DIR)/jaleo_me_func.sdc $(HANDOFF_MODEL)"
 
 # Pin table and loop report of the released layout, committed in doc/
 # RUN names the layout run, and SIGNOFF_DIR and SIGNOFF_RUN a sign-off run of
 # the same layout whose timing the loop report quotes.
-doc-pin-table: final
-	python3 scripts/pin_table.py --def $(PNR_DIR)/6_final.def --run $(RUN) --output doc/pin_table.rst
+doc-pin-table: $(FINAL_TARGET)
+	python3 scripts/pin_table.py --def $(FINAL_DIR)/6_final.def --run $(RUN) --output doc/pin_table.rst
 
 doc-loop-report: report-layout handoff-check
 	python3 scripts/loop_report.py --ss $(LAYOUT_DIR)/layout_ss.json --ff $(LAYOUT_DIR)/layout_ff.json \
@@ -210,15 +234,15 @@ doc-loop-report: report-layout handoff-check
 	  $(if $(SIGNOFF_DIR),--signoff $(SIGNOFF_DIR) --signoff-run $(SIGNOFF_RUN)) --run $(RUN) --output doc/loop_report.rst
 
 # Layout picture of the routed design
-picture: final
-	@$(STAGE) picture $(PNR_DIR)/6_final_picture.stamp \
-	  "$(PNR_DIR)/6_final.def flow/picture.tcl" "$(PNR_DIR)/6_final.png" "" -- \
-	  env QT_QPA_PLATFORM=offscreen JME_PLATFORM=$(PLATFORM) JME_DEF=$(PNR_DIR)/6_final.def \
-	  JME_PICTURE=$(PNR_DIR)/6_final.png openroad -no_splash -exit flow/picture.tcl
+picture: $(FINAL_TARGET)
+	@$(STAGE) picture $(FINAL_DIR)/6_final_picture.stamp \
+	  "$(FINAL_DIR)/6_final.def flow/picture.tcl" "$(FINAL_DIR)/6_final.png" "" -- \
+	  env QT_QPA_PLATFORM=offscreen JME_PLATFORM=$(PLATFORM) JME_DEF=$(FINAL_DIR)/6_final.def \
+	  JME_PICTURE=$(FINAL_DIR)/6_final.png openroad -no_splash -exit flow/picture.tcl
 
 # Small copy of the picture for the README, committed as doc/layout.png
 doc-picture: picture
-	convert $(PNR_DIR)/6_final.png -resize 640x doc/layout.png
+	convert $(FINAL_DIR)/6_final.png -resize 640x doc/layout.png
 
 # Testbench on the RTL
 bench: build-folder
@@ -237,15 +261,17 @@ equiv: synth
 	  "$(EQUIV_DIR)/report.json" "$(TOOL_VERSIONS)" -- $(EQUIV)
 
 # Routed netlist against the RTL, with scan_en low
-equiv-final: final
-	@$(STAGE) equiv-final $(BUILD)/equiv_final/equiv.stamp \
-	  "rtl/files.f $(RTL_FILES) $(PNR_DIR)/6_final.v $(EQUIV_SCRIPTS)" \
-	  "$(BUILD)/equiv_final/report.json" "$(TOOL_VERSIONS)" -- $(EQUIV_FINAL)
+equiv-final: $(FINAL_TARGET)
+	@$(STAGE) equiv-final $(RELEASE_DIR)/equiv_final/equiv.stamp \
+	  "$(FINAL_RTL_INPUTS) $(FINAL_DIR)/6_final.v $(EQUIV_SCRIPTS)" \
+	  "$(RELEASE_DIR)/equiv_final/report.json" "$(TOOL_VERSIONS)" -- $(EQUIV_FINAL)
 
 # Floorplan and scan targets of the placed design
-check-floorplan: place
+# The ECO release is checked on its final layout, whose cells route18's
+# placement holds.
+check-floorplan: place $(if $(filter 1.1,$(RELEASE)),eco-layout)
 	python3 scripts/check_floorplan.py --platform $(PLATFORM) \
-	  --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/2_place.def
+	  --floorplan $(PNR_DIR)/1_floorplan.def --placed $(if $(filter 1.1,$(RELEASE)),$(FINAL_DIR)/6_final.def,$(PNR_DIR)/2_place.def)
 
 # Show that the floorplan check rejects a bad floorplan
 check-floorplan-fails:
@@ -258,7 +284,7 @@ check-floorplan-fails:
 	fi
 
 # Layout figures and loop report at SS and FF, and the shift mode's exceptions
-report-layout: final
+report-layout: $(FINAL_TARGET)
 	@$(STAGE) layout-ss $(LAYOUT_DIR)/layout_ss.stamp "$(LAYOUT_INPUTS)" \
 	  "$(LAYOUT_DIR)/layout_ss.json" "$(TOOL_VERSIONS)" -- $(LAYOUT_SS)
 	@$(STAGE) layout-ff $(LAYOUT_DIR)/layout_ff.stamp "$(LAYOUT_INPUTS)" \
@@ -292,35 +318,35 @@ check-layout-exception-fails: report-layout
 	fi
 
 # Clock trees and the paths between them on the sign-off's extraction
-clock-report: final
+clock-report: $(FINAL_TARGET)
 	@$(CLOCK_REPORT_SS)
 	@$(CLOCK_REPORT_FF)
 	@cat $(LAYOUT_DIR)/clock_ss.txt $(LAYOUT_DIR)/clock_ff.txt
 
 # Scan shift through every chain of the final netlist
-scan-sim: final
-	@echo "scan-sim: every chain of $(PNR_DIR)/6_final.v"
-	@scripts/scan_sim.sh $(PNR_DIR)/6_final.v $(PNR_DIR)/scan_chains.txt $(SCAN_DIR)/final $(THREADS)
+scan-sim: $(FINAL_TARGET)
+	@echo "scan-sim: every chain of $(FINAL_DIR)/6_final.v"
+	@scripts/scan_sim.sh $(FINAL_DIR)/6_final.v $(FINAL_DIR)/scan_chains.txt $(SCAN_DIR)/final $(THREADS)
 
 # Show that the scan check rejects a chain out of order and a broken chain
-scan-sim-fails: final
-	@echo "scan-sim-fails: two faulty copies of $(PNR_DIR)/6_final.v must fail"
-	@scripts/scan_sim_fails.sh $(PNR_DIR)/6_final.v $(PNR_DIR)/scan_chains.txt $(SCAN_DIR)/bad $(THREADS)
+scan-sim-fails: $(FINAL_TARGET)
+	@echo "scan-sim-fails: two faulty copies of $(FINAL_DIR)/6_final.v must fail"
+	@scripts/scan_sim_fails.sh $(FINAL_DIR)/6_final.v $(FINAL_DIR)/scan_chains.txt $(SCAN_DIR)/bad $(THREADS)
 
 # Control outputs after reset, four-state, on the final netlist and the RTL
-reset-sim: final
+reset-sim: $(FINAL_TARGET)
 	@failed=""; \
 	echo "reset-sim: final netlist"; \
-	$(RESET_SIM) $(RESET_DIR)/final $(THREADS) $(PNR_DIR)/6_final.v || failed="$$failed netlist"; \
+	$(RESET_SIM) $(RESET_DIR)/final $(THREADS) $(FINAL_DIR)/6_final.v || failed="$$failed netlist"; \
 	echo "reset-sim: RTL"; \
 	$(RESET_SIM) $(RESET_DIR)/rtl $(THREADS) || failed="$$failed rtl"; \
 	if [ -n "$$failed" ]; then echo "reset-sim: FAILED:$$failed"; exit 1; fi; \
 	echo "reset-sim: netlist and RTL pass"
 
 # Show that the reset check rejects a netlist with an unknown control flop
-reset-sim-fails: final
-	@echo "reset-sim-fails: a copy of $(PNR_DIR)/6_final.v with one unknown control flop must fail"
-	@scripts/reset_sim_fails.sh $(PNR_DIR)/6_final.v $(RESET_DIR)/bad $(THREADS)
+reset-sim-fails: $(FINAL_TARGET)
+	@echo "reset-sim-fails: a copy of $(FINAL_DIR)/6_final.v with one unknown control flop must fail"
+	@scripts/reset_sim_fails.sh $(FINAL_DIR)/6_final.v $(RESET_DIR)/bad $(THREADS)
 
 # Clock periods, uncertainties and derates of both modes
 check-constraints:
@@ -397,20 +423,23 @@ ci signoff-ci: build-folder
 	echo "ci: every step passed"
 
 # Whole sign-off and own checks, outside CI
-# SIGNOFF_FLAGS passes --release or --record to the sign-off.
+# SIGNOFF_FLAGS passes --release or --record to the sign-off. The release 1.1
+# ECO adds its equivalence proof and the pin table, which the frozen pins
+# must leave as committed. signoff-1.0 runs the same for route18.
 SIGNOFF_THREADS := 6
 SIGNOFF_FLAGS :=
+ECO_CHECKS := $(if $(filter 1.1,$(RELEASE)),equiv-final eco-pin-table)
 signoff: handoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
-	$(MAKE) --no-print-directory handoff-check || failed="$$failed handoff-check"; \
-	$(MAKE) --no-print-directory check-floorplan || failed="$$failed floorplan"; \
-	$(MAKE) --no-print-directory check-layout || failed="$$failed check-layout"; \
-	$(MAKE) --no-print-directory scan-sim || failed="$$failed scan-sim"; \
-	$(MAKE) --no-print-directory reset-sim || failed="$$failed reset-sim"; \
+	for check in clock-report handoff-check check-floorplan check-layout scan-sim reset-sim $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every own check passed; the verdict of the sign-off is its last line above"
+
+signoff-1.0:
+	@$(MAKE) --no-print-directory signoff RELEASE=1.0
 
 # Release 1.1 ECO: patched sources
 # The release's RTL, model and testbench stay frozen. The ECO's changes to
@@ -484,9 +513,11 @@ eco-bench: eco-src
 # The netlist comparison reads route18's final netlist and DEF and the patched
 # netlist, and writes the edits. The ECO stage applies them to route18's final
 # database with the sign-off's parasitics of it, places, joins clocks and scan
-# chains, routes and repairs the touched nets, and refills.
-.PHONY: eco eco-diff eco-layout eco-gds eco-picture eco-equiv-final eco-report-layout eco-check-layout \
-  eco-check-floorplan eco-scan-sim eco-reset-sim eco-pin-table
+# chains, routes and repairs the touched nets, and refills. The routed
+# netlist's registers are then compared with the patched netlist's on random
+# values and, where their cones are narrow, on every value, ahead of the
+# equivalence proof.
+.PHONY: release-spef eco eco-diff eco-layout eco-gds eco-picture eco-pin-table signoff-1.0
 ECO_DIFF_INPUTS = $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.def $(ECO_SYNTH_NETLIST) scripts/eco_diff.py
 eco-diff: final eco-synth
 	@$(STAGE) eco-diff $(ECO_PNR_DIR)/diff.stamp "$(ECO_DIFF_INPUTS)" \
@@ -496,13 +527,19 @@ eco-diff: final eco-synth
 	  '$(PLATFORM)/lib/NLDM/fakeram*.lib' --output $(ECO_PNR_DIR)/patch.json --edits $(ECO_PNR_DIR)/edits.tsv
 	@grep '"figures"' -A 6 $(ECO_PNR_DIR)/patch.json | tr -d '\n '; echo
 
-ECO_LAYOUT_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/scan_chains.txt $(HANDOFF_SPEF) $(ECO_PNR_DIR)/edits.tsv \
+ECO_LAYOUT_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/scan_chains.txt $(RELEASE_SPEF) $(ECO_PNR_DIR)/edits.tsv \
   constraints/func.sdc flow/setup.tcl flow/eco.tcl
-eco-layout: eco-diff spef
+release-spef: final
+	@$(MAKE) --no-print-directory spef RELEASE=1.0
+
+eco-layout: eco-diff release-spef
 	@$(STAGE) eco-layout $(ECO_PNR_DIR)/6_final.stamp "$(ECO_LAYOUT_INPUTS)" \
 	  "$(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.v $(ECO_PNR_DIR)/scan_chains.txt" \
 	  "$(TOOL_VERSIONS)" -- $(ECO_LAYOUT)
 	@grep '^eco: ' $(ECO_PNR_DIR)/6_final.log
+	@$(STAGE) eco-compare $(ECO_PNR_DIR)/compare.stamp "$(ECO_PNR_DIR)/6_final.v $(ECO_SYNTH_NETLIST) scripts/eco_diff.py" \
+	  "" "" -- python3 scripts/eco_diff.py --database $(ECO_PNR_DIR)/6_final.v --new $(ECO_SYNTH_NETLIST) \
+	  --liberty '$(PLATFORM)/lib/NLDM/asap7sc7p5t_*_SS_*' '$(PLATFORM)/lib/NLDM/fakeram*.lib' --compare
 
 eco-gds: eco-layout
 	@$(STAGE) eco-gds $(ECO_PNR_DIR)/6_final_gds.stamp \
@@ -518,38 +555,6 @@ eco-picture: eco-layout
 	  "$(ECO_PNR_DIR)/6_final.def flow/picture.tcl" "$(ECO_PNR_DIR)/6_final.png" "" -- \
 	  env QT_QPA_PLATFORM=offscreen JME_PLATFORM=$(PLATFORM) JME_DEF=$(ECO_PNR_DIR)/6_final.def \
 	  JME_PICTURE=$(ECO_PNR_DIR)/6_final.png openroad -no_splash -exit flow/picture.tcl
-
-# Routed ECO netlist against the patched RTL, with scan_en low
-eco-equiv-final: eco-layout
-	@$(STAGE) eco-equiv-final $(ECO_DIR)/equiv_final/equiv.stamp \
-	  "$(ECO_SRC)/rtl/files.f $(ECO_RTL_FILES) $(ECO_PNR_DIR)/6_final.v $(EQUIV_SCRIPTS)" \
-	  "$(ECO_DIR)/equiv_final/report.json" "$(TOOL_VERSIONS)" -- $(ECO_EQUIV_FINAL)
-
-# Own checks of the ECO layout
-ECO_LAYOUT_INPUTS_REPORT = $(ECO_PNR_DIR)/6_final.odb $(PNR_DIR)/1_floorplan.def constraints/func.sdc constraints/shift.sdc $(LAYOUT_SCRIPTS)
-eco-report-layout: eco-layout
-	@$(STAGE) eco-layout-ss $(ECO_LAYOUT_DIR)/layout_ss.stamp "$(ECO_LAYOUT_INPUTS_REPORT)" \
-	  "$(ECO_LAYOUT_DIR)/layout_ss.json" "$(TOOL_VERSIONS)" -- $(ECO_LAYOUT_SS)
-	@$(STAGE) eco-layout-ff $(ECO_LAYOUT_DIR)/layout_ff.stamp "$(ECO_LAYOUT_INPUTS_REPORT)" \
-	  "$(ECO_LAYOUT_DIR)/layout_ff.json" "$(TOOL_VERSIONS)" -- $(ECO_LAYOUT_FF)
-	@$(STAGE) eco-layout-shift $(ECO_LAYOUT_DIR)/shift/layout_ss.stamp "$(ECO_LAYOUT_INPUTS_REPORT)" \
-	  "$(ECO_LAYOUT_DIR)/shift/layout_ss.json" "$(TOOL_VERSIONS)" -- $(ECO_LAYOUT_SHIFT)
-
-eco-check-layout: eco-report-layout
-	python3 scripts/check_layout.py --ss $(ECO_LAYOUT_DIR)/layout_ss.json --ff $(ECO_LAYOUT_DIR)/layout_ff.json \
-	  --shift $(ECO_LAYOUT_DIR)/shift/layout_ss.json --loop-report $(ECO_LAYOUT_DIR)/loop_report.txt
-
-eco-check-floorplan: eco-layout place
-	python3 scripts/check_floorplan.py --platform $(PLATFORM) \
-	  --floorplan $(PNR_DIR)/1_floorplan.def --placed $(ECO_PNR_DIR)/6_final.def
-
-eco-scan-sim: eco-layout
-	@echo "eco-scan-sim: every chain of $(ECO_PNR_DIR)/6_final.v"
-	@scripts/scan_sim.sh $(ECO_PNR_DIR)/6_final.v $(ECO_PNR_DIR)/scan_chains.txt $(ECO_DIR)/scan $(THREADS)
-
-eco-reset-sim: eco-layout eco-src
-	@echo "eco-reset-sim: final ECO netlist"
-	@$(RESET_SIM) $(ECO_DIR)/reset/final $(THREADS) $(ECO_PNR_DIR)/6_final.v
 
 # Pin table of the ECO layout, which must equal the committed one
 eco-pin-table: eco-layout
