@@ -320,8 +320,10 @@ def main():
     parser.add_argument("--seed", default="eco1")
     parser.add_argument("--exhaustive", type=int, default=16, help="most leaves of a cone compared on every value")
     parser.add_argument("--prefix", default="eco1_")
-    parser.add_argument("--output", required=True, help="patch as JSON")
-    parser.add_argument("--edits", required=True, help="edits for the layout session")
+    parser.add_argument("--output", help="patch as JSON")
+    parser.add_argument("--edits", help="edits for the layout session")
+    parser.add_argument("--compare", action="store_true",
+                        help="only compare the endpoints, and fail if any differs")
     arguments = parser.parse_args()
 
     print("eco diff: reading the netlists")
@@ -348,6 +350,12 @@ def main():
     # Random values rarely reach a wide decode, so every equal-looking register
     # whose cone has few leaves is also compared on all values of its leaves.
     exhaustive = set()
+    strict_keys = {}
+
+    def exhaustive_assign(patterns, mask):
+        def assign(leaf):
+            return patterns[leaf] if leaf in patterns else leaves(leaf) & mask
+        return assign
     started = time.time()
     known = {}
     for net, value in old_sim.values.items():
@@ -392,9 +400,10 @@ def main():
             while pattern.bit_length() < (1 << len(keys)):
                 pattern |= pattern << (2 * block)
             patterns[leaf] = pattern & mask
-        assign = lambda leaf: patterns[leaf]
+        assign = exhaustive_assign(patterns, mask)
         if new_sim.cone_value(new_data[key[1]], assign, mask, {}) != old_sim.cone_value(old_data[key[1]], assign, mask, {}):
             new_ends[key] = None
+            strict_keys[key] = (assign, mask)
         exhaustive.add(key)
     unchecked = [key for key in suspects if key not in exhaustive and key in old_ends and new_ends[key] == old_ends[key]]
     print(f"eco diff: {len(exhaustive)} of them compared on every value of up to {limit} leaves, "
@@ -405,6 +414,13 @@ def main():
     print(f"eco diff: {len(changed)} endpoints changed, {len(added)} added, {len(removed)} removed")
     for key in changed + added:
         print("  ", "changed" if key in changed else "added", " ".join(map(str, key)))
+    if arguments.compare:
+        if changed or added or removed:
+            print(f"eco compare: FAIL, {len(changed)} endpoints differ, {len(added)} only in the new netlist, "
+                  f"{len(removed)} only in the layout")
+            raise SystemExit(1)
+        print(f"eco compare: PASS, {len(new_ends)} endpoints agree")
+        return
     if removed:
         raise SystemExit(f"eco diff: endpoints removed, which this ECO does not handle: {removed[:5]}")
     unsupported = [key for key in changed + added if key[0] not in ("register",)]
@@ -448,10 +464,15 @@ def main():
         ones = bin(value).count("1")
         return min(ones, arguments.width - ones) < arguments.width // 64
 
-    def map_net(net):
-        """Database net that carries the new netlist's net, creating cells as needed"""
-        if net in mapped:
-            return mapped[net]
+    def map_net(net, strict=None):
+        """Database net that carries the new netlist's net, creating cells as needed
+
+        With strict, (assign, mask, new values, old values, map), a net is
+        taken from the database only where both agree on every value of the
+        leaves that assign gives."""
+        table = strict[4] if strict else mapped
+        if net in table:
+            return table[net]
         value = new_sim.values.get(net)
         driver = new_sim.drivers.get(net)
         result = None
@@ -459,6 +480,10 @@ def main():
             result = {"new": f"{arguments.prefix}{register_name(driver[0])}_q"}
         elif value is not None and not rare_value(value):
             candidates = [one for one in by_value.get(hash(value), []) if old_sim.values[one] == value]
+            if strict:
+                assign, mask, new_memo, old_memo, _ = strict
+                wanted = new_sim.cone_value(net, assign, mask, new_memo)
+                candidates = [one for one in candidates if old_sim.cone_value(one, assign, mask, old_memo) == wanted]
             if candidates:
                 result = {"net": min(candidates, key=lambda one: distance(one, target[0]))}
         if result is None and driver and new.instances[driver[0]][0].split("_ASAP7")[0] in TIE:
@@ -471,13 +496,13 @@ def main():
             connections = {}
             for other_pin, other_net in pins.items():
                 if cells[master][other_pin][0] == "output":
-                    mapped[other_net] = connections[other_pin] = {"new": fresh("net")}
+                    table[other_net] = connections[other_pin] = {"new": fresh("net")}
             for other_pin, other_net in pins.items():
                 if other_pin not in connections:
-                    connections[other_pin] = map_net(other_net)
+                    connections[other_pin] = map_net(other_net, strict)
             cells_out.append({"name": fresh("cell"), "master": master, "pins": connections, "from": name})
-            result = mapped[net]
-        mapped[net] = result
+            result = table[net]
+        table[net] = result
         return result
 
     def cost(net, memo, budget=40):
@@ -500,7 +525,7 @@ def main():
 
     def gate(master, pins):
         output = {"new": fresh("net")}
-        cells_out.append({"name": fresh("cell"), "master": f"{master}_ASAP7_75t_R",
+        cells_out.append({"name": fresh("cell"), "master": f"{master}_ASAP7_75t_SL",
                           "pins": pins | {"Y": output}, "from": "rectify"})
         return output
 
@@ -582,7 +607,13 @@ def main():
         if best is not None and best[0] <= cost(new_net, {}):
             patched = build(best, old_net)
             rectified += 1
-        reconnect.append({"instance": database_flops[name], "pin": "D", "net": patched or map_net(new_net)})
+        # A change that only the exhaustive compare found is copied with every
+        # reused net checked on all values of the cone's leaves.
+        strict = None
+        if key in strict_keys:
+            assign, mask = strict_keys[key]
+            strict = (assign, mask, {}, {}, {})
+        reconnect.append({"instance": database_flops[name], "pin": "D", "net": patched or map_net(new_net, strict)})
     print(f"eco diff: {rectified} of {len(changed)} changed registers keep their old data net behind a select")
     for key in added:
         new_name = next(n for n in new_flops if register_name(n) == key[1])
