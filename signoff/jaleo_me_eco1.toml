@@ -43,13 +43,13 @@ except = [
   "_098890_", "_098893_", "_098896_", "_098898_", "_098903_", "_098906_",
   "_098911_", "_098914_", "_098920_", "_098925_", "_098943_", "_098959_",
   "_107367_", "_107370_", "_107373_", "_107383_", "_107393_", "_107401_",
-  "_116466_", "_116470_",
+  "_116466_", "_116470_", "_118475_", "_118476_", "_118477_", "_118478_",
 ]
-reason = "the ECO adds two flops, u_regs.clr_wait_q on reg_clk and u_candgen.clr_seen_q on clk, which join their clock trees as new sinks, and removes 32 gates of route18 that the patched cones leave without a load"
+reason = "the ECO adds two flops, u_regs.clr_wait_q on reg_clk and u_candgen.clr_seen_q on clk, which join their clock trees as new sinks, and removes 36 gates of route18 that the patched cones leave without a load"
 
 # Size of the ECO
-# The netlist comparison of the patch gives 135 cells to add, 32 to remove
-# and 349 nets whose pins change. The bounds leave room for the repair of the
+# The netlist comparison of the patch gives 151 cells to add, 36 to remove
+# and 380 nets whose pins change. The bounds leave room for the repair of the
 # touched nets (buffers and the router's detours round them), and none for
 # resizing or moving a cell of route18.
 [[goal]]
@@ -58,7 +58,7 @@ max = 200
 
 [[goal]]
 figure = "cells_removed"
-max = 32
+max = 36
 
 [[goal]]
 figure = "cells_resized"
@@ -180,3 +180,58 @@ fails = "bench:run/test=dr1_recon"
 name = "r2_6_deadline_write_late"
 build = "make eco-fault FAULT=tests/faults/r2_6_deadline_write_late.patch"
 fails = "bench:run/test=dr1_recon"
+
+# Planted faults of the ECO, each caught by the bench run test=clear
+[[fault]]
+# B response of a CLEAR write before the clear has taken effect
+name = "eco1_clear_response_early"
+build = "make eco-fault FAULT=tests/faults/eco1_clear_response_early.patch"
+fails = "bench:run/test=clear"
+
+[[fault]]
+# the event that meets the clear is lost
+name = "eco1_clear_drops_event"
+build = "make eco-fault FAULT=tests/faults/eco1_clear_drops_event.patch"
+fails = "bench:run/test=clear"
+
+[[fault]]
+# the clear acts one clk cycle late
+name = "eco1_clear_late"
+build = "make eco-fault FAULT=tests/faults/eco1_clear_late.patch"
+fails = "bench:run/test=clear"
+
+[[fault]]
+# the clear ignores byte strobe 0
+name = "eco1_clear_ignores_strobe"
+build = "make eco-fault FAULT=tests/faults/eco1_clear_ignores_strobe.patch"
+fails = "bench:run/test=clear"
+
+[[fault]]
+# the clear acts in both clk cycles of its reg_clk cycle
+name = "eco1_clear_twice"
+build = "make eco-fault FAULT=tests/faults/eco1_clear_twice.patch"
+fails = "bench:run/test=clear"
+
+[[fault]]
+# the acknowledgement flop takes the core reset
+name = "eco1_clear_ack_reset"
+build = "make eco-fault FAULT=tests/faults/eco1_clear_ack_reset.patch"
+fails = "bench:run/test=clear"
+
+[[fault]]
+# BLOCKS alone loses the event that meets the clear
+name = "eco1_blocks_drops_event"
+build = "make eco-fault FAULT=tests/faults/eco1_blocks_drops_event.patch"
+fails = "bench:run/test=clear"
+
+[[fault]]
+# STALLS alone loses the event that meets the clear
+name = "eco1_stalls_drops_event"
+build = "make eco-fault FAULT=tests/faults/eco1_stalls_drops_event.patch"
+fails = "bench:run/test=clear"
+
+[[fault]]
+# axil_wready is not held low while a clear waits
+name = "eco1_wready_open"
+build = "make eco-fault FAULT=tests/faults/eco1_wready_open.patch"
+fails = "bench:run/test=clear"
