@@ -359,43 +359,63 @@ reduce-sim: build-folder
 
 # Checks of every landing
 # Every step runs even when an earlier one fails, so one log shows them all.
-# The sign-off's checks of the sources start at once, beside the flow, and its
-# layout checks of the routed design (macros, power grid, routing, and the
-# outline goal with the bench figures that it bounds) beside the own checks.
-# The whole sign-off's timing audit takes about an hour, so CI times the
-# routed design with the flow's own extraction instead: the layout check fails
-# on negative slack that signoff/pending does not list, and the early
+# The sign-off's checks of the sources of both releases start at once, beside
+# the flow, and its layout checks of each routed design (macros, power grid,
+# routing, the goals, and for the ECO its frozen layout) beside the own
+# checks. The whole sign-off's timing audit takes about an hour, so CI times
+# the routed designs with the flow's own extraction instead: the layout check
+# fails on negative slack that signoff/pending does not list, and the early
 # sign-off of the routed DEF on an unconstrained endpoint or a constraint that
 # matches nothing.
 CI_SOURCE_CHECKS := lock,design,bench,mutants,coverage
 CI_LAYOUT_CHECKS := bench,placement,goals,macros,grid,routing
+CI_ECO_LAYOUT_CHECKS := bench,frozen,placement,goals,macros,grid,routing
+CI_RELEASE_CONFIG := signoff/jaleo_me.toml
+CI_ECO_CONFIG := signoff/jaleo_me_eco1.toml
 ci signoff-ci: build-folder
-	@failed=""; layout_pid=""; routed_pid=""; start=$$(date +%s); \
+	@failed=""; background=""; start=$$(date +%s); \
 	mkdir -p $(BUILD)/signoff; \
-	echo "ci: sign-off of the sources and the testbench, in the background"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_SOURCE_CHECKS) --out $(BUILD)/signoff/ci \
-	  > $(BUILD)/signoff/ci.log 2>&1 & sources_pid=$$!; \
+	echo "ci: sign-off of the release sources and testbench, in the background"; \
+	signoff run $(CI_RELEASE_CONFIG) -j $(THREADS) --only $(CI_SOURCE_CHECKS) --out $(BUILD)/signoff/ci \
+	  > $(BUILD)/signoff/ci.log 2>&1 & background="$$background $$!:ci"; \
+	echo "ci: patched sources of the ECO"; \
+	if $(MAKE) --no-print-directory eco-src; then \
+	  echo "ci: sign-off of the ECO's sources and testbench, in the background"; \
+	  signoff run $(CI_ECO_CONFIG) -j 3 --only $(CI_SOURCE_CHECKS) --out $(BUILD)/signoff/ci-eco \
+	    > $(BUILD)/signoff/ci-eco.log 2>&1 & background="$$background $$!:ci-eco"; \
+	else \
+	  failed="$$failed eco-src"; \
+	fi; \
 	echo "ci: flow through detailed routing and fill"; \
 	if $(MAKE) --no-print-directory final; then \
 	  echo "ci: flow done after $$(( $$(date +%s) - start )) s"; \
-	  echo "ci: sign-off layout checks of the routed design, in the background"; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout \
-	    > $(BUILD)/signoff/layout.log 2>&1 & layout_pid=$$!; \
-	  echo "ci: early sign-off of the routed design, in the background"; \
-	  signoff run $(SIGNOFF_CONFIG) -j 3 --early $(PNR_DIR)/6_final.def --out $(BUILD)/signoff/early-final \
-	    > $(BUILD)/signoff/early-final.log 2>&1 & routed_pid=$$!; \
+	  echo "ci: sign-off layout checks of route18, in the background"; \
+	  signoff run $(CI_RELEASE_CONFIG) -j $(THREADS) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout \
+	    > $(BUILD)/signoff/layout.log 2>&1 & background="$$background $$!:layout"; \
+	  echo "ci: early sign-off of route18, in the background"; \
+	  signoff run $(CI_RELEASE_CONFIG) -j 3 --early $(PNR_DIR)/6_final.def --out $(BUILD)/signoff/early-final \
+	    > $(BUILD)/signoff/early-final.log 2>&1 & background="$$background $$!:early-final"; \
+	  echo "ci: ECO stage on route18"; \
+	  if $(MAKE) --no-print-directory eco-layout; then \
+	    echo "ci: ECO done after $$(( $$(date +%s) - start )) s"; \
+	    echo "ci: sign-off layout checks of the ECO, in the background"; \
+	    signoff run $(CI_ECO_CONFIG) -j $(THREADS) --only $(CI_ECO_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout-eco \
+	      > $(BUILD)/signoff/layout-eco.log 2>&1 & background="$$background $$!:layout-eco"; \
+	    $(MAKE) --no-print-directory eco-gds > $(BUILD)/signoff/eco-gds.log 2>&1 & background="$$background $$!:eco-gds"; \
+	  else \
+	    failed="$$failed eco"; \
+	  fi; \
 	  echo "ci: early sign-off of the placed design"; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early || failed="$$failed early"; \
-	  echo "ci: floorplan and scan targets"; \
-	  $(MAKE) --no-print-directory check-floorplan || failed="$$failed floorplan"; \
-	  echo "ci: layout targets, slack and loop report"; \
-	  $(MAKE) --no-print-directory check-layout || failed="$$failed check-layout"; \
-	  echo "ci: scan shift through every chain"; \
-	  $(MAKE) --no-print-directory scan-sim || failed="$$failed scan-sim"; \
-	  echo "ci: control outputs after reset"; \
-	  $(MAKE) --no-print-directory reset-sim || failed="$$failed reset-sim"; \
-	  echo "ci: equivalence of the routed netlist and the RTL"; \
-	  $(MAKE) --no-print-directory equiv-final || failed="$$failed equiv-final"; \
+	  signoff run $(CI_RELEASE_CONFIG) -j $(THREADS) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early \
+	    || failed="$$failed early"; \
+	  for release in 1.0 1.1; do \
+	    checks="check-floorplan check-layout scan-sim reset-sim equiv-final"; \
+	    [ $$release = 1.1 ] && checks="$$checks eco-pin-table"; \
+	    for check in $$checks; do \
+	      echo "ci: release $$release, $$check"; \
+	      $(MAKE) --no-print-directory $$check RELEASE=$$release || failed="$$failed $$check-$$release"; \
+	    done; \
+	  done; \
 	else \
 	  failed="$$failed flow"; \
 	fi; \
@@ -405,19 +425,15 @@ ci signoff-ci: build-folder
 	echo "ci: checks on bad inputs"; \
 	$(MAKE) --no-print-directory check-floorplan-fails || failed="$$failed floorplan-fails"; \
 	$(MAKE) --no-print-directory check-layout-fails || failed="$$failed layout-fails"; \
-	echo "ci: equivalence of the synthesized netlist and the RTL"; \
+	echo "ci: equivalence of the synthesized netlists and their RTL"; \
 	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
-	echo "ci: waiting for the sign-off of the sources"; \
-	wait $$sources_pid || failed="$$failed sources"; \
-	cat $(BUILD)/signoff/ci.log; \
-	if [ -n "$$layout_pid" ]; then \
-	  echo "ci: waiting for the early sign-off of the routed design"; \
-	  wait $$routed_pid || failed="$$failed early-final"; \
-	  cat $(BUILD)/signoff/early-final.log; \
-	  echo "ci: waiting for the sign-off layout checks"; \
-	  wait $$layout_pid || failed="$$failed layout"; \
-	  cat $(BUILD)/signoff/layout.log; \
-	fi; \
+	$(MAKE) --no-print-directory eco-equiv || failed="$$failed eco-equiv"; \
+	for entry in $$background; do \
+	  pid=$${entry%%:*}; name=$${entry#*:}; \
+	  echo "ci: waiting for $$name"; \
+	  wait $$pid || failed="$$failed $$name"; \
+	  [ -f $(BUILD)/signoff/$$name.log ] && tail -n 40 $(BUILD)/signoff/$$name.log; \
+	done; \
 	echo "ci: finished after $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "ci: FAILED:$$failed"; exit 1; fi; \
 	echo "ci: every step passed"
