@@ -139,7 +139,9 @@ def read_def(path):
 
     for text in statements(design.pop("NETS", [])):
         name = text.split()[1]
-        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text)
+        # Read the connections ahead of the wiring of a routed net
+        connections = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b", text)[0]
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", connections)
 
     for text in statements(design.pop("SPECIALNETS", [])):
         for match in re.finditer(r"(?:ROUTED|NEW) (M\d+) (\d+) \+ SHAPE (\S+) \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", text):
