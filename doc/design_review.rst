@@ -80,6 +80,90 @@ R2-6  medium   Results depend on group issue times that no port  The output ``re
                                                                  undecided window given.
 ===== ======== ================================================= ================================================= ========================== ================================
 
+Release 1.1 ECO review
+----------------------
+
+The counter clear of release 1.1 was reviewed against the requirements, the
+specification and the ECO plan by a reviewer outside the change, who worked
+each phase of the ``reg_clk`` to ``clk`` crossing, each reset alone and in the
+middle of a clear, back-to-back clears, a clear beside a counting burst and a
+clear beside a read through the RTL and small simulations of its own. It
+found no fault in the RTL. Its findings in the specification and the ECO plan
+follow, with three more that the testbench's author met while writing
+``clear``. Edges are numbered as in the interface description (``h`` is the
+``reg_clk`` edge of the write's last handshake, ``t`` the clear's ``clk``
+edge).
+
+===== ======== ================================================= ================================================= ========================== ================================
+id    severity failing case                                      fix                                               covered by                 planted fault
+===== ======== ================================================= ================================================= ========================== ================================
+E-1   low      Only GROUPS had a stated counting edge. A block   The specification gives the counting edge of      ``clear`` (sweeps of a     ``eco1_blocks_drops_event``,
+               whose last beat is taken at ``h + 1`` counts at   BLOCKS and STALLS, and checks STALLS against the  block end and a stall     ``eco1_stalls_drops_event``
+               ``t``, so a testbench that counted it at the      reference model.                                  across the clear)
+               beat would expect it cleared.
+E-2   low      "The reset holds the counters at zero from its    The specification says the counters read zero    ``clear`` (``rst_n`` at    ``eco1_clear_ack_reset``
+               first edge" was two edges early: the counters     from the second edge after the ready outputs      each edge from 8 before
+               take the unit's copy of the core reset, so a read fall.                                             to 16 after the clear)
+               captured one edge after the ready outputs fall
+               still sees the last count.
+E-3   medium   The plan joined a new flop to "the nearest flop   The ECO stage joins a new flop only to a flop     ECO stage log, ``clear``   none (layout; see below)
+               of its clock". For ``clr_wait_q`` that could be a whose clock traces to the same port or clock     on the routed netlist by
+               flop behind the register file's clock gate, which gate through buffers, which the synthesized       the equivalence proof
+               is enabled only by a write, and B then returned   netlist names. ``clr_wait_q`` joins the ungated
+               every cycle while ``axil_wready`` stayed low.     leaf of ``w_data_q[0]``.
+E-4   medium   Random simulation found ``bresp_q[1]`` changed in Registers that read a rare new net are also      ECO stage (``eco-compare``) none (flow)
+               none of two seeds, since it differs only for a    compared on every value of up to 16 leaves, and   and ``equiv-final``
+               write to 0x054 (1 in 16,384 states).              the routed netlist is compared again after the
+                                                                 stage.
+E-5   medium   Reusing database nets by equal simulated values   Nets whose values are near a constant are never   ``eco-compare``,           none (flow)
+               matched the constant-0 decode of 0x054 to an      reused, changes found only by the exhaustive      ``equiv-final``
+               unrelated AND5 of the reduction unit.             compare reuse only nets proved on every leaf
+                                                                 value, and the result is proved equal to the RTL.
+E-6   note     The chain lengths in the integration notes change ``clr_seen_q`` joins chain 6 (1,333 flops) and    ``scan-sim`` on the ECO,   none
+               with the two new flops.                           ``clr_wait_q`` chain 15 (218); the integration    floorplan check
+                                                                 notes give release 1.1's lengths.
+E-7   low      A write accepted at the edge at which the         The specification says such a write clears        ``clear`` (``reg_rst_n``
+               register file's synchronized reset is asserted    nothing and gets no response.                     from 6 before to 14 after
+               completes its handshake, though "Resets" says no                                                    the clear)
+               transfer takes place from that edge.
+E-8   note     The earliest acceptance of a second clear was     The bench requires the bound and the RTL meets    ``clear`` (back to back)   ``eco1_wready_open``
+               given as a bound only.                            it at the edge after the first's B handshake.
+E-9   medium   The B response must leave only after the clear    B rises at ``h + 2`` from the core's              ``clear`` (B seen at       ``eco1_clear_response_early``
+               has acted. An answer at ``h + 1``, as for other   acknowledgement; the bench checks the edge of     exactly ``h + 2``)
+               writes, is one ``clk`` cycle ahead of the clear.  every CLEAR response.
+===== ======== ================================================= ================================================= ========================== ================================
+
+The review also worked cases that showed no fault: each ``clk`` phase of the
+crossing, a counting burst on consecutive edges, a read meeting the clear at
+``h - 2`` to ``h + 3``, ``rst_n`` falling at 19 offsets around the clear,
+power-up with the unreset acknowledgement flop in four-state simulation, and
+shift mode. It measured the new ``clr_wait_q`` to ``clr_seen_q`` path, which
+needs about 78 ps of minimum delay at FF; the ECO stage's hold repair gives it
+a delay buffer, and a miss there would lose a clear while B still returns
+OKAY.
+
+The ECO's planted faults are nine patches of the patched RTL in
+``tests/faults`` named ``eco1_*``, which the ECO's sign-off configuration
+plants in the patched copy. Each fails ``clear`` alone, in Verilator and in
+Poppy:
+
+- ``eco1_clear_response_early``: B leaves at ``h + 1``, before the clear;
+- ``eco1_clear_drops_event``, ``eco1_blocks_drops_event``,
+  ``eco1_stalls_drops_event``: the event that meets the clear is lost, in
+  every counter or in one;
+- ``eco1_clear_late``, ``eco1_clear_twice``: the clear acts a cycle late, or in
+  both ``clk`` cycles of its ``reg_clk`` cycle;
+- ``eco1_clear_ignores_strobe``: byte strobe 0 is ignored;
+- ``eco1_clear_ack_reset``: the acknowledgement flop takes the core reset, so a
+  clear during ``rst_n`` hangs its response;
+- ``eco1_wready_open``: ``axil_wready`` rises while a clear waits.
+
+E-3 to E-5 are faults of the ECO stage, not of the design, so no RTL fault
+plants them. A wrong reuse was seen once: before E-5's fix, the stage wired
+``bresp_q[1]`` to a net that agreed with the new decode on every random value,
+and the comparison after the stage failed on that register, as did the
+equivalence proof.
+
 Planted faults
 --------------
 

@@ -225,14 +225,17 @@ the rising edges of their clock while ``scan_en`` is high, at 200 MHz
 (5,000 ps) on both clocks, which stay phase-aligned.
 
 ============= =========== ======================= =================================
-chains        clock       flops in each (route18)  ports
+chains        clock       flops in each (eco1)     ports
 ============= =========== ======================= =================================
-0 to 14       ``clk``     1,332 (chains 1, 5, 9    ``scan_in[0]`` to ``[14]``,
-                          and 13: 1,333)           ``scan_out[0]`` to ``[14]``
-15            ``reg_clk`` 217                      ``scan_in[15]``, ``scan_out[15]``
+0 to 14       ``clk``     1,332 (chains 1, 5, 6,   ``scan_in[0]`` to ``[14]``,
+                          9 and 13: 1,333)         ``scan_out[0]`` to ``[14]``
+15            ``reg_clk`` 218                      ``scan_in[15]``, ``scan_out[15]``
 ============= =========== ======================= =================================
 
-The chains hold 20,201 flops. The scan ports lie on the west edge, from
+The chains hold 20,203 flops in release 1.1. The ECO added
+``u_candgen.clr_seen_q`` to chain 6 and ``u_regs.clr_wait_q`` to chain 15, so
+patterns written for release 1.0 (route18: chain 6 at 1,332 and chain 15 at
+217 flops, 20,201 in all) are one bit short on those two chains. The scan ports lie on the west edge, from
 ``scan_out[15]`` at y = 126.108 um up to ``scan_out[0]``, then ``scan_in[15]``
 up to ``scan_in[0]`` at y = 133.548 um, with ``scan_en`` just above them
 (pin table).
