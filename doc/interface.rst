@@ -304,6 +304,7 @@ register file during a clear     synchronized reset is asserted has sent its
                                  its B response is dropped with the rest of the
                                  transaction. A write accepted at the edge at
                                  which the reset is asserted clears nothing
+                                 and gets no response
 ``rst_n`` reaching the core      the counters read zero from the second edge
 during a clear                   after the ready outputs fall, whether or not
                                  the clear has acted; the write completes with

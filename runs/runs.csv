@@ -36,3 +36,6 @@ handoff2,3477243,12,hand-off read-back,24.5,,7.4,,,,,route18: SPEF equal to sign
 ci2,2e9ab19,12,CI on a clean clone,,,,,,,,passed in 1007 s with a clean make signoff beside it
 signoff6,2e9ab19,12,whole sign-off from a clean checkout,24.5,,7.8,90 tracks over adjusted capacity (route18),0,13775,81604,SIGNOFF PASS (29 passed) and every own check; --record
 signoff7,f1d223b,12,release sign-off from a clean checkout,24.5,,7.8,90 tracks over adjusted capacity (route18),0,13775,81604,SIGNOFF PASS with --release (30 passed) and every own check
+eco1a,ECO stage on route18 (before e560620),12,ECO routed,18.8,,6.5,no new congestion marker,0,,,135 cells added and 32 removed; routed netlist wrong at bresp_q[1] (reused net); compare and equivalence fail
+eco1b,ECO stage on route18 (e560620 with RVT rectifying gates),12,ECO routed,11.2,,6.5,no new congestion marker,0,,,151 added and 36 removed; equivalent; two repair rounds; worst path through the new RVT AND gate
+eco1c,ECO stage on route18 (e560620),12,ECO routed,19.3,,6.5,no new congestion marker,0,,81741,151 added and 36 removed; SLVT rectifying gates; one repair round; compare and equivalence pass

@@ -1,0 +1,97 @@
+ECO runs eco1a to eco1c: the counter clear on route18
+=====================================================
+
+The ECO stage (``make eco``) takes route18's final database, the sign-off's
+parasitics of it and the edits of the netlist comparison between route18's
+routed netlist and the resynthesized patched RTL. Three runs decided the
+stage. Each started from the same route18 database; the slacks are the flow's
+own extraction unless marked, and route18 itself reads +24.4 ps setup and
++7.3 ps hold on the sign-off's parasitics in the same session.
+
+eco1a: the first patch
+----------------------
+
+The comparison found 100 changed registers (the 96 counter bits,
+``bvalid_q``, ``wready_q``, ``rresp_q[1]`` and, from the exhaustive compare of
+narrow cones, ``bresp_q[1]``) and the two new flops. 76 counter bits kept
+their old data net behind one AND gate on a shared select; the rest were
+copied from the new netlist::
+
+    eco diff: 100 endpoints changed, 2 added, 0 removed
+    eco diff: 76 of 100 changed registers keep their old data net behind a select
+    eco diff: {"endpoints_changed": 100, "flops_added": 2, "cells_added": 135, "cells_removed": 32, "nets_reused": 100}
+
+Placement, clock joining, scan stitching and routing ran clean (0 router
+violations), and repair on the touched nets took setup from -45.4 to +18.8 ps
+and hold from -25.3 to +6.5 ps. The routed netlist was wrong, though: its
+equivalence proof ended undecided after 2 minutes, and a simulation of the
+routed netlist against the patched netlist showed ``bresp_q[1]`` differing.
+The copy of ``bresp_q[1]``'s cone had reused a net that agreed with the new
+OKAY decode on every random value and differs from it only for a write to
+0x054 (design review, E-5).
+
+Fix: a change that only the exhaustive compare finds is now copied with every
+reused net proved equal on all values of the cone's leaves, and the routed
+netlist is compared with the patched netlist after the stage
+(``eco-compare``), which fails on eco1a::
+
+    eco diff: 1 endpoints changed, 0 added, 0 removed
+       changed register u_regs.bresp_q[1]
+    eco compare: FAIL, 1 endpoints differ, 0 only in the new netlist, 0 only in the layout
+
+eco1b: strict reuse
+-------------------
+
+The patch grew to 151 cells added and 36 removed (``bresp_q[1]``'s cone is
+now copied down to its flops). ``eco-compare`` passed and ``equiv-final``
+proved the routed netlist equal to the patched RTL. Setup came out at
++11.2 ps after a second repair round: the worst path was the carry chain of
+``cnt_stalls`` ending in the new RVT AND gate (40.2 ps)::
+
+    _095535_/Y (AO33x2_ASAP7_75t_SL)     31.3  986.2
+    eco1_cell212/Y (AND2x2_ASAP7_75t_R)  40.2 1026.4
+    u_candgen.cnt_stalls[31]/D            0.6 1027.0
+
+Fix: the rectifying gates, which sit at the end of the counters' carry
+chains, are SLVT.
+
+eco1c: the released ECO
+-----------------------
+
+=========================== ============== ============== ==============
+figure                      route18        eco1b          eco1c
+=========================== ============== ============== ==============
+cells added / removed       .              151 / 36       151 / 36
+buffers of the repair       .              not kept       22 (5 for hold)
+setup, flow extraction      +19.35 ps      +11.2 ps       +19.3 ps
+hold, flow extraction       +6.5 ps        +6.5 ps        +6.5 ps
+router violations           0              0              0
+repair rounds               .              2              1
+nets touched                .              407            402
+stage time (8 threads)      .              32 s           21 s
+=========================== ============== ============== ==============
+
+One repair round on the global routes sufficed, and the first detailed route
+already met timing::
+
+    eco: after the edit, touched nets estimated: setup -27.0 ps, hold -23.6 ps
+    eco: global routes, repaired: setup 24.4 ps, hold 7.3 ps
+    eco: first route, detailed route done at 15 s, 0 router violations left
+    eco: first route, extracted: setup 19.3 ps, hold 6.5 ps
+
+``clr_seen_q`` joined ``clknet_leaf_105_clk`` beside ``cnt_groups[13]`` and
+chain 6; ``clr_wait_q`` joined the ungated leaf ``clknet_leaf_5_reg_clk``
+beside ``w_data_q[0]`` and chain 15. The incremental global route stored no
+congestion markers (GRT-1279: the 68 markers in the database are route18's),
+so the touched nets added no overflow marker; the 90 tracks over the
+adjusted capacity of route18 stand as they were. The hold repair put delay
+buffers on the new ``clr_wait_q`` to ``clr_seen_q`` path, which needs about
+78 ps of minimum delay at FF.
+
+Checks on eco1c: ``eco-compare`` PASS (22,818 endpoints), ``equiv-final``
+EQUIVALENT in 60 s, ``scan-sim`` all 16 chains pass (chain 15 at 218 flops),
+``reset-sim`` PASS on the netlist and the patched RTL, ``check-layout`` PASS
+(setup +19.35 ps SS, as route18, and hold +6.86 ps FF on the flow's
+extraction, SLVT 6.62%),
+``check-floorplan`` PASS on the final DEF, and the pin table of the ECO's DEF
+equals the committed one. The sign-off of eco1c is run signoff8.
