@@ -23,7 +23,16 @@ copied from the new netlist::
 
 Placement, clock joining, scan stitching and routing ran clean (0 router
 violations), and repair on the touched nets took setup from -45.4 to +18.8 ps
-and hold from -25.3 to +6.5 ps. The routed netlist was wrong, though: its
+and hold from -25.3 to +6.5 ps. The sign-off's frozen check of this layout
+(``--only frozen``) passed pins, pin order, outline, clock tree (the two new
+flops excepted) and ports, and failed placement only on the 32 removed gates,
+which were not yet excepted::
+
+    fail placement: 32 changes: _087267_ (removed), _087268_ (removed), ... and 27 more
+    figures: cells_added=162 cells_removed=32 cells_resized=0 cells_moved=0 nets_rerouted=422
+
+The 162 cells are the patch's 135 and 27 buffers of the repair; the router
+rerouted 422 nets, 46 more than the 376 whose pins changed. The routed netlist was wrong, though: its
 equivalence proof ended undecided after 2 minutes, and a simulation of the
 routed netlist against the patched netlist showed ``bresp_q[1]`` differing.
 The copy of ``bresp_q[1]``'s cone had reused a net that agreed with the new
@@ -87,6 +96,10 @@ so the touched nets added no overflow marker; the 90 tracks over the
 adjusted capacity of route18 stand as they were. The hold repair put delay
 buffers on the new ``clr_wait_q`` to ``clr_seen_q`` path, which needs about
 78 ps of minimum delay at FF.
+
+The fifteen best-candidate registers keep their slacks: the loop report of
+eco1c equals route18's but for the mean ``clk`` insertion, which the new flop
+moves by 0.08 ps at SS and 0.05 ps at FF.
 
 Checks on eco1c: ``eco-compare`` PASS (22,818 endpoints), ``equiv-final``
 EQUIVALENT in 60 s, ``scan-sim`` all 16 chains pass (chain 15 at 218 flops),
