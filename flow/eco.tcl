@@ -256,20 +256,35 @@ set file [open $build/scan_chains.txt w]
 puts $file [join $chains "\n"]
 close $file
 
-# Legalize the new cells with every other cell held in place
+# Lock every cell of route18 for the rest of the stage
+# Repair legalizes its buffers by itself, and a firm cell can still give way
+# there, so the cells stay locked until the layout is written.
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
+  if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
   }
 }
+proc check_unmoved {label} {
+  set moved {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::places $name]} {
+      lassign [dict get $::places $name] x y orient
+      lassign [$inst getLocation] now_x now_y
+      if {$x != $now_x || $y != $now_y || $orient ne [$inst getOrient]} {
+        lappend moved $name
+      }
+    }
+  }
+  if {[llength $moved] > 0} {
+    error "eco: $label moved [llength $moved] cells of route18, such as [lrange $moved 0 4]"
+  }
+}
+
+# Legalize the new cells
 detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name]} {
-    $inst setPlacementStatus [lindex [dict get $places $name] 3]
-  }
-}
 check_placement
+check_unmoved "legalization"
 global_connect
 
 # Rip up the wires of every net whose pins changed
@@ -307,19 +322,9 @@ proc repair_round {label} {
   repair_design_all
   repair_timing -setup
   repair_timing -hold -hold_margin 10
-  foreach inst [$block getInsts] {
-    if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
-    }
-  }
   detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name]} {
-      $inst setPlacementStatus [lindex [dict get $places $name] 3]
-    }
-  }
   check_placement
+  check_unmoved "repair on the $label"
   global_connect
   foreach inst [$block getInsts] {
     if {[dict exists $places [$inst getName]]} {
@@ -373,9 +378,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_
 report_checks -path_delay max -scenes ss -digits 1 >> $timing_report
 report_checks -path_delay min -scenes ff -digits 1 >> $timing_report
 
-# Release the holds, so that the layout carries none
+# Release the holds and locks, so that the layout carries none
+check_unmoved "routing"
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
+  set name [$inst getName]
+  if {[dict exists $places $name]} {
+    $inst setPlacementStatus [lindex [dict get $places $name] 3]
+  }
 }
 foreach net [$block getNets] {
   $net setDoNotTouch 0
