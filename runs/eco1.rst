@@ -1,9 +1,9 @@
-ECO runs eco1a to eco1c: the counter clear on route18
+ECO runs eco1a to eco1d: the counter clear on route18
 =====================================================
 
 The ECO stage (``make eco``) takes route18's final database, the sign-off's
 parasitics of it and the edits of the netlist comparison between route18's
-routed netlist and the resynthesized patched RTL. Three runs decided the
+routed netlist and the resynthesized patched RTL. Four runs decided the
 stage. Each started from the same route18 database; the slacks are the flow's
 own extraction unless marked, and route18 itself reads +24.4 ps setup and
 +7.3 ps hold on the sign-off's parasitics in the same session.
@@ -64,11 +64,11 @@ proved the routed netlist equal to the patched RTL. Setup came out at
 Fix: the rectifying gates, which sit at the end of the counters' carry
 chains, are SLVT.
 
-eco1c: the released ECO
------------------------
+eco1c: SLVT rectifying gates
+----------------------------
 
 =========================== ============== ============== ==============
-figure                      route18        eco1b          eco1c
+figure                      route18        eco1b          eco1c and d
 =========================== ============== ============== ==============
 cells added / removed       .              151 / 36       151 / 36
 buffers of the repair       .              not kept       22 (5 for hold)
@@ -107,4 +107,24 @@ EQUIVALENT in 60 s, ``scan-sim`` all 16 chains pass (chain 15 at 218 flops),
 (setup +19.35 ps SS, as route18, and hold +6.86 ps FF on the flow's
 extraction, SLVT 6.62%),
 ``check-floorplan`` PASS on the final DEF, and the pin table of the ECO's DEF
-equals the committed one. The sign-off of eco1c is run signoff8.
+equals the committed one. The first whole sign-off of eco1c (run signoff8, from a clean clone of
+2a840ad) failed the frozen check, and was stopped there::
+
+    FAIL  frozen       6 of 7 items passed, 660 s
+            fail placement: 3 changes: _081214_ (was 19.71 138.51 MX, is 19.872 138.51 MX),
+            _094905_ (was 19.386 138.51 MX, is 19.224 138.51 MX), _098888_ (was 30.348 138.51 MX, ...)
+
+Three cells of route18 beside the counter flops had moved by 0.11 to 0.16 um.
+The stage had set route18's cells FIRM only around its own legalization, and
+the repair legalizes its buffers itself, where a cell that is not locked can
+give way.
+
+eco1d: the released ECO
+-----------------------
+
+Fix: route18's cells stay LOCKED from the first legalization until the layout
+is written, and the stage fails if any of them has moved after legalization,
+after each repair and after routing. The stage's figures are those of eco1c
+(setup +19.3 ps, hold +6.5 ps, 151 cells added and 36 removed, 22 buffers,
+0 router violations, 402 nets touched), and no cell of route18 moved. Its
+sign-off is run signoff9.

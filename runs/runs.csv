@@ -39,3 +39,5 @@ signoff7,f1d223b,12,release sign-off from a clean checkout,24.5,,7.8,90 tracks o
 eco1a,ECO stage on route18 (before e560620),12,ECO routed,18.8,,6.5,no new congestion marker,0,,,135 cells added and 32 removed; routed netlist wrong at bresp_q[1] (reused net); compare and equivalence fail
 eco1b,ECO stage on route18 (e560620 with RVT rectifying gates),12,ECO routed,11.2,,6.5,no new congestion marker,0,,,151 added and 36 removed; equivalent; two repair rounds; worst path through the new RVT AND gate
 eco1c,ECO stage on route18 (e560620),12,ECO routed,19.3,,6.5,no new congestion marker,0,,81741,151 added and 36 removed; SLVT rectifying gates; one repair round; compare and equivalence pass
+signoff8,2a840ad,12,whole ECO sign-off from a clean clone (stopped),,,,,,,,frozen FAIL: three cells of route18 moved 0.11 to 0.16 um by the ECO's repair; stopped after frozen
+eco1d,ECO stage on route18 (f21ee6f),12,ECO routed,19.3,,6.5,no new congestion marker,0,,81741,as eco1c with route18's cells locked to the end; no cell of route18 moved
