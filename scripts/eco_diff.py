@@ -428,9 +428,11 @@ def main():
         raise SystemExit(f"eco diff: only register endpoints are patched, found {unsupported[:5]}")
 
     # Index the database nets by value
+    # A port net is never reused: every input port has its own buffer, whose
+    # output carries the same value and is where new loads must go.
     by_value = {}
     for net, value in old_sim.values.items():
-        if net in old_sim.drivers or net in database.inputs:
+        if net in old_sim.drivers and net not in database.inputs and net not in database.outputs:
             by_value.setdefault(hash(value), []).append(net)
 
     new_flops = {name: (master, pins) for name, (master, pins) in new.instances.items()
