@@ -1,9 +1,9 @@
-ECO runs eco1a to eco1d: the counter clear on route18
+ECO runs eco1a to eco1e: the counter clear on route18
 =====================================================
 
 The ECO stage (``make eco``) takes route18's final database, the sign-off's
 parasitics of it and the edits of the netlist comparison between route18's
-routed netlist and the resynthesized patched RTL. Four runs decided the
+routed netlist and the resynthesized patched RTL. Five runs decided the
 stage. Each started from the same route18 database; the slacks are the flow's
 own extraction unless marked, and route18 itself reads +24.4 ps setup and
 +7.3 ps hold on the sign-off's parasitics in the same session.
@@ -119,8 +119,8 @@ The stage had set route18's cells FIRM only around its own legalization, and
 the repair legalizes its buffers itself, where a cell that is not locked can
 give way.
 
-eco1d: the released ECO
------------------------
+eco1d: route18's cells locked
+-----------------------------
 
 Fix: route18's cells stay LOCKED from the first legalization until the layout
 is written, and the stage fails if any of them has moved after legalization,
@@ -128,3 +128,25 @@ after each repair and after routing. The stage's figures are those of eco1c
 (setup +19.3 ps, hold +6.5 ps, 151 cells added and 36 removed, 22 buffers,
 0 router violations, 402 nets touched), and no cell of route18 moved. Its
 sign-off is run signoff9.
+
+The whole sign-off of eco1d (run signoff9, from a clean clone of f21ee6f)
+passed the frozen check, with its figures within the goals, and failed one
+item of the electrical check::
+
+    PASS  frozen       7 of 7 items passed, 669 s
+    FAIL  electrical   12 of 13 items passed, 1179 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: axil_bready
+
+The copied cone of ``bvalid_q`` took ``axil_bready`` from the port net itself,
+whose value equals that of the port's input buffer, so the comparison could
+reuse either and chose the port.
+
+eco1e: the ECO after signoff9
+-----------------------------
+
+Fix: the comparison never reuses a port net, so new logic loads the port's
+buffer. The patch is otherwise the same (151 cells added, 36 removed, 99 nets
+reused), the stage gives the same timing (setup +19.3 ps, hold +6.5 ps on its
+own extraction, 0 router violations, 401 nets touched), and no edit names
+``axil_bready`` any more. Its checks are in ``runs/signoff9.rst``.
+

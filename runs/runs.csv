@@ -41,3 +41,8 @@ eco1b,ECO stage on route18 (e560620 with RVT rectifying gates),12,ECO routed,11.
 eco1c,ECO stage on route18 (e560620),12,ECO routed,19.3,,6.5,no new congestion marker,0,,81741,151 added and 36 removed; SLVT rectifying gates; one repair round; compare and equivalence pass
 signoff8,2a840ad,12,whole ECO sign-off from a clean clone (stopped),,,,,,,,frozen FAIL: three cells of route18 moved 0.11 to 0.16 um by the ECO's repair; stopped after frozen
 eco1d,ECO stage on route18 (f21ee6f),12,ECO routed,19.3,,6.5,no new congestion marker,0,,81741,as eco1c with route18's cells locked to the end; no cell of route18 moved
+eco-mutants,0ce77f6 (patched copy as in e3eddc7),12,mutants and coverage of the patched RTL,,,,,,,,ECO configuration --only mutants coverage: 28 of 30 and 19 of 20 (survivors 16 24 90 as in release 1.0); lines 100.0% branches 99.2%
+ci3,2a840ad,12,CI on a clean clone,,,,,,,,failed in 1659 s only on the ECO's frozen check and cells_moved goal (3 cells moved; fixed in f21ee6f); every other step passed beside a whole sign-off
+ci4,e5629bb,12,CI on a clean clone,,,,,,,,passed in 1814 s (both releases) with a whole sign-off and an ECO build beside it
+signoff9,f21ee6f,12,whole ECO sign-off from a clean clone (eco1d; ended by the session),,,,no new congestion marker,0,13788,81741,electrical FAIL on port_buffers (axil_bready loaded without its buffer); 18 other checks passed before the session ended
+eco1e,ECO stage on route18 (8751ccb),12,ECO routed,19.3,,6.5,no new congestion marker,0,13788,81741,as eco1d with port nets never reused; own checks pass; sign-off --only of 9 checks passes (setup +24.5 ps hold +7.3 ps; 173 added 36 removed 0 moved 452 rerouted)

@@ -13,34 +13,95 @@ The released layout (run route18) with its clock nets: the SRAM band along
 the south edge, with the window SRAMs in two columns of two around a wide
 channel, lanes and control above it, pins on the south and west edges.
 
-**Status: signed off, release 1.0.** `make signoff`, run once from a clean
-checkout of commit 2e9ab19 with an empty build folder and
-`SIGNOFF_FLAGS=--record`, gives **SIGNOFF PASS** (run signoff6), and every own
-check in it passes. The run wrote `runs/signoff.csv`, against which later runs
-and the release bars compare. The weaknesses below are still listed.
+**Status: release 1.0 is signed off; release 1.1, the counter clear ECO, is
+built and checked but not signed off yet.** Release 1.0 (route18) gave
+**SIGNOFF PASS** in runs signoff6 and signoff7. The whole sign-off of the
+first complete ECO layout (eco1d, run signoff9 from a clean clone of
+f21ee6f) failed one item, a port (`axil_bready`) that the ECO's new logic
+loaded without its buffer. The ECO now loads the port's buffer (eco1e,
+commit 8751ccb), and the checks that signoff9 ran on eco1d were rerun on
+eco1e where they could be (`runs/signoff9.rst`), but the whole sign-off of
+eco1e has not been run. The weaknesses below are still listed.
 
 The block is flat, so its own timing is the flat timing of the whole macro;
 there is no hierarchy to time across.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit f1d223b, tagged `v1.0`: commit 2e9ab19 with the
-records of run signoff6 (`runs/signoff.csv`, `runs/signoff6.rst`) and the
-README. Its release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of f1d223b with an empty build folder (run signoff7, 102 minutes),
-gives **SIGNOFF PASS** with the release bars, which allow nothing open and
-compare the main figures with the record, and every own check passes
-(`runs/signoff7.rst`). Later commits change only documents and records.
+| release | commit | layout | sign-off run |
+|---|---|---|---|
+| 1.0 | f1d223b | route18 | signoff6 (commit 2e9ab19, `--record`) and signoff7 (commit f1d223b, `--release`): SIGNOFF PASS |
+| 1.1 (candidate) | 8751ccb | eco1e: route18 with the counter clear ECO | not signed off: signoff9 (commit f21ee6f, layout eco1d) failed `electrical:port_buffers`, which eco1e fixes; see `runs/signoff9.rst` |
+
+A clone of main carries no release tags, so the releases are named by commit.
+Release 1.0 still rebuilds from the same files: `make final` builds route18,
+`make signoff-1.0` signs it off, and the ECO starts from it.
+
+## Release 1.1: counter clear
+
+Release 1.1 adds the CLEAR register at offset 0x054 (interface description,
+section Counter clear), which lets firmware clear BLOCKS, GROUPS and STALLS
+without a reset. The write's B response leaves one `reg_clk` cycle later than
+for other writes, once the core domain has acknowledged the clear. The search
+and its workload figures are unchanged (688 cycles a block, 16.00 a group,
+43 groups a block).
+
+It is made as an ECO on the released layout (`doc/eco.rst`). The release's
+RTL, model, testbench and scripts stay as they are. The changes to the RTL,
+model and testbench are one patch, `eco/eco1.patch`, which `make eco-src`
+applies to a copy in `build/eco1/src`. The layout has no spare cells, so this
+is an all-layer ECO: new cells are placed in the free sites of route18, and
+every routing layer may carry the new wires.
+
+`make eco` synthesizes the patched copy with the release's script, compares
+its registers with route18's routed netlist (`scripts/eco_diff.py`: random
+values, and every value for narrow cones), and runs the ECO stage
+(`flow/eco.tcl`) on route18's final database with the sign-off's parasitics.
+The stage copies the changed cones, keeping 76 of the 96 counter bits on
+their old data nets behind one SLVT gate, removes the 36 gates that no longer
+drive anything, places the 151 new cells with route18's cells locked, joins
+the two new flops to the nearest ungated leaf of their clock and to the scan
+chain of that flop, reroutes the touched nets, repairs them, and refills. It
+then compares the routed netlist with the patched netlist again, and `make
+equiv-final` proves them equal with the equivalence checker. The stage runs
+in about 20 s on route18 (run eco1e, `runs/eco1.rst`); from a clean checkout
+`make eco` reaches the GDS in about 12 minutes, route18 included.
+
+The ECO has its own sign-off configuration, `signoff/jaleo_me_eco1.toml`. It
+includes the same locked limits, reads the patched copy as the design and its
+netlist as `files.synth`, and freezes pins, pin order, outline, placement,
+clock tree and ports against route18's final DEF. Its goals bound the ECO's
+size from the patch (135 cells to add, 36 to remove and 380 nets with new pins
+before repair): at most 200 cells added, 36 removed, none resized or moved and
+500 nets rerouted. It plants the 13 faults of the design review that concern
+the RTL and nine faults of the counter clear, among them a B response sent
+before the clear has acted (design review, section Release 1.1 ECO review).
 
 | | |
 |---|---|
-| layout | route18: 81,604 placed cells and 13 SRAMs, die 326.70 x 163.35 um, the same layout in signoff5, signoff6 and ci2 |
-| hand-off | `make handoff` in `build/handoff`: merged GDS, LEF abstract, Liberty at SS and FF, routed and simulation netlists, SPEF of SS, TT and FF, stand-alone SDC of both modes, checksums; read back by `make handoff-check` (run handoff2, and again in signoff6) |
-| documents | integration notes, interface with the generated pin table (`doc/pin_table.rst`), the generated loop report (`doc/loop_report.rst`), specification, design review |
+| layout | eco1e: 81,741 placed cells and 13 SRAMs, die 326.70 x 163.35 um, pins and placement of route18 |
+| ECO size (frozen check, run eco1e-check) | 173 cells added (151 of the patch and 22 of the repair), 36 removed, 0 resized, 0 moved, 452 nets rerouted |
+| hand-off | `make handoff` in `build/eco1/handoff`, read back by `make handoff-check`; the pin table of the ECO's DEF equals `doc/pin_table.rst` (`make eco-pin-table`) |
+| scan | 16 chains, 20,203 flops: `clr_seen_q` in chain 6 (1,333), `clr_wait_q` in chain 15 (218) |
 
 ## Targets and results
 
-Every figure below comes from run signoff6 on commit 2e9ab19 (route18).
+Release 1.1 has no whole sign-off yet. The checks that were run on its layout
+eco1e (run eco1e-check, `--only` nine checks, and the own checks;
+`runs/signoff9.rst`) give:
+
+| target | limit | eco1e |
+|---|---|---|
+| sign-off checks run | pass | bench, frozen, goals, placement, routing, electrical, slack, parasitics, corners: all pass (SIGNOFF PARTIAL) |
+| setup at SS, sign-off extraction | no negative slack | +24.5 ps (func), +3,482.4 ps (shift) |
+| hold at FF, sign-off extraction | no negative slack | +7.3 ps |
+| frozen: pins, pin order, outline, placement, clock tree, ports | unchanged but for the listed exceptions | as route18; 2 flops added, 36 gates removed |
+| ECO size | at most 200 added, 36 removed, 0 resized, 0 moved, 500 rerouted | 173, 36, 0, 0, 452 |
+| routed netlist against the patched RTL | equivalent | proved (`make equiv-final`) |
+| scan chains, reset, floorplan, layout, pin table | pass | pass |
+
+Every figure below comes from run signoff6 on commit 2e9ab19 (route18,
+release 1.0).
 
 | target | limit | measured |
 |---|---|---|
@@ -112,6 +173,30 @@ fixed at die 326.70 x 163.35 um (53,366 um2) and core 322.38 x 159.03 um
 check holds, and the floorplan check holds it too.
 
 ## Known weaknesses
+
+The weaknesses of release 1.0 stand for release 1.1, whose layout is route18's
+but for the ECO's cells and wires. The ECO adds these:
+
+- The ECO's comparison finds changed registers on random values and, where a
+  register reads a rare new net and its cone has at most 16 leaves, on every
+  value. 718 registers that read a rare new net have wider cones and rest on
+  random values; the equivalence proof of the routed netlist covers them, and
+  run eco1a shows it failing on a wrong ECO.
+- The global route of the touched nets was incremental and stored no new
+  congestion marker, so the ECO's own overflow on those nets reads zero
+  markers; it was not measured in tracks. Route18's 90 tracks over the
+  adjusted capacity are unchanged.
+- Two clears can never be requested in consecutive `reg_clk` cycles, because
+  a write is accepted only after the previous B handshake; the bench tests
+  back-to-back clears at the closest spacing that the interface allows.
+- BLOCKS and STALLS show their counting edges at no port, so the bench finds
+  them by sweeping a clear across one repeatable block end and one stall.
+- Mutants and coverage of the patched RTL (run eco-mutants, the ECO's
+  configuration with `--only mutants,coverage`: 28 of 30 and 19 of 20 caught,
+  100.0% of lines and 99.2% of branches) leave the same three survivors as
+  release 1.0 (16, 24 and 90), with the same arguments below, and no new one.
+
+Release 1.0:
 
 - Two mutants survive the bench in run signoff6, and a third survived in run
   mutants5. No port shows any of them in either mode; the design review gives
@@ -198,41 +283,52 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It starts the sign-off's checks of the sources (lock, design, testbench,
-mutants, coverage) beside the flow, which it runs at full size through
-detailed routing, the clock match and fill. On the routed design it then runs
-side by side the sign-off's layout checks (placement, the goals with the
-locked outline and the testbench figures, macros, power grid, routing and the
-router's check), the early sign-off of the routed DEF, which fails on an
-unconstrained endpoint or a constraint that matches nothing in either mode,
-and the early sign-off of the placed DEF. Beside them run the floorplan and
+mutants, coverage) of both releases beside the flow, which it runs at full
+size through detailed routing, the clock match and fill, and then the ECO
+stage on route18. On route18 it then runs side by side the sign-off's layout
+checks (placement, the goals with the locked outline and the testbench
+figures, macros, power grid, routing and the router's check), the early
+sign-off of the routed DEF, which fails on an unconstrained endpoint or a
+constraint that matches nothing in either mode, and the early sign-off of the
+placed DEF; on the ECO the same layout checks with the frozen layout and the
+ECO's size goals, and its GDS. For each release it runs the floorplan and
 scan check, the layout check, which fails on negative slack on the flow's own
 extraction at SS (setup), FF (hold) and in the shift mode, the scan shift and
-reset simulations, the equivalence of the routed and of the synthesized
-netlist with the RTL, the constraints check, the reduction testbench, and the
-floorplan and layout checks on bad inputs. A miss that `signoff/pending` does
-not list fails it. The whole sign-off's timing audit, about an hour, runs only
-in `make signoff`.
+reset simulations and the equivalence of the routed netlist with its RTL, and
+for the ECO the pin table. The constraints check, the reduction testbench,
+the floorplan and layout checks on bad inputs and the equivalence of both
+synthesized netlists close it. A miss that `signoff/pending` does not list
+fails it. The whole sign-off's timing audit, about an hour, runs only in
+`make signoff`.
 
-On a clean clone with an empty HOME it passed in 16.8 minutes (run ci2,
-`runs/ci2.rst`), with a clean `make signoff` running beside it on the same
-machine. The longest steps are the sign-off's layout checks (13 minutes, both
-macros and routing waiting on the sign-off's reading of the routed DEF), the
-early sign-off of the routed DEF (12 minutes) and the flow (3.6 minutes),
-which run side by side.
+On a clean clone of e5629bb with an empty HOME it passed in 30.2 minutes
+(run ci4), with a whole sign-off and an ECO build running beside it on the
+same machine; the flow was done 6.7 minutes in and the ECO 12.2 minutes in,
+after the extraction of route18 that the ECO reads. The run before it, ci3,
+failed only on the ECO's frozen check, which found three cells of route18
+moved (`runs/eco1.rst`, eco1c).
 
-`make signoff` rebuilds the layout and the hand-off views, runs the whole
-sign-off at six threads (about 94 minutes from a clean checkout) and
-then the project's own checks: the clock report on the sign-off's
-extraction, the read-back of the hand-off views, the floorplan check, the
-layout targets and loop report, and the scan shift and reset simulations.
-`SIGNOFF_FLAGS` passes `--release` or `--record` to the sign-off. Only the
-sign-off's own `SIGNOFF PASS` line signs the design off.
+`make signoff` rebuilds route18 and the ECO and the hand-off views of the
+ECO, runs the ECO's whole sign-off (`signoff/jaleo_me_eco1.toml`) and then
+the project's own checks on the ECO layout: the clock report on the
+sign-off's extraction, the read-back of the hand-off views, the floorplan
+check, the layout targets and loop report, the scan shift and reset
+simulations, the equivalence proof of the routed ECO netlist with the patched
+RTL, and the pin table against the committed one. `make signoff-1.0` does the
+same for route18 with the release 1.0 configuration. `SIGNOFF_FLAGS` passes
+`--release` or `--record` to the sign-off, and `RELEASE=1.0` points every
+hand-off and own-check target at route18. Only the sign-off's own
+`SIGNOFF PASS` line signs the design off.
 
 Other targets:
 
 | target | result |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `clock-match`, `final` | the flow, stage by stage, in `build/syn` and `build/pnr` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `clock-match`, `final` | the flow, stage by stage, in `build/syn` and `build/pnr` (route18) |
+| `make eco-src`, `eco-synth`, `eco-equiv`, `eco-bench` | the patched copy of release 1.1, its synthesis, its proof and its testbench, in `build/eco1` |
+| `make eco-diff`, `eco-layout`, `eco`, `eco-picture` | the ECO's comparison, the ECO stage with its compare, and the ECO through GDS, in `build/eco1/pnr` |
+| `make eco-pin-table` | the pin table of the ECO's DEF against `doc/pin_table.rst` |
+| `make eco-patch ECO_TREE=...` | regenerates `eco/eco1.patch` from a checkout of the patched sources, outside CI |
 | `make congestion` | global route of the clock-tree database and a map of its crowded gcells |
 | `make gds`, `spef`, `views`, `handoff` | merged GDS, extraction, stand-alone SDC, abstract and timing models; `build/handoff` |
 | `make handoff-check` | the hand-off views read back in KLayout and the timer, and the models' port timing against the flat timing |
@@ -260,6 +356,7 @@ of its inputs changes.
 | `flow/` | layout scripts: setup, floorplan, power grid, scan, placement, clock tree, routing, clock match, final layout, views, hand-off, layout figures, picture |
 | `tools/` | tool command lines, synthesis script, versions |
 | `scripts/` | stage stamps, GDS merge, congestion map, cell breakdown, the own checks, view finishing, pin table and loop report generators |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of release 1.0 and of the ECO, locked limits and open items |
 | `runs/` | run table, run records and the sign-off figures (`signoff.csv`) |
-| `tests/` | bad inputs of the own checks (`cases/`) and the planted faults (`faults/`) |
+| `tests/` | bad inputs of the own checks (`cases/`) and the planted faults (`faults/`, `eco1_*` for the ECO) |
+| `eco/` | the release 1.1 patch of the RTL, model and testbench |
