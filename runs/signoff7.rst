@@ -2,7 +2,8 @@ Release sign-off of 1.0
 =======================
 
 Run signoff7 was ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of
-commit f1d223b (tagged ``v1.0``) with an empty build folder and an empty HOME,
+commit f1d223b (release 1.0; its tag is not carried by a clone of main),
+where ``make signoff`` signed off route18 as ``make signoff-1.0`` does now, with an empty build folder and an empty HOME,
 on the machine alone. It rebuilt route18 and the hand-off views and took 102
 minutes. The release bars allow nothing open and compare the main figures with
 ``runs/signoff.csv`` from signoff6::
