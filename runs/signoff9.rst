@@ -62,7 +62,10 @@ The own checks passed on eco1e: the comparison after the stage, the
 equivalence proof of the routed netlist with the patched RTL (EQUIVALENT),
 the floorplan check, the layout check with its loop report, the scan shift
 through all 16 chains, the reset simulation of the netlist and the patched
-RTL, and the pin table, which equals the committed one. The hand-off views
-and their read-back, the clock report and the checks of the sign-off that
-this partial run left out were not run on eco1e, so release 1.1 is not
-signed off.
+RTL, and the pin table, which equals the committed one. ``make
+handoff-check`` built the hand-off views of eco1e and read them back: the LEF
+and GDS pins match the DEF, the flat timing of both modes has no negative
+slack, and the models' port timing lies within 0.82 ps of the flat timing
+(rec_data[94], hold at SS), as on route18. The clock report and the checks of
+the sign-off that this partial run left out were not run on eco1e, so
+release 1.1 is not signed off.

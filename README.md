@@ -98,7 +98,7 @@ eco1e (run eco1e-check, `--only` nine checks, and the own checks;
 | frozen: pins, pin order, outline, placement, clock tree, ports | unchanged but for the listed exceptions | as route18; 2 flops added, 36 gates removed |
 | ECO size | at most 200 added, 36 removed, 0 resized, 0 moved, 500 rerouted | 173, 36, 0, 0, 452 |
 | routed netlist against the patched RTL | equivalent | proved (`make equiv-final`) |
-| scan chains, reset, floorplan, layout, pin table | pass | pass |
+| scan chains, reset, floorplan, layout, pin table, hand-off read-back | pass | pass; models within 0.82 ps of the flat timing |
 
 Every figure below comes from run signoff6 on commit 2e9ab19 (route18,
 release 1.0).
