@@ -31,6 +31,7 @@ PNR_ROUTE = laypnr -exit -no_splash -threads $(ROUTE_THREADS)
 CTS = env $(PNR_ENV) JME_DB=$(PNR_DIR)/2_place.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/cts.tcl
 ROUTE = env $(PNR_ENV) JME_DB=$(PNR_DIR)/3_cts.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/route.tcl
 CONGESTION = env $(PNR_ENV) JME_DB=$(PNR_DIR)/3_cts.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/congestion.tcl
+CONGESTION_FINAL = env JME_PLATFORM=$(PLATFORM) JME_SDC=constraints/func.sdc JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/congestion_final.tcl
 CLOCK_MATCH = env $(PNR_ENV) JME_DB=$(PNR_DIR)/4_route.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/clock_match.tcl
 FINAL = env $(PNR_ENV) JME_DB=$(PNR_DIR)/4_route.odb JME_CLOCK_SWAPS=$(PNR_DIR)/5_clock_swaps.txt JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/final.tcl
 
