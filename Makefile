@@ -533,7 +533,7 @@ eco-bench: eco-src
 # netlist's registers are then compared with the patched netlist's on random
 # values and, where their cones are narrow, on every value, ahead of the
 # equivalence proof.
-.PHONY: release-spef eco eco-diff eco-layout eco-gds eco-picture eco-pin-table signoff-1.0
+.PHONY: release-spef eco eco-diff eco-layout eco-gds eco-picture eco-pin-table eco-congestion signoff-1.0
 ECO_DIFF_INPUTS = $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.def $(ECO_SYNTH_NETLIST) scripts/eco_diff.py
 eco-diff: final eco-synth
 	@$(STAGE) eco-diff $(ECO_PNR_DIR)/diff.stamp "$(ECO_DIFF_INPUTS)" \
@@ -571,6 +571,24 @@ eco-picture: eco-layout
 	  "$(ECO_PNR_DIR)/6_final.def flow/picture.tcl" "$(ECO_PNR_DIR)/6_final.png" "" -- \
 	  env QT_QPA_PLATFORM=offscreen JME_PLATFORM=$(PLATFORM) JME_DEF=$(ECO_PNR_DIR)/6_final.def \
 	  JME_PICTURE=$(ECO_PNR_DIR)/6_final.png openroad -no_splash -exit flow/picture.tcl
+
+# Global-route overflow of the ECO, in tracks
+# Both final layouts are routed globally afresh by the same script, every net
+# of each, at the routing stage's adjusted capacity, and the reports are
+# compared edge by edge. The ECO's own route is incremental and measures no
+# overflow in tracks; this stands in for it.
+eco-congestion: final eco-layout
+	@$(STAGE) congestion-final $(PNR_DIR)/congestion_final/congestion.stamp \
+	  "$(PNR_DIR)/6_final.odb constraints/func.sdc flow/setup.tcl flow/congestion_final.tcl" \
+	  "$(PNR_DIR)/congestion_final/congestion.rpt" "$(TOOL_VERSIONS)" -- \
+	  env JME_DB=$(PNR_DIR)/6_final.odb JME_OUT=$(PNR_DIR)/congestion_final $(CONGESTION_FINAL)
+	@$(STAGE) eco-congestion $(ECO_PNR_DIR)/congestion/congestion.stamp \
+	  "$(ECO_PNR_DIR)/6_final.odb constraints/func.sdc flow/setup.tcl flow/congestion_final.tcl" \
+	  "$(ECO_PNR_DIR)/congestion/congestion.rpt" "$(TOOL_VERSIONS)" -- \
+	  env JME_DB=$(ECO_PNR_DIR)/6_final.odb JME_OUT=$(ECO_PNR_DIR)/congestion $(CONGESTION_FINAL)
+	python3 scripts/congestion_diff.py --before $(PNR_DIR)/congestion_final/congestion.rpt \
+	  --after $(ECO_PNR_DIR)/congestion/congestion.rpt --before-def $(PNR_DIR)/6_final.def \
+	  --after-def $(ECO_PNR_DIR)/6_final.def --json $(ECO_PNR_DIR)/congestion/diff.json
 
 # Pin table of the ECO layout, which must equal the committed one
 eco-pin-table: eco-layout
