@@ -533,7 +533,7 @@ eco-bench: eco-src
 # netlist's registers are then compared with the patched netlist's on random
 # values and, where their cones are narrow, on every value, ahead of the
 # equivalence proof.
-.PHONY: release-spef eco eco-diff eco-layout eco-gds eco-picture eco-pin-table eco-congestion signoff-1.0
+.PHONY: release-spef eco eco-diff eco-layout eco-gds eco-picture doc-eco-picture eco-pin-table eco-congestion signoff-1.0
 ECO_DIFF_INPUTS = $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.def $(ECO_SYNTH_NETLIST) scripts/eco_diff.py
 eco-diff: final eco-synth
 	@$(STAGE) eco-diff $(ECO_PNR_DIR)/diff.stamp "$(ECO_DIFF_INPUTS)" \
@@ -566,11 +566,22 @@ eco-gds: eco-layout
 # Whole ECO from a clean checkout through GDS
 eco: eco-gds
 
-eco-picture: eco-layout
+# Pictures of the ECO layout with its added cells and touched nets highlighted,
+# the whole die and the added cells' area; doc-eco-picture copies them to doc/
+eco-picture: final eco-layout
+	python3 scripts/eco_objects.py --before-def $(PNR_DIR)/6_final.def --after-def $(ECO_PNR_DIR)/6_final.def \
+	  --cells-out $(ECO_PNR_DIR)/eco_cells.txt --nets-out $(ECO_PNR_DIR)/eco_nets.txt
 	@$(STAGE) eco-picture $(ECO_PNR_DIR)/6_final_picture.stamp \
-	  "$(ECO_PNR_DIR)/6_final.def flow/picture.tcl" "$(ECO_PNR_DIR)/6_final.png" "" -- \
+	  "$(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/eco_cells.txt $(ECO_PNR_DIR)/eco_nets.txt flow/picture_eco.tcl" \
+	  "$(ECO_PNR_DIR)/6_final.png $(ECO_PNR_DIR)/6_final_zoom.png" "$$(openroad -version)" -- \
 	  env QT_QPA_PLATFORM=offscreen JME_PLATFORM=$(PLATFORM) JME_DEF=$(ECO_PNR_DIR)/6_final.def \
-	  JME_PICTURE=$(ECO_PNR_DIR)/6_final.png openroad -no_splash -exit flow/picture.tcl
+	  JME_ECO_CELLS=$(ECO_PNR_DIR)/eco_cells.txt JME_ECO_NETS=$(ECO_PNR_DIR)/eco_nets.txt \
+	  JME_PICTURE=$(ECO_PNR_DIR)/6_final.png JME_PICTURE_ZOOM=$(ECO_PNR_DIR)/6_final_zoom.png \
+	  openroad -gui -no_splash -exit flow/picture_eco.tcl
+
+doc-eco-picture: eco-picture
+	convert $(ECO_PNR_DIR)/6_final.png -resize 800x doc/layout_eco1.png
+	convert $(ECO_PNR_DIR)/6_final_zoom.png -resize 640x doc/layout_eco1_zoom.png
 
 # Global-route overflow of the ECO, in tracks
 # Both final layouts are routed globally afresh by the same script, every net
