@@ -150,3 +150,43 @@ reused), the stage gives the same timing (setup +19.3 ps, hold +6.5 ps on its
 own extraction, 0 router violations, 401 nets touched), and no edit names
 ``axil_bready`` any more. Its checks are in ``runs/signoff9.rst``.
 
+The whole sign-off of eco1e is run signoff10 (``runs/signoff10.rst``):
+SIGNOFF PASS.
+
+eco-congestion: the ECO's global-route overflow in tracks
+---------------------------------------------------------
+
+The ECO's own global route is incremental and stores no congestion marker
+(GRT-1279), so it measures no overflow in tracks. ``make eco-congestion``
+(commit 19a25fd) stands in: ``flow/congestion_final.tcl`` reads a final
+database, drops every wire and the stored markers in its own session, and
+routes every net globally at the routing stage's adjusted capacity, once for
+route18 and once for eco1e; ``scripts/congestion_diff.py`` compares the two
+reports edge by edge and takes the nets whose DEF entry differs as the
+touched ones::
+
+    [INFO GRT-9010] 55 gcell edges exceed the adjusted capacity by 73 tracks; all have free tracks.   (route18)
+    [INFO GRT-9010] 69 gcell edges exceed the adjusted capacity by 85 tracks; all have free tracks.   (eco1e)
+    congestion diff: 417 touched nets; 0 tracks on 0 gcell edges that a touched net crosses
+    congestion diff: 44 gcell edges changed their overflow
+
+================================= ============== ==============
+figure, fresh global route        route18        eco1e
+================================= ============== ==============
+tracks over the adjusted capacity 73             85
+gcell edges over                  55             69
+edges short of physical tracks    0              0
+overflow on edges of touched nets .              0 tracks
+================================= ============== ==============
+
+The 12 more tracks come from 44 changed edges spread over the die, half of them at the
+west pin edge of window column 2 (x = 63.8 to 65.0 um), where route18's
+overflow lies too; the ECO's cells sit in the north-west corner
+(``doc/layout_eco1_zoom.png``). None of the overflowed edges carries a
+touched net, so the difference is the global router's new solution of the
+whole layout, not crowding by the ECO's nets; the ECO's wires themselves are
+the routed ones, with 0 router violations and a clean DRC in signoff10. The
+73 tracks of route18's final layout differ from the 90 of its routing stage
+(``runs/congestion.rst``) because this route starts from the final,
+repaired placement. The check stops on a report entry that it cannot read:
+given a report cut short, it ended with ``unreadable entry`` and exit 1.

@@ -15,3 +15,19 @@ jaleo_me,setup_slack_ns,0.024465
 jaleo_me,synth_cells,69984
 jaleo_me,timed_endpoints,86040
 jaleo_me,wire_length_um,843450
+jaleo_me_eco1,bench_block_cycles,688
+jaleo_me_eco1,bench_group_cycles,16
+jaleo_me_eco1,bench_groups_per_block,43
+jaleo_me_eco1,cell_area_um2,13788.2
+jaleo_me_eco1,core_area_um2,51268.1
+jaleo_me_eco1,die_area_um2,53366.4
+jaleo_me_eco1,excepted_endpoints,24
+jaleo_me_eco1,exceptions,9
+jaleo_me_eco1,hold_slack_ns,0.007278
+jaleo_me_eco1,max_delays_ns,7.2221
+jaleo_me_eco1,period_ns,0.7407
+jaleo_me_eco1,power_mw,170.105
+jaleo_me_eco1,setup_slack_ns,0.024465
+jaleo_me_eco1,synth_cells,70357
+jaleo_me_eco1,timed_endpoints,86048
+jaleo_me_eco1,wire_length_um,845345

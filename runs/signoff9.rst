@@ -69,3 +69,6 @@ slack, and the models' port timing lies within 0.82 ps of the flat timing
 (rec_data[94], hold at SS), as on route18. The clock report and the checks of
 the sign-off that this partial run left out were not run on eco1e, so
 release 1.1 is not signed off.
+
+The whole sign-off of eco1e followed as run signoff10 (``runs/signoff10.rst``):
+SIGNOFF PASS, with every own check passing.

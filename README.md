@@ -9,19 +9,26 @@ candidate of five partitions for each list. It is a flat ASAP7 hard macro,
 
 ![routed jaleo_me](doc/layout.png)
 
-The released layout (run route18) with its clock nets: the SRAM band along
-the south edge, with the window SRAMs in two columns of two around a wide
-channel, lanes and control above it, pins on the south and west edges.
+The layout of release 1.0 (run route18) with its clock nets: the SRAM band
+along the south edge, with the window SRAMs in two columns of two around a
+wide channel, lanes and control above it, pins on the south and west edges.
 
-**Status: release 1.0 is signed off; release 1.1, the counter clear ECO, is
-built and checked but not signed off yet.** Release 1.0 (route18) gave
-**SIGNOFF PASS** in runs signoff6 and signoff7. The whole sign-off of the
-first complete ECO layout (eco1d, run signoff9 from a clean clone of
-f21ee6f) failed one item, a port (`axil_bready`) that the ECO's new logic
-loaded without its buffer. The ECO now loads the port's buffer (eco1e,
-commit 8751ccb), and the checks that signoff9 ran on eco1d were rerun on
-eco1e where they could be (`runs/signoff9.rst`), but the whole sign-off of
-eco1e has not been run. The weaknesses below are still listed.
+![release 1.1 ECO on route18](doc/layout_eco1.png)
+
+Release 1.1 (layout eco1e, `make doc-eco-picture`): the 173 cells that the
+counter clear ECO added (green) and the 417 nets whose pins or wires it
+changed (yellow), in the north-west corner beside the register block and
+the counters; every other cell is route18's, where it was.
+`doc/layout_eco1_zoom.png` shows that corner.
+
+**Status: release 1.0 and release 1.1 are signed off.** Release 1.0
+(route18) gave **SIGNOFF PASS** in runs signoff6 and signoff7. Release 1.1,
+the counter clear ECO on route18 (layout eco1e), gave **SIGNOFF PASS
+jaleo_me_eco1** in run signoff10: `make signoff` from a clean clone of
+95b8dc4 with an empty build folder, which rebuilt route18 and the ECO, ran
+the whole sign-off with its frozen check passing, and then passed every own
+check on the ECO layout (`runs/signoff10.rst`). The weaknesses below are
+still listed.
 
 The block is flat, so its own timing is the flat timing of the whole macro;
 there is no hierarchy to time across.
@@ -31,9 +38,13 @@ there is no hierarchy to time across.
 | release | commit | layout | sign-off run |
 |---|---|---|---|
 | 1.0 | f1d223b | route18 | signoff6 (commit 2e9ab19, `--record`) and signoff7 (commit f1d223b, `--release`): SIGNOFF PASS |
-| 1.1 (candidate) | 8751ccb | eco1e: route18 with the counter clear ECO | not signed off: signoff9 (commit f21ee6f, layout eco1d) failed `electrical:port_buffers`, which eco1e fixes; see `runs/signoff9.rst` |
+| 1.1 | 95b8dc4 | eco1e: route18 with the counter clear ECO | signoff10 (commit 95b8dc4, `--record`): SIGNOFF PASS, every own check passed; the earlier signoff9 (commit f21ee6f, layout eco1d) failed `electrical:port_buffers`, which eco1e fixes |
 
 A clone of main carries no release tags, so the releases are named by commit.
+The layout of release 1.1 is the one that commit 8751ccb first built; the
+commits up to 95b8dc4 changed records and documents only, and the commits
+after it add the overflow measurement and the ECO pictures, which leave the
+layout as it is.
 Release 1.0 still rebuilds from the same files: `make final` builds route18,
 `make signoff-1.0` signs it off, and the ECO starts from it.
 
@@ -80,26 +91,48 @@ before the clear has acted (design review, section Release 1.1 ECO review).
 | | |
 |---|---|
 | layout | eco1e: 81,741 placed cells and 13 SRAMs, die 326.70 x 163.35 um, pins and placement of route18 |
-| ECO size (frozen check, run eco1e-check) | 173 cells added (151 of the patch and 22 of the repair), 36 removed, 0 resized, 0 moved, 452 nets rerouted |
+| ECO size (frozen check, run signoff10) | 173 cells added (151 of the patch and 22 of the repair), 36 removed, 0 resized, 0 moved, 452 nets rerouted |
+| global-route overflow, fresh route of the whole layout (run eco-congestion) | 85 tracks on 69 gcell edges, against 73 on 55 for route18's final layout by the same script; 0 tracks on the edges that the 417 touched nets cross |
 | hand-off | `make handoff` in `build/eco1/handoff`, read back by `make handoff-check`; the pin table of the ECO's DEF equals `doc/pin_table.rst` (`make eco-pin-table`) |
 | scan | 16 chains, 20,203 flops: `clr_seen_q` in chain 6 (1,333), `clr_wait_q` in chain 15 (218) |
 
 ## Targets and results
 
-Release 1.1 has no whole sign-off yet. The checks that were run on its layout
-eco1e (run eco1e-check, `--only` nine checks, and the own checks;
-`runs/signoff9.rst`) give:
+Release 1.1: every figure in this table comes from run signoff10, `make
+signoff` on a clean clone of commit 95b8dc4 (layout eco1e), from the
+sign-off's report and the own checks that the same command ran.
 
-| target | limit | eco1e |
+| target | limit | measured |
 |---|---|---|
-| sign-off checks run | pass | bench, frozen, goals, placement, routing, electrical, slack, parasitics, corners: all pass (SIGNOFF PARTIAL) |
-| setup at SS, sign-off extraction | no negative slack | +24.5 ps (func), +3,482.4 ps (shift) |
-| hold at FF, sign-off extraction | no negative slack | +7.3 ps |
-| frozen: pins, pin order, outline, placement, clock tree, ports | unchanged but for the listed exceptions | as route18; 2 flops added, 36 gates removed |
+| whole sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; antenna, rebuilt, levels and record not applicable |
+| frozen: pins, pin order, outline, placement, clock tree, ports | unchanged but for the listed exceptions | 0 changes beyond the 2 added flops and 36 removed gates |
 | ECO size | at most 200 added, 36 removed, 0 resized, 0 moved, 500 rerouted | 173, 36, 0, 0, 452 |
-| routed netlist against the patched RTL | equivalent | proved (`make equiv-final`) |
-| scan chains, reset, floorplan, layout, pin table, hand-off read-back | pass | pass; models within 0.82 ps of the flat timing |
+| setup at SS, sign-off extraction, 5% OCV | no negative slack | +24.5 ps (func), +3,482.4 ps (shift) |
+| hold at FF, sign-off extraction | no negative slack | +7.3 ps (both modes) |
+| cycles a block (workload) | at most 690 | 688.0 |
+| cycles a group (workload) | at most 16.0 | 16.00 |
+| groups a block (workload) | at least 43 | 43.0 |
+| mutants caught, patched RTL | 85% of all, 70% of control | 28 of 30 and 20 of 20 (mutant 90 set aside by the sign-off's rule) |
+| planted faults | every one caught | 22 of 22: 13 of the release and 9 of the counter clear |
+| coverage, patched RTL | 90% of lines and branches | 100.0% and 99.2% |
+| placed cells | about 78,000 (planned about 81,600) | 81,741 and 13 SRAMs |
+| outline (goal of the locked limits) | die 53,366 to 53,367 um2 | 53,366.4 um2, die 326.70 x 163.35 um |
+| clock arrival at the registers, mean, SS / FF | one insertion delay | clk 337.8 / 215.4 ps, reg_clk 342.6 / 194.9 ps |
+| skew at the port registers, clk | 37.0 ps (5% of the period) | 7.7 ps |
+| clock slew | at most 60 ps | 33.6 ps (TT) |
+| static IR drop | at most 3% | 1.78% (12.4 mV), worse of VDD and VSS |
+| power of the workload, TT |  | 170.1 mW, 106.3 mW of it in the SRAMs |
+| DRC, LVS, router check | clean | clean, 0 router violations (DRC on 113 of 561 windows) |
+| best-candidate loops, single cycle | no exception, slack reported | all 15 met, no exception, no edit of the ECO on them; their slacks equal route18's on the flow's extraction, the loop report moving only by the 0.1 ps shift of the mean `clk` insertion (`make check-layout`) |
+| SLVT share of cells | at most 35% | 6.62% |
+| hold-buffer area | under 7% of cell area | 2.34% |
+| scan chains | full scan, every chain shifts | 16 chains, 20,203 flops, all pass (`make scan-sim`) |
+| control outputs after reset | never unknown | known in every cycle, netlist and patched RTL (`make reset-sim`) |
+| hand-off views against the flat timing | read back by their consumers | LEF and GDS pins as the DEF; models within 0.82 ps (`make handoff-check`) |
+| pin table of the ECO's DEF | equal to `doc/pin_table.rst` | equal (`make eco-pin-table`) |
+| routed ECO netlist against the patched RTL | equivalent | EQUIVALENT (`make equiv-final`) |
 
+Release 1.0:
 Every figure below comes from run signoff6 on commit 2e9ab19 (route18,
 release 1.0).
 
@@ -182,19 +215,30 @@ but for the ECO's cells and wires. The ECO adds these:
   value. 718 registers that read a rare new net have wider cones and rest on
   random values; the equivalence proof of the routed netlist covers them, and
   run eco1a shows it failing on a wrong ECO.
-- The global route of the touched nets was incremental and stored no new
-  congestion marker, so the ECO's own overflow on those nets reads zero
-  markers; it was not measured in tracks. Route18's 90 tracks over the
-  adjusted capacity are unchanged.
+- The ECO's own global route is incremental and measures no overflow in
+  tracks. A fresh global route of the whole final layout, by the same script
+  for both (run eco-congestion), reads 85 tracks over the adjusted capacity
+  for eco1e against 73 for route18, none of them on an edge that a touched
+  net crosses, and no edge short of physical tracks. The 12 tracks more are
+  the router's new solution of the whole die, half of them at the west pin
+  edge of window column 2 where route18's overflow lies; zero overflow at the
+  adjusted capacity is not reached by either.
 - Two clears can never be requested in consecutive `reg_clk` cycles, because
   a write is accepted only after the previous B handshake; the bench tests
   back-to-back clears at the closest spacing that the interface allows.
 - BLOCKS and STALLS show their counting edges at no port, so the bench finds
   them by sweeping a clear across one repeatable block end and one stall.
-- Mutants and coverage of the patched RTL (run eco-mutants, the ECO's
-  configuration with `--only mutants,coverage`: 28 of 30 and 19 of 20 caught,
-  100.0% of lines and 99.2% of branches) leave the same three survivors as
-  release 1.0 (16, 24 and 90), with the same arguments below, and no new one.
+- Mutants and coverage of the patched RTL leave the same survivors as
+  release 1.0, with the same arguments below, and no new one: in run
+  signoff10, 28 of 30 and 20 of 20 caught, with mutants 16 and 24 surviving
+  and mutant 90 set aside by the sign-off's rule; in run eco-mutants, 19 of
+  20, with mutant 90 counted as a survivor when that rule's proof timed out.
+- The `reg_clk` difference at FF stands on the ECO layout: on the
+  sign-off's extraction of eco1e (run signoff10) the `reg_clk` registers are
+  clocked 4.8 ps later at SS and 20.5 ps earlier at FF than `clk` (mean
+  arrival).
+- The placed ECO layout has 81,741 cells, 137 more than route18 and 4.8%
+  above the 78,000 of the statement of work.
 
 Release 1.0:
 
@@ -326,8 +370,10 @@ Other targets:
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `clock-match`, `final` | the flow, stage by stage, in `build/syn` and `build/pnr` (route18) |
 | `make eco-src`, `eco-synth`, `eco-equiv`, `eco-bench` | the patched copy of release 1.1, its synthesis, its proof and its testbench, in `build/eco1` |
-| `make eco-diff`, `eco-layout`, `eco`, `eco-picture` | the ECO's comparison, the ECO stage with its compare, and the ECO through GDS, in `build/eco1/pnr` |
+| `make eco-diff`, `eco-layout`, `eco` | the ECO's comparison, the ECO stage with its compare, and the ECO through GDS, in `build/eco1/pnr` |
 | `make eco-pin-table` | the pin table of the ECO's DEF against `doc/pin_table.rst` |
+| `make eco-congestion` | fresh global route of route18's and the ECO's final layouts, compared edge by edge, in `build/pnr/congestion_final` and `build/eco1/pnr/congestion` |
+| `make eco-picture`, `doc-eco-picture` | pictures of the ECO layout with the added cells and touched nets highlighted, and their copies in `doc/` |
 | `make eco-patch ECO_TREE=...` | regenerates `eco/eco1.patch` from a checkout of the patched sources, outside CI |
 | `make congestion` | global route of the clock-tree database and a map of its crowded gcells |
 | `make gds`, `spef`, `views`, `handoff` | merged GDS, extraction, stand-alone SDC, abstract and timing models; `build/handoff` |
