@@ -188,5 +188,7 @@ whole layout, not crowding by the ECO's nets; the ECO's wires themselves are
 the routed ones, with 0 router violations and a clean DRC in signoff10. The
 73 tracks of route18's final layout differ from the 90 of its routing stage
 (``runs/congestion.rst``) because this route starts from the final,
-repaired placement. The check stops on a report entry that it cannot read:
+repaired placement. Only eco1e was measured so; runs eco1a to eco1d, whose
+layouts were replaced before this measurement existed, record only that
+their incremental route stored no congestion marker. The check stops on a report entry that it cannot read:
 given a report cut short, it ended with ``unreadable entry`` and exit 1.
