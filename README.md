@@ -349,8 +349,8 @@ On a clean clone of 19102db with an empty HOME, through `.ci/run`, it
 passed in 16.8 minutes (run ci5, 1,008 s) with nothing else running on the
 machine; the flow was done 2.1 minutes in and the ECO 4.7 minutes in, after
 the extraction of route18 that the ECO reads. On a clean clone of e5629bb,
-with a whole sign-off and an ECO build running beside it on another machine
-of the same kind, it passed in 30.2 minutes (run ci4). The run before it, ci3,
+with a whole sign-off and an ECO build running beside it in an earlier
+session, it passed in 30.2 minutes (run ci4). The run before it, ci3,
 failed only on the ECO's frozen check, which found three cells of route18
 moved (`runs/eco1.rst`, eco1c).
 
