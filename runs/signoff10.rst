@@ -10,8 +10,10 @@ sign-off of ``signoff/jaleo_me_eco1.toml`` and then every own check. It took
 
 The rebuild gave route18 and eco1e again: the ECO stage printed the same
 figures as run eco1e (setup +19.3 ps and hold +6.5 ps on the flow's
-extraction, 151 cells added, 36 removed, 401 nets touched), and a second
-build of the ECO in another build folder wrote a byte-identical final DEF.
+extraction, 151 cells added, 36 removed, 401 nets touched). The sign-off's
+report names the final DEFs it read by their SHA-256: route18's
+``d515643a...`` and the ECO's ``8d291746...``. The build of main's own build
+folder and CI run ci5 (clean clone of 19102db) wrote byte-identical DEFs.
 
 Sign-off lines (the full log is ``build/signoff/jaleo_me_eco1``)::
 
