@@ -27,8 +27,10 @@ the counter clear ECO on route18 (layout eco1e), gave **SIGNOFF PASS
 jaleo_me_eco1** in run signoff10: `make signoff` from a clean clone of
 95b8dc4 with an empty build folder, which rebuilt route18 and the ECO, ran
 the whole sign-off with its frozen check passing, and then passed every own
-check on the ECO layout (`runs/signoff10.rst`). The weaknesses below are
-still listed.
+check on the ECO layout (`runs/signoff10.rst`). The release sign-off of
+1.1 (run signoff11, `--release` on a clean clone of f112076) passed too, with
+nothing open and every recorded figure equal to signoff10's
+(`runs/signoff11.rst`). The weaknesses below are still listed.
 
 The block is flat, so its own timing is the flat timing of the whole macro;
 there is no hierarchy to time across.
@@ -38,7 +40,7 @@ there is no hierarchy to time across.
 | release | commit | layout | sign-off run |
 |---|---|---|---|
 | 1.0 | f1d223b | route18 | signoff6 (commit 2e9ab19, `--record`) and signoff7 (commit f1d223b, `--release`): SIGNOFF PASS |
-| 1.1 | 95b8dc4 | eco1e: route18 with the counter clear ECO | signoff10 (commit 95b8dc4, `--record`): SIGNOFF PASS, every own check passed; the earlier signoff9 (commit f21ee6f, layout eco1d) failed `electrical:port_buffers`, which eco1e fixes |
+| 1.1 | 95b8dc4 | eco1e: route18 with the counter clear ECO | signoff10 (commit 95b8dc4, `--record`) and signoff11 (commit f112076, `--release`): SIGNOFF PASS, every own check passed; the earlier signoff9 (commit f21ee6f, layout eco1d) failed `electrical:port_buffers`, which eco1e fixes |
 
 A clone of main carries no release tags, so the releases are named by commit.
 The layout of release 1.1 is the one that commit 8751ccb first built; the
