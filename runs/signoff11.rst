@@ -3,7 +3,7 @@ Run signoff11: the release sign-off of 1.1
 
 signoff11 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=8`` on a
 clean clone of f112076, with an empty build folder and an empty HOME, on the
-machine with nothing else running for most of it. make rebuilt route18 and
+machine with nothing else running. make rebuilt route18 and
 the ECO (layout eco1e, the same final DEFs as in signoff10 by their SHA-256,
 ``d515643a...`` and ``8d291746...``), built the hand-off views and ran the
 ECO's configuration with the release bars, under which nothing may be open
