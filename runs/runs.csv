@@ -50,3 +50,4 @@ signoff10,95b8dc4,12,whole ECO sign-off from a clean clone and an empty build fo
 eco-congestion,19a25fd,12,fresh global route of route18's and eco1e's final layouts,,,,73 route18 / 85 eco1e tracks; 0 tracks on edges of the 417 touched nets,,,,44 edges changed; all over-capacity edges have free tracks
 ci5,19102db,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,passed in 1008 s (both releases) with nothing else running; flow done at 127 s and ECO at 283 s
 signoff11,f112076,12,release sign-off of 1.1 from a clean clone with an empty build folder and HOME (eco1e),24.5,,7.3,as signoff10,0,13788,81741,SIGNOFF PASS jaleo_me_eco1 with --release (31 passed; record 18 of 18 equal to signoff10); every own check passed; 67 minutes
+ci6,0930f4b,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,passed in 914 s (both releases) with nothing else running
