@@ -13,7 +13,7 @@ TOOL_VERSIONS = $(shell { gatesyn --version; laypnr -version; poppy --version; e
 SYNTH_DIR := $(FLOW_DIR)/syn
 SYNTH_NETLIST := $(SYNTH_DIR)/jaleo_me.v
 SYNTH_SCRIPTS := tools/synth.tcl
-ifeq ($(RELEASE),1.2)
+ifneq ($(filter 1.2 1.3,$(RELEASE)),)
 SYNTH = env -C $(BUILD)/eco1/src JME_PLATFORM=$(PLATFORM) JME_FILELIST=rtl/files.f JME_SDC=$(CURDIR)/$(FUNC_SDC) \
   JME_OUT=$(CURDIR)/$(SYNTH_DIR) JME_THREADS=$(THREADS) gatesyn $(CURDIR)/tools/synth.tcl
 else
@@ -29,7 +29,8 @@ PNR_ENV = JME_PLATFORM=$(PLATFORM) JME_SDC=$(FUNC_SDC) JME_OUT=$(PNR_DIR) $(FLOW
 PNR = laypnr -exit -no_splash -threads $(THREADS)
 
 FLOORPLAN = env $(PNR_ENV) JME_NETLIST=$(SYNTH_NETLIST) $(PNR) flow/floorplan.tcl
-PLACE = env $(PNR_ENV) JME_DB=$(PNR_DIR)/1_floorplan.odb $(PNR) flow/place.tcl
+BASE = env $(PNR_ENV) JME_DB=$(PNR_DIR)/1_floorplan.odb JME_SPARE_PLAN=$(SPARE_PLAN) $(PNR) flow/base.tcl
+PLACE = env $(PNR_ENV) JME_DB=$(PLACE_DB) $(PNR) flow/place.tcl
 
 # Clock tree and routing run on more threads, which JME_THREADS passes to the
 # scripts after setup.tcl.
@@ -71,7 +72,7 @@ HANDOFF_MODEL = $(TIMER) flow/handoff_model.tcl
 
 # Layout figures, one corner a session
 LAYOUT_DIR := $(RELEASE_DIR)/layout
-LAYOUT_ENV = JME_PLATFORM=$(PLATFORM) JME_DB=$(FINAL_DIR)/6_final.odb JME_FLOORPLAN=$(PNR_DIR)/1_floorplan.def \
+LAYOUT_ENV = JME_PLATFORM=$(PLATFORM) JME_DB=$(FINAL_DIR)/6_final.odb JME_FLOORPLAN=$(START_DEF) \
   JME_MODE_SDC="$(FUNC_SDC) constraints/shift.sdc"
 LAYOUT_SS = env $(LAYOUT_ENV) JME_SDC=$(FUNC_SDC) JME_OUT=$(LAYOUT_DIR) JME_CORNER=ss $(PNR) flow/report_layout.tcl
 LAYOUT_FF = env $(LAYOUT_ENV) JME_SDC=$(FUNC_SDC) JME_OUT=$(LAYOUT_DIR) JME_CORNER=ff $(PNR) flow/report_layout.tcl
@@ -97,13 +98,14 @@ RESET_SIM = env JME_RTL_ROOT=$(RTL_ROOT) tools/reset_sim.sh
 # Equivalence
 EQUIV_DIR := $(FLOW_DIR)/equiv
 EQUIV_SCRIPTS := tools/equiv.sh
-ifeq ($(RELEASE),1.2)
-EQUIV = tools/equiv.sh $(PLATFORM) $(THREADS) g1500/syn/jaleo_me.v g1500/equiv $(BUILD)/eco1/src g1500/syn/stages
+FLOW_REL = $(patsubst $(BUILD)/%,%,$(FLOW_DIR))
+ifneq ($(filter 1.2 1.3,$(RELEASE)),)
+EQUIV = tools/equiv.sh $(PLATFORM) $(THREADS) $(FLOW_REL)/syn/jaleo_me.v $(FLOW_REL)/equiv $(BUILD)/eco1/src $(FLOW_REL)/syn/stages
 else
 EQUIV = tools/equiv.sh $(PLATFORM) $(THREADS) syn/jaleo_me.v equiv
 endif
 EQUIV_FINAL = tools/equiv.sh $(PLATFORM) $(THREADS) $(patsubst $(BUILD)/%,%,$(FINAL_DIR))/6_final.v \
-  $(patsubst $(BUILD)/%,%,$(RELEASE_DIR)/equiv_final) $(RTL_ROOT) $(if $(filter 1.0,$(RELEASE)),syn/stages,$(if $(filter 1.2,$(RELEASE)),g1500/syn/stages,eco1/syn/stages))
+  $(patsubst $(BUILD)/%,%,$(RELEASE_DIR)/equiv_final) $(RTL_ROOT) $(if $(filter 1.0,$(RELEASE)),syn/stages,$(if $(filter 1.2 1.3,$(RELEASE)),$(FLOW_REL)/syn/stages,eco1/syn/stages))
 
 # Patched copy of the release 1.1 ECO
 # Synthesis runs inside the copy, so the relative paths of its rtl/files.f
