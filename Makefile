@@ -31,8 +31,16 @@ else ifeq ($(RELEASE),1.2)
   SIGNOFF_NAME := jaleo_me_1500
   FINAL_RTL_INPUTS = $(ECO_SRC)/rtl/files.f $(ECO_RTL_FILES)
   RTL_ROOT := $(BUILD)/eco1/src
+else ifeq ($(RELEASE),1.3)
+  RELEASE_DIR := $(BUILD)/r13
+  FINAL_TARGET := final
+  GDS_TARGET := gds
+  SIGNOFF_CONFIG := signoff/jaleo_me_1500_r3.toml
+  SIGNOFF_NAME := jaleo_me_1500_r3
+  FINAL_RTL_INPUTS = $(ECO_SRC)/rtl/files.f $(ECO_RTL_FILES)
+  RTL_ROOT := $(BUILD)/eco1/src
 else
-  $(error RELEASE is 1.0, 1.1 or 1.2)
+  $(error RELEASE is 1.0, 1.1, 1.2 or 1.3)
 endif
 FINAL_DIR := $(RELEASE_DIR)/pnr
 
@@ -40,8 +48,11 @@ FINAL_DIR := $(RELEASE_DIR)/pnr
 # Releases 1.0 and 1.1 share route18's flow in build/. Release 1.2, the 1,500
 # MHz grade, runs the same scripts on the patched copy of release 1.1 in a
 # folder of its own, with its own constraints and the layout settings of
-# flow/grade_1500.tcl.
+# flow/grade_1500.tcl. Release 1.3 runs them with the settings of
+# flow/release_1_3.tcl in build/r13, and adds the base stage between the
+# floorplan and placement.
 ROUTE18_DIR := $(BUILD)/pnr
+GRADE_RELEASES := 1.2 1.3
 ifeq ($(RELEASE),1.2)
   FLOW_DIR := $(BUILD)/g1500
   FUNC_SDC := constraints/func_1500.sdc
@@ -52,6 +63,19 @@ ifeq ($(RELEASE),1.2)
   ROUTED_DB = $(PNR_DIR)/4_eco.odb
   LOOP_REPORT_DOC := doc/loop_report_1500.rst
   PICTURE_DOC := doc/layout_1500.png
+else ifeq ($(RELEASE),1.3)
+  R13_DIR ?= $(BUILD)/r13
+  FLOW_DIR := $(R13_DIR)
+  FUNC_SDC := constraints/func_1500.sdc
+  FLOW_SETTINGS ?= flow/release_1_3.tcl
+  FLOW_SETTINGS_ENV := JME_SETTINGS=$(FLOW_SETTINGS)
+  SYNTH_RTL_INPUTS = $(ECO_SRC)/rtl/files.f $(ECO_RTL_FILES)
+  ROUTED_TARGET := timing-eco
+  ROUTED_DB = $(PNR_DIR)/4_eco.odb
+  LOOP_REPORT_DOC := doc/loop_report_1_3.rst
+  PICTURE_DOC := doc/layout_1_3.png
+  START_DEF = $(PNR_DIR)/1_base.def
+  PLACE_DB = $(PNR_DIR)/1_base.odb
 else
   FLOW_DIR := $(BUILD)
   FUNC_SDC := constraints/func.sdc
@@ -64,6 +88,11 @@ else
   PICTURE_DOC := doc/layout.png
 endif
 
+# Database and DEF that placement starts from
+START_DEF ?= $(PNR_DIR)/1_floorplan.def
+PLACE_DB ?= $(PNR_DIR)/1_floorplan.odb
+SPARE_PLAN := flow/spares_plan.tcl
+
 include tools/tools.mk
 
 RTL_FILES = $(shell cat rtl/files.f)
@@ -75,7 +104,7 @@ CLOCK_MATCH_SCRIPTS := flow/setup.tcl flow/clock_match.tcl
 FINAL_SCRIPTS := flow/setup.tcl flow/final.tcl
 VIEWS_SCRIPTS := flow/setup.tcl flow/views.tcl
 LAYOUT_SCRIPTS := flow/setup.tcl flow/report_layout.tcl
-LAYOUT_INPUTS = $(FINAL_DIR)/6_final.odb $(PNR_DIR)/1_floorplan.def $(FUNC_SDC) constraints/shift.sdc $(LAYOUT_SCRIPTS)
+LAYOUT_INPUTS = $(FINAL_DIR)/6_final.odb $(START_DEF) $(FUNC_SDC) constraints/shift.sdc $(LAYOUT_SCRIPTS)
 
 .PHONY: all synth floorplan place cts congestion route timing-eco clock-match final gds views handoff picture doc-picture bench bench-verilator bench-four-state equiv equiv-final \
   check-floorplan check-floorplan-fails report-layout check-layout check-layout-fails \
@@ -92,7 +121,7 @@ build-folder:
 	@mkdir -p $(BUILD)
 
 # Synthesis
-synth: build-folder $(if $(filter 1.2,$(RELEASE)),eco-src)
+synth: build-folder $(if $(filter $(GRADE_RELEASES),$(RELEASE)),eco-src)
 	@$(STAGE) synth $(SYNTH_DIR)/synth.stamp \
 	  "$(SYNTH_RTL_INPUTS) $(FUNC_SDC) $(SYNTH_SCRIPTS)" \
 	  "$(SYNTH_NETLIST)" "$(TOOL_VERSIONS)" -- $(SYNTH)
@@ -103,10 +132,17 @@ floorplan: synth
 	  "$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_SETTINGS) $(FLOORPLAN_SCRIPTS)" \
 	  "$(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def" "$(TOOL_VERSIONS)" -- $(FLOORPLAN)
 
+# Release 1.3: rail stacks, spare cells and placement limits
+base: floorplan
+	@$(STAGE) base $(PNR_DIR)/1_base.stamp \
+	  "$(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) $(FLOW_SETTINGS) $(SPARE_PLAN) flow/setup.tcl flow/base.tcl" \
+	  "$(PNR_DIR)/1_base.odb $(PNR_DIR)/1_base.def" "$(TOOL_VERSIONS)" -- $(BASE)
+	@grep '^base: \|^utilisation: ' $(PNR_DIR)/1_base.log
+
 # Placement and scan stitching
-place: floorplan
+place: $(if $(filter 1.3,$(RELEASE)),base,floorplan)
 	@$(STAGE) place $(PNR_DIR)/2_place.stamp \
-	  "$(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) $(FLOW_SETTINGS) $(PLACE_SCRIPTS)" \
+	  "$(PLACE_DB) $(FUNC_SDC) $(FLOW_SETTINGS) $(PLACE_SCRIPTS)" \
 	  "$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def" "$(TOOL_VERSIONS)" -- $(PLACE)
 
 # Clock trees, hold repair and SRAM clock taps
@@ -332,7 +368,7 @@ equiv-final: $(FINAL_TARGET)
 # placement holds.
 check-floorplan: place $(if $(filter 1.1,$(RELEASE)),eco-layout)
 	python3 scripts/check_floorplan.py --platform $(PLATFORM) \
-	  --floorplan $(PNR_DIR)/1_floorplan.def --placed $(if $(filter 1.1,$(RELEASE)),$(FINAL_DIR)/6_final.def,$(PNR_DIR)/2_place.def)
+	  --floorplan $(START_DEF) --placed $(if $(filter 1.1,$(RELEASE)),$(FINAL_DIR)/6_final.def,$(PNR_DIR)/2_place.def)
 
 # Show that the floorplan check rejects a bad floorplan
 check-floorplan-fails:
@@ -782,9 +818,42 @@ grade-final-congestion: final
 	  --after $(PNR_DIR)/congestion_final/congestion.rpt --before-def $(ECO_PNR_DIR)/6_final.def \
 	  --after-def $(PNR_DIR)/6_final.def --json $(PNR_DIR)/congestion_final/diff.json --names eco1e grade
 
+# Release 1.2's stages against the committed list of their digests
+# Release 1.3 adds its own stages and settings, and must leave every stage of
+# release 1.2 as it was: each stage's committed inputs, settings and command
+# are hashed as the stage stamps hash them, without running anything, and
+# compared with tests/g3_stages.txt, which make g3-stages-list writes.
+.PHONY: g3-stages g3-stages-list g3-stages-fails
+G3_STAGE_LIST := tests/g3_stages.txt
+G3_STAGE_FLAGS :=
+g3-stages-list: build-folder
+	@echo "# Digests of release 1.2's stages, generated by make g3-stages-list; make g3-stages compares them" \
+	  > $(BUILD)/g3_stages.txt
+	@env STAGE_LIST=$(CURDIR)/$(BUILD)/g3_stages.txt $(MAKE) --no-print-directory grade $(G3_STAGE_FLAGS) > /dev/null
+
+g3-stages: g3-stages-list
+	@if cmp -s $(BUILD)/g3_stages.txt $(G3_STAGE_LIST); then \
+	  echo "g3-stages: $$(wc -l < $(G3_STAGE_LIST)) stages of release 1.2 equal to $(G3_STAGE_LIST)"; \
+	else \
+	  diff $(G3_STAGE_LIST) $(BUILD)/g3_stages.txt; \
+	  echo "g3-stages: FAILED, a stage of release 1.2 differs from $(G3_STAGE_LIST)"; exit 1; \
+	fi
+
+# Show that the comparison rejects a changed setting of release 1.2
+g3-stages-fails:
+	@echo "g3-stages-fails: release 1.2 with tests/cases/g3_settings_case.tcl must fail"
+	@if $(MAKE) --no-print-directory g3-stages G3_STAGE_FLAGS=FLOW_SETTINGS=tests/cases/g3_settings_case.tcl \
+	    > $(BUILD)/g3_stages_case.log 2>&1; then \
+	  echo "g3-stages-fails: the changed setting passed"; exit 1; \
+	elif grep -q 'g3-stages: FAILED' $(BUILD)/g3_stages_case.log; then \
+	  grep -c '^[<>]' $(BUILD)/g3_stages_case.log | sed 's/^/g3-stages-fails: rejected as expected, lines differing: /'; \
+	else \
+	  cat $(BUILD)/g3_stages_case.log; echo "g3-stages-fails: failed, but not on the comparison"; exit 1; \
+	fi
+
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(SIM_DIR) $(EQUIV_DIR) $(BUILD)/equiv_final $(LAYOUT_DIR) $(SCAN_DIR) $(RESET_DIR) $(BUILD)/reduce $(BUILD)/handoff $(BUILD)/signoff \
-	  $(VIEWS_DIR) $(HANDOFF_CHECK_DIR) $(ECO_DIR) $(BUILD)/g1500
+	  $(VIEWS_DIR) $(HANDOFF_CHECK_DIR) $(ECO_DIR) $(BUILD)/g1500 $(BUILD)/r13
 
 # Release 1.2: design description of the 1,500 MHz grade
 # The grade runs the patched copy's bench and power workload at its own

@@ -15,6 +15,35 @@ if [ "${1:-}" != "--" ]; then
 fi
 shift
 
+# List mode: with STAGE_LIST set, append the stage's name and the digest of
+# its committed inputs (those outside the build folder), its settings and its
+# command to that file, and run nothing. Built inputs are left out, since the
+# committed inputs and commands of the stages before them decide them, so the
+# list is the same on a clean clone and in a built tree. The checkout's own
+# path is taken out of the command, so the list holds wherever it lies.
+if [ -n "${STAGE_LIST:-}" ]; then
+  listed=$(
+    {
+      for file in $(printf '%s\n' $inputs | sort -u); do
+        case $file in
+          build/*) ;;
+          *)
+            if [ ! -f "$file" ]; then
+              echo "$name: missing committed input $file" >&2
+              exit 1
+            fi
+            printf '%s %s\n' "$(sha256sum < "$file" | cut -d' ' -f1)" "$file" ;;
+        esac
+      done
+      printf 'settings %s\n' "$settings"
+      command="$*"
+      printf 'command %s\n' "${command//$PWD/.}"
+    } | sha256sum | cut -d' ' -f1
+  ) || exit 1
+  echo "$name $listed" >> "$STAGE_LIST"
+  exit 0
+fi
+
 # Hash the inputs, the settings and the command
 # The content is hashed rather than compared by date, so a fresh checkout
 # redoes only the stages whose inputs really differ.
