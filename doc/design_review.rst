@@ -411,3 +411,38 @@ arrives only while the count is 3 or less. At 3, entry 3 is the right place.
 Below 3, entry 3 holds no beat after that edge and becomes valid again only by
 the load at a count of 3. Entry 3 is read only by the shift into entry 2 at a
 write with a count of 4, when no beat can arrive.
+
+Release 1.3 base layers review
+------------------------------
+
+Release 1.3 puts spare cells into the grade's base layers and moves rail
+stacks to where the drop and the overflow of release 1.2 lie (specification,
+section Release 1.3 base layers). The work order was reviewed before the
+first run, and its order was corrected for the five faults below.
+
+===== ======== ================================================= ================================================= ==========================================
+id    severity failing case                                      fix                                               covered by
+===== ======== ================================================= ================================================= ==========================================
+B-1   high     The routing target was "less overflow than        The target is at most 214 tracks over the         ``make r13-congestion`` (fresh global
+               release 1.2", so 549 tracks would have passed,    adjusted capacity, run g2's figure on release     route of the final layout, against
+               and a metal-only fix in a crowded gcell could not 1.1's grid, aiming at eco1e's 85, and no          eco1e's), spare check with the
+               be routed.                                        over-capacity edge may lie in a gcell that holds  congestion report
+                                                                 a spare cluster. One attempt acts on placement.
+B-2   high     Spare flops made dont_touch like the gates are    The spare flops are scan flops without            floorplan check (scan chains, domains
+               skipped by the tree builder, and a scan flop      dont_touch, clocked from their domain's root net  and coverage), ``make scan-sim``, spare
+               outside a chain of its own domain fails the scan  before placement and stitched into that domain's check (data input tied, flops placed)
+               check.                                            chains. Only their data input is tied.
+B-3   high     The trial fix was to pass "frozen", which with    The trial's own configuration holds               ``make trial-eco`` (run record trial1),
+               the release's keep list (pins, outline) passes a  ``base_layers``, ``placement``, ``pins``,        its bad trial that moves a cell
+               fix that moves or adds cells, and it had no       ``pin_order`` and ``outline`` against the new
+               timing or equivalence check.                      layout, and the power layers, and also runs
+                                                                 ``routing``, ``lvs`` and ``slack``; the trial
+                                                                 netlist is proved equal to the trial RTL.
+B-4   medium   New grid and spare settings in the shared flow    The new work runs in a stage and settings of its  ``make g3-stages`` in CI, and
+               scripts change the stamps of release 1.2's        own, and CI compares the digests of release       ``make signoff-1.2`` on the final commit
+               stages, so g3 would be rebuilt from different     1.2's stage inputs with a committed list.
+               inputs unseen once its flow leaves CI.
+B-5   medium   The spares are created after the floorplan        The spare check adds the spares and ties to the   spare check (start area against
+               check's floorplan, so their area escapes the      starting standard-cell area and holds the sum     13,282.6 um2)
+               63.0% ceiling.                                    against 13,282.6 um2.
+===== ======== ================================================= ================================================= ==========================================

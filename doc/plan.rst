@@ -648,3 +648,148 @@ layout the sign-off (run signoff12) measured 11.3 mV on ``VDD`` and 6.3 mV on
 The ``VDD`` worst point lies on a short rail in the channel between two IBC
 banks whose segment got no rail stack, which the estimate on eco1e's
 placement could not show.
+
+Release 1.3 base layers
+-----------------------
+
+Release 1.3 is a new layout of the grade (release 1.1's function at
+666.6 ps on ``clk`` and 1,333.2 ps on ``reg_clk``) in release 1.1's outline
+and pins. Its base layers are meant to be the ones that the chip tapes out,
+so they carry spare cells for metal-only fixes, and the drop and routing
+margins that release 1.2 gave up are recovered. The layout runs the grade's
+flow in ``build/r13`` with the settings of ``flow/release_1_3.tcl``. A base
+stage (``flow/base.tcl``) between the floorplan and placement moves rail
+stacks, places the spares and sets the placement limits, so every stage of
+release 1.2 stays as it is.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares are taken from the gates that the control logic uses (register
+block, counters, candidate generator, fill and result control), in RVT like
+most of the design's logic. Every kind is in the kit and outside the flow's
+dont_use list, which bars the ``xp`` and ``x1p`` sizes. Each cluster holds
+the cells below and one tie cell, ``TIELOx1``, 10.2 um of row in all.
+
+============ ===== ============== =============================================
+cell         count area (um2)     use
+============ ===== ============== =============================================
+SDFHx1       2     0.365 each     a register bit, in a scan chain of its domain
+NAND2x1      3     0.087 each     decodes, AND with an inverter
+NOR2x1       3     0.087 each     decodes, OR with an inverter
+INVx2        3     0.058 each     true output of a flop, polarity
+BUFx4        2     0.102 each     long wires to a far register
+AOI21x1      2     0.117 each     enable and clear terms
+OAI21x1      2     0.117 each     set terms
+AOI22x1      1     0.146          2:1 multiplexer with two inverters
+OAI22x1      1     0.146          2:1 multiplexer, other polarity
+XOR2x2       2     0.160 each     counter bits, compare
+TIELOx1      1     0.044          holds every input of the cluster low
+============ ===== ============== =============================================
+
+The kit has no plain 2:1 multiplexer outside the barred sizes and no scan
+flop with a reset or a true output, so these are built from spares. A 2:1
+multiplexer is an AOI22 with the select and its inverse, followed by an
+inverter (three cells). A flop with a synchronous reset takes its data through
+a NAND2 and an inverter (``d`` AND ``rst_n``), and its true output through an
+inverter, because ``SDFHx1`` has only ``QN``. Three fixes of the size that a
+late change brings show what a cluster serves:
+
+============================================= ===================================
+fix                                           spares
+============================================= ===================================
+decode of a new 2-bit field value in the      NAND2, NOR2 and two INVx2
+register block (write strobe and two address
+bits)
+one more counter bit with carry out           SDFHx1, XOR2, NAND2, two INVx2
+reset value of a control bit from 0 to 1      NAND2 and INVx2 on the flop's data
+============================================= ===================================
+
+A fix that needs a flop takes the flop of the nearest cluster on the flop's
+own clock. The five clusters over the register block hold ``reg_clk`` flops,
+all others ``clk`` flops.
+
+Amount and area
+~~~~~~~~~~~~~~~
+
+There are 40 clusters of 21 gates and a tie cell, 880 cells, about 1% of the
+placed cells, in 110.2 um2. The floorplan check's ceiling of 63.0% of the core
+allows 13,282.6 um2 of standard cells (specification, section Synthesis and
+area ceiling). The grade starts at 12,803.7 um2, so the spares and ties take
+110.2 of the 478.8 um2 left, and the layout starts at 12,914.0 um2 (62.28%).
+The spares are placed by the base stage, after the floorplan check's
+floorplan, so the spare check holds the starting area with the spares against
+the ceiling.
+
+Placement
+~~~~~~~~~
+
+The clusters stand at fixed sites on a grid of 24 um by about 21 um over the
+rows above the macro band, with five over the register block (x 14 to 38 um,
+y 131 to 152 um), where most late fixes land, and with the counters, the
+candidate generator and the result control within one grid step. There are
+none in the port strip, the macro channels (window, queue and IBC) or the
+window gap between the stacked window SRAMs, where routing is crowded and a
+metal-only fix could not reach a spare. A register above the band lies within
+about 17 um of a cluster. The registers of the port strip and the channels
+lie furthest, up to about 108 um (on g3's placement), and the spare check
+holds every register within 115 um. A fix there drives the wire through a
+spare BUFx4.
+
+Each cluster's cells are fixed (FIRM) before global placement, so the placer
+and every repair leave them where they are, and the detailed router can reach
+them from every side.
+
+Connection
+~~~~~~~~~~
+
+The tie cell of a cluster drives every gate input and every flop's data input
+of its cluster. Gate outputs are left open. Every spare is named
+``spare_cNN_KIND_I`` after its cluster NN, and its tie net ``spare_cNN_tie``.
+The gates, the tie cells and the tie nets are dont_touch, so no repair sizes,
+buffers or removes them.
+
+The spare flops are not dont_touch, because the tree builder skips a
+dont_touch sink, and the scan check passes only a scan flop that is in a
+chain of its own clock's domain. Their clock pin joins the root net of their
+clock before placement, so the tree builder clocks them as leaves, and scan
+stitching takes them into the chains of their domain by location like any
+other flop. The 70 ``clk`` flops spread over chains 0 to 14, which the stitch
+cuts to equal lengths (1,337 flops each in run r13a), and the ten ``reg_clk``
+flops join chain 15 (228 flops).
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only fix keeps the base layers: every cell, tap and filler in its
+place with its master, which the sign-off's frozen check holds as
+``base_layers`` and ``placement`` against the released DEF, with ``pins``,
+``pin_order`` and ``outline``. It may change the signal wiring on M1 (the
+router's pin access) to M7 and the vias V1 to V6. The power grid on V7, M8, V8
+and M9 carries no signal wire, so the frozen check also holds those layers
+unchanged. The router moves neighbouring wires and clock wires on M1 to M7,
+so those layers are not held.
+
+Grid
+~~~~
+
+The M9 straps stay exactly as release 1.1 has them, and every rail keeps its
+M8 strap. The base stage changes the rail stacks in two places:
+
+* At the mouth of the window channel and the west edge of window column 2
+  (x 35.4 to 66.1 um, y 2.2 to 60.0 um) the rail stacks are removed, about
+  380 on each net, so that the window data get their M6 crossings back. The
+  mesh's own stacks stay.
+* On the rail segments of the four IBC channels and the queue channel, which
+  have one mesh stack each and carry release 1.2's worst drop, stacks are
+  added until no point of a segment lies further than 1.1 um from one
+  (about 2,900 on each net). Each added stack is a copy of a rail stack of the
+  same rail, moved by a multiple of 0.576 um, so every landing stays on its
+  track.
+
+Placement limits
+~~~~~~~~~~~~~~~~
+
+The base stage also sets placement density limits where the grade's global
+route crowds, at the window channel's mouth and around window column 2. Their
+values come from runs r13a to r13c (run record r13).
