@@ -128,3 +128,21 @@ RELEASE_SPEF := $(BUILD)/views/jaleo_me.spef
 ECO_LAYOUT = env JME_PLATFORM=$(PLATFORM) JME_SDC=constraints/func.sdc JME_OUT=$(ECO_PNR_DIR) \
   JME_DB=$(ROUTE18_DIR)/6_final.odb JME_SPEF=$(RELEASE_SPEF) JME_EDITS=$(ECO_PNR_DIR)/edits.tsv \
   JME_CHAINS=$(ROUTE18_DIR)/scan_chains.txt JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/eco.tcl
+
+# Trial metal-only ECO on release 1.3's spares, outside CI
+# The stage rewires spare cells of release 1.3's final database by the
+# committed edit list and routes the touched nets again. The bad trial runs
+# the same stage with one spare moved, for the frozen check to reject. The
+# proof takes the trial's RTL with the hints of release 1.3's synthesis.
+TRIAL_DIR := $(BUILD)/r13_trial
+TRIAL_SRC := $(TRIAL_DIR)/src
+TRIAL_PNR_DIR := $(TRIAL_DIR)/pnr
+TRIAL_BAD_DIR := $(BUILD)/r13_trial_bad/pnr
+TRIAL_BASE_DIR := $(BUILD)/r13/pnr
+TRIAL_EDITS := tests/cases/trial_eco_edits.tsv
+TRIAL_BAD_SPARE := spare_c01_invx2_2
+TRIAL_ECO_ENV = JME_PLATFORM=$(PLATFORM) JME_SDC=constraints/func_1500.sdc JME_SETTINGS=flow/release_1_3.tcl \
+  JME_DB=$(TRIAL_BASE_DIR)/6_final.odb JME_EDITS=$(TRIAL_EDITS) JME_THREADS=$(THREADS)
+TRIAL_ECO = env $(TRIAL_ECO_ENV) JME_OUT=$(TRIAL_PNR_DIR) $(PNR) flow/metal_eco.tcl
+TRIAL_ECO_BAD = env $(TRIAL_ECO_ENV) JME_OUT=$(TRIAL_BAD_DIR) JME_MOVE_SPARE=$(TRIAL_BAD_SPARE) $(PNR) flow/metal_eco.tcl
+TRIAL_EQUIV = tools/equiv.sh $(PLATFORM) $(THREADS) r13_trial/pnr/6_final.v r13_trial/equiv_final $(TRIAL_SRC) r13/syn/stages
