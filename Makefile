@@ -816,7 +816,40 @@ grade-final-congestion: final
 	  env JME_DB=$(PNR_DIR)/6_final.odb JME_OUT=$(PNR_DIR)/congestion_final $(CONGESTION_FINAL)
 	python3 scripts/congestion_diff.py --before $(ECO_PNR_DIR)/congestion/congestion.rpt \
 	  --after $(PNR_DIR)/congestion_final/congestion.rpt --before-def $(ECO_PNR_DIR)/6_final.def \
-	  --after-def $(PNR_DIR)/6_final.def --json $(PNR_DIR)/congestion_final/diff.json --names eco1e grade
+	  --after-def $(PNR_DIR)/6_final.def --json $(PNR_DIR)/congestion_final/diff.json --names eco1e $(if $(filter 1.3,$(RELEASE)),r13,grade)
+
+# Own checks of release 1.3
+# The spare check holds the final layout's spares to flow/spares_plan.tcl,
+# and the fresh global route of the final layout to no crowded gcell on a
+# cluster. Its drop must stay within 90% of what the chip's grid leaves.
+.PHONY: r13-congestion check-spares check-spares-fails spares-placed r13-drop
+SPARE_LEFS = $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
+  asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram7_64x256,--lef $(PLATFORM)/lef/$(lef).lef)
+R13_CONGESTION := $(BUILD)/r13/pnr/congestion_final/congestion.rpt
+
+r13-congestion:
+	@$(MAKE) --no-print-directory eco-congestion RELEASE=1.1
+	@$(MAKE) --no-print-directory grade-final-congestion RELEASE=1.3
+
+check-spares: r13-congestion
+	python3 scripts/check_spares.py --plan $(SPARE_PLAN) --def $(BUILD)/r13/pnr/6_final.def \
+	  --start-def $(BUILD)/r13/pnr/1_base.def $(SPARE_LEFS) --congestion $(R13_CONGESTION) --json $(BUILD)/r13/spares.json
+
+check-spares-fails:
+	@$(MAKE) --no-print-directory final RELEASE=1.3
+	python3 tests/cases/spare_cases.py --def $(BUILD)/r13/pnr/6_final.def --start-def $(BUILD)/r13/pnr/1_base.def \
+	  --plan $(SPARE_PLAN) $(SPARE_LEFS) --out $(BUILD)/r13/spare_cases
+
+# Base stage and placement in a folder of their own, with the spare check on
+# the placed design, for the planted faults of the base stage
+SPARES_PLACED_DIR := $(BUILD)/r13_spares
+spares-placed:
+	@$(MAKE) --no-print-directory place RELEASE=1.3 R13_DIR=$(SPARES_PLACED_DIR)
+	python3 scripts/check_spares.py --plan $(SPARE_PLAN) --def $(SPARES_PLACED_DIR)/pnr/2_place.def \
+	  --start-def $(SPARES_PLACED_DIR)/pnr/1_base.def $(SPARE_LEFS)
+
+r13-drop:
+	python3 scripts/check_drop.py --signoff $(BUILD)/signoff/jaleo_me_1500_r3 --share 0.9
 
 # Release 1.2's stages against the committed list of their digests
 # Release 1.3 adds its own stages and settings, and must leave every stage of
@@ -867,3 +900,57 @@ grade-design: eco-src
 	  "$(ECO_DIR)/design.json $(GRADE_SDC) scripts/grade_design.py" "$(GRADE_DIR)/design.json" "" -- \
 	  python3 scripts/grade_design.py --design $(ECO_DIR)/design.json --sdc $(GRADE_SDC) --out $(GRADE_DIR)/design.json
 	@grep '^grade-design: ' $(GRADE_DIR)/design.log
+
+# Trial metal-only ECO on release 1.3, outside CI
+# trial-src copies release 1.1's patched sources and applies the trial patch
+# inside the copy, since patch refuses a path through the build link.
+# trial-eco rewires spares of release 1.3's final layout, which make final
+# RELEASE=1.3 builds and this target only reads, then writes the GDS, proves
+# the netlist against the trial's RTL and runs the sign-off's frozen,
+# routing, LVS and slack checks. trial-eco-fails passes only when the frozen
+# check rejects the bad trial, which moves one spare.
+.PHONY: trial-src trial-eco trial-eco-fails
+TRIAL_PATCH := tests/cases/trial_eco.patch
+TRIAL_CONFIG := signoff/jaleo_me_1500_r3_trial.toml
+TRIAL_CHECKS := frozen,routing,lvs,slack
+TRIAL_RTL_FILES = $(addprefix $(TRIAL_SRC)/,$(shell cat $(TRIAL_SRC)/rtl/files.f 2>/dev/null))
+TRIAL_LAYOUT_INPUTS = $(TRIAL_BASE_DIR)/6_final.odb $(TRIAL_EDITS) constraints/func_1500.sdc flow/release_1_3.tcl \
+  flow/setup.tcl flow/metal_eco.tcl
+
+trial-src: eco-src
+	@$(STAGE) trial-src $(TRIAL_DIR)/src.stamp "$(TRIAL_PATCH) $(ECO_DIR)/src.stamp" "$(TRIAL_SRC)/rtl/files.f" "" -- \
+	  sh -c 'rm -rf $(TRIAL_SRC) && cp -r $(ECO_SRC) $(TRIAL_SRC) && patch -p1 --batch --forward -d $(TRIAL_SRC) < $(TRIAL_PATCH)'
+
+trial-eco: trial-src
+	@$(STAGE) trial-layout $(TRIAL_PNR_DIR)/6_final.stamp "$(TRIAL_LAYOUT_INPUTS)" \
+	  "$(TRIAL_PNR_DIR)/6_final.odb $(TRIAL_PNR_DIR)/6_final.def $(TRIAL_PNR_DIR)/6_final.v" "$(TOOL_VERSIONS)" -- $(TRIAL_ECO)
+	@grep '^metal eco: ' $(TRIAL_PNR_DIR)/6_final.log
+	@$(STAGE) trial-gds $(TRIAL_PNR_DIR)/6_final_gds.stamp \
+	  "$(TRIAL_PNR_DIR)/6_final.def scripts/gds_merge.py" "$(TRIAL_PNR_DIR)/6_final.gds" "$$(klayout -v)" -- \
+	  klayout -zz -r scripts/gds_merge.py -rd platform=$(PLATFORM) \
+	  -rd def=$(TRIAL_PNR_DIR)/6_final.def -rd out=$(TRIAL_PNR_DIR)/6_final.gds
+	@failed=""; mkdir -p $(BUILD)/signoff; \
+	$(STAGE) trial-equiv $(TRIAL_DIR)/equiv_final/equiv.stamp \
+	  "$(TRIAL_SRC)/rtl/files.f $(TRIAL_RTL_FILES) $(TRIAL_PNR_DIR)/6_final.v $(EQUIV_SCRIPTS)" \
+	  "$(TRIAL_DIR)/equiv_final/report.json" "$(TOOL_VERSIONS)" -- $(TRIAL_EQUIV) || failed="$$failed equivalence"; \
+	echo "trial-eco: sign-off checks $(TRIAL_CHECKS)"; \
+	signoff run $(TRIAL_CONFIG) -j $(THREADS) --only $(TRIAL_CHECKS) --out $(BUILD)/signoff/trial \
+	  > $(BUILD)/signoff/trial.log 2>&1 || failed="$$failed signoff"; \
+	tail -n 20 $(BUILD)/signoff/trial.log; \
+	if [ -n "$$failed" ]; then echo "trial-eco: FAILED:$$failed"; exit 1; fi; \
+	echo "trial-eco: the netlist equals the trial's RTL, and $(TRIAL_CHECKS) passed"
+
+trial-eco-fails:
+	@echo "trial-eco-fails: the trial with $(TRIAL_BAD_SPARE) moved must fail the frozen check"
+	@$(STAGE) trial-bad $(TRIAL_BAD_DIR)/6_final.stamp "$(TRIAL_LAYOUT_INPUTS)" "$(TRIAL_BAD_DIR)/6_final.def" \
+	  "$(TOOL_VERSIONS)" -- $(TRIAL_ECO_BAD)
+	@grep '^metal eco: bad trial' $(TRIAL_BAD_DIR)/6_final.log
+	@mkdir -p $(BUILD)/signoff
+	@if signoff run $(TRIAL_CONFIG) -D trial=r13_trial_bad -j $(THREADS) --only frozen --out $(BUILD)/signoff/trial-bad \
+	    > $(BUILD)/signoff/trial-bad.log 2>&1; then \
+	  tail -n 20 $(BUILD)/signoff/trial-bad.log; echo "trial-eco-fails: the moved spare passed"; exit 1; \
+	elif grep -E 'FAIL +frozen' $(BUILD)/signoff/trial-bad.log; then \
+	  echo "trial-eco-fails: rejected as expected"; \
+	else \
+	  tail -n 20 $(BUILD)/signoff/trial-bad.log; echo "trial-eco-fails: failed, but not on the frozen check"; exit 1; \
+	fi

@@ -446,3 +446,44 @@ B-5   medium   The spares are created after the floorplan        The spare check
                check's floorplan, so their area escapes the      starting standard-cell area and holds the sum     13,282.6 um2)
                63.0% ceiling.                                    against 13,282.6 um2.
 ===== ======== ================================================= ================================================= ==========================================
+
+The section was then reviewed by a reviewer who had no part in it, from the
+requirements, the specification and the first layout (run r13a), working four
+cases through it: a fix that needs a flop beside the register block, a fix at
+the register furthest from a cluster, the drop at the IBC channel, and a spare
+flop through scan and the clock tree. The area, the multiplexer built from
+spares, the spare flops' clocks and chains, and the stacks at release 1.2's
+worst drop point were found as stated.
+
+===== ======== ================================================= ================================================= ==========================================
+id    severity failing case                                      fix                                               covered by
+===== ======== ================================================= ================================================= ==========================================
+R4-1  high     45 channel rail segments kept their one mesh      The fill boxes take in the channels' halo rows.   drop check of release 1.3's sign-off
+               stack, such as ``VDD`` at y 13.23 um in the queue The rail at each channel's foot without an M8     (``make r13-drop``)
+               channel (8.6 um from a stack), because the boxes  strap of its own keeps one stack, which the
+               stopped at the macros' edges.                     specification states.
+R4-2  high     Removing every rail stack at the window channel's Only the ``VDD`` stacks go; ``VSS``, the tighter  drop check of release 1.3's sign-off
+               mouth leaves rail points 6.5 to 6.9 um from a     net, keeps its stacks there.
+               stack in the densest channel, where release 1.2
+               read 5.3 mV on ``VSS`` against a 6.6 mV limit.
+R4-3  high     With the stack keep-out alone, run r13a read 770  Placement limits on the window gaps, the          ``make r13-congestion`` (runs r13a to
+               tracks over, 409 of them in the window gap of     window channel's mouth and column 2's pin edge    r13g)
+               column 2, which held 951 cells.                   (runs r13b and r13c).
+R4-4  medium   The counters of the candidate generator (clk)     c00 to c02 hold one flop on each clock. The       spare check (flop clocks), floorplan
+               lay among the five ``reg_clk`` clusters, 48 um    fixes are restated for the design's active-high   check (scan domains), ``make scan-sim``
+               from a ``clk`` spare flop, and the counter and    synchronous resets.
+               reset fixes lacked the reset term.
+R4-5  medium   The distance was measured straight, while the     The check measures along x plus y, bound 150 um.  spare check (distance)
+               router draws x plus y: ``ref_in_data[1]`` lies    Clusters stay out of the port strip, as the work
+               138.5 um from a cluster, whose wire breaks the    order asks, so a fix at a strip register that
+               slew limit at SS with no spare at the register's  misses slew or timing needs an all-layer ECO.
+               end.                                              This stays open.
+R4-6  medium   Clusters c19 and c22 at y 110 um lay within one   The lowest sites above the IBC banks move to      spare check (congestion)
+               gcell of the crowding above the IBC banks.        y 116 um.
+R4-7  low      The frozen check's layers leave the rail stacks   The trial's run compares the supply nets' shapes  ``make trial-eco``
+               and rails on M1 to V6 free, so a metal-only fix   with the released layout.
+               that removed supply stacks would pass it.
+R4-8  low      The register block's extent, the chains that take Corrected in the specification.                   spare check, scan chain report
+               the spare flops and the rows of a cluster were
+               misstated.
+===== ======== ================================================= ================================================= ==========================================

@@ -690,24 +690,30 @@ TIELOx1      1     0.044          holds every input of the cluster low
 The kit has no plain 2:1 multiplexer outside the barred sizes and no scan
 flop with a reset or a true output, so these are built from spares. A 2:1
 multiplexer is an AOI22 with the select and its inverse, followed by an
-inverter (three cells). A flop with a synchronous reset takes its data through
-a NAND2 and an inverter (``d`` AND ``rst_n``), and its true output through an
+inverter (three cells). The design's synchronous resets are active high in
+the netlist, so a flop with a reset takes its data through an inverter and a
+NOR2 with the reset (``d`` AND NOT ``rst``), and its true output through an
 inverter, because ``SDFHx1`` has only ``QN``. Three fixes of the size that a
 late change brings show what a cluster serves:
 
 ============================================= ===================================
 fix                                           spares
 ============================================= ===================================
-decode of a new 2-bit field value in the      NAND2, NOR2 and two INVx2
-register block (write strobe and two address
-bits)
-one more counter bit with carry out           SDFHx1, XOR2, NAND2, two INVx2
-reset value of a control bit from 0 to 1      NAND2 and INVx2 on the flop's data
+decode of a field value in the register block NAND2 of the write strobe and one
+(write strobe and two address bits)           address bit, NOR2 of that and the
+                                              other bit
+one more counter bit with reset and carry out SDFHx1, XOR2 of ``QN`` and the
+                                              carry, NOR2 with the reset, NOR2
+                                              and INVx2 for the carry out
+reset value of a control bit from 0 to 1      NOR2 of the data and the reset and
+                                              an INVx2 (``d`` OR ``rst``)
 ============================================= ===================================
 
 A fix that needs a flop takes the flop of the nearest cluster on the flop's
-own clock. The five clusters over the register block hold ``reg_clk`` flops,
-all others ``clk`` flops.
+own clock. The three clusters over the register block and the counters of
+the candidate generator (c00 to c02) hold one ``reg_clk`` and one ``clk``
+flop each, the two beside them (c03 and c04) two ``reg_clk`` flops, and all
+others two ``clk`` flops.
 
 Amount and area
 ~~~~~~~~~~~~~~~
@@ -724,28 +730,32 @@ the ceiling.
 Placement
 ~~~~~~~~~
 
-The clusters stand at fixed sites on a grid of 24 um by about 21 um over the
-rows above the macro band, with five over the register block (x 14 to 38 um,
-y 131 to 152 um), where most late fixes land, and with the counters, the
-candidate generator and the result control within one grid step. There are
-none in the port strip, the macro channels (window, queue and IBC) or the
-window gap between the stacked window SRAMs, where routing is crowded and a
-metal-only fix could not reach a spare. A register above the band lies within
-about 17 um of a cluster. The registers of the port strip and the channels
-lie furthest, up to about 108 um (on g3's placement), and the spare check
-holds every register within 115 um. A fix there drives the wire through a
-spare BUFx4.
+The clusters stand at fixed sites on a grid of 24 um by about 20 um over the
+rows above the macro band, with five over the register block (x 2 to 33 um,
+y 124 to 159 um) and the counters beside it, where most late fixes land, and
+with the candidate generator and the result control within one grid step.
+There are none in the port strip, the macro channels (window, queue and IBC)
+or the window gap between the stacked window SRAMs, where routing is crowded
+and a metal-only fix could not reach a spare. Above the IBC banks the lowest
+sites keep 19 um clear of the banks' top, where the channels' wires fan out.
+Distances are measured along x plus y, as the router draws the wire. A
+register above the band lies within about 25 um of a cluster. The registers of
+the port strip and the channels lie furthest, about 140 um in runs r13a to
+r13c, and the spare check holds every register within 150 um. A fix at such a
+register that misses the slew limit or its timing cannot be made in metal
+alone (review finding R4-5).
 
-Each cluster's cells are fixed (FIRM) before global placement, so the placer
-and every repair leave them where they are, and the detailed router can reach
-them from every side.
+Each cluster's cells fill two or three rows from its site, since a tap in the
+way pushes cells up a row, and are fixed (FIRM) before global placement, so
+the placer and every repair leave them where they are.
 
 Connection
 ~~~~~~~~~~
 
 The tie cell of a cluster drives every gate input and every flop's data input
 of its cluster. Gate outputs are left open. Every spare is named
-``spare_cNN_KIND_I`` after its cluster NN, and its tie net ``spare_cNN_tie``.
+``spare_cNN_KIND_I`` after its cluster NN, its tie cell ``spare_cNN_tie`` and
+the tie net ``spare_cNN_low``.
 The gates, the tie cells and the tie nets are dont_touch, so no repair sizes,
 buffers or removes them.
 
@@ -754,9 +764,9 @@ dont_touch sink, and the scan check passes only a scan flop that is in a
 chain of its own clock's domain. Their clock pin joins the root net of their
 clock before placement, so the tree builder clocks them as leaves, and scan
 stitching takes them into the chains of their domain by location like any
-other flop. The 70 ``clk`` flops spread over chains 0 to 14, which the stitch
-cuts to equal lengths (1,337 flops each in run r13a), and the ten ``reg_clk``
-flops join chain 15 (228 flops).
+other flop. The ``clk`` flops join the chains among 0 to 14 whose path passes
+their sites, and the stitch still cuts those chains to equal lengths (1,337
+flops each in run r13a). The ``reg_clk`` flops join chain 15.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -777,15 +787,20 @@ The M9 straps stay exactly as release 1.1 has them, and every rail keeps its
 M8 strap. The base stage changes the rail stacks in two places:
 
 * At the mouth of the window channel and the west edge of window column 2
-  (x 35.4 to 66.1 um, y 2.2 to 60.0 um) the rail stacks are removed, about
-  380 on each net, so that the window data get their M6 crossings back. The
-  mesh's own stacks stay.
+  (x 35.4 to 66.1 um, y 2.2 to 60.0 um) the ``VDD`` rail stacks are removed,
+  about 380, so that the window data get half of those M6 crossings back. The
+  mesh's own stacks stay, and ``VSS`` keeps its rail stacks there, because its
+  allowance is the tighter one (6.6 against 10.2 mV) and release 1.2 already
+  read 5.3 mV on ``VSS`` at the mouth.
 * On the rail segments of the four IBC channels and the queue channel, which
   have one mesh stack each and carry release 1.2's worst drop, stacks are
   added until no point of a segment lies further than 1.1 um from one
-  (about 2,900 on each net). Each added stack is a copy of a rail stack of the
-  same rail, moved by a multiple of 0.576 um, so every landing stays on its
-  track.
+  (about 3,000 on each net). The boxes take in the rows that the macro halos
+  add at both ends of a channel. Each added stack is a copy of a rail stack of
+  the same rail, or of one 32 rows away, which has the same track offsets,
+  moved by a multiple of 0.576 um, so every landing stays on its track. The
+  rail at the foot of each channel that has no M8 strap of its own (one a net)
+  keeps its one stack.
 
 Placement limits
 ~~~~~~~~~~~~~~~~

@@ -145,13 +145,14 @@ proc grid_point {x template_x lo hi placed} {
   return ""
 }
 
-set keepout [setting rail_stack_keepout {}]
+
 set fill_boxes [setting rail_stack_fill {}]
 set fill_gap [um [setting rail_stack_gap 2.2]]
 set clearance [um [setting rail_stack_clearance 0.6]]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set stacks [rail_stacks $net]
+  set keepout [setting rail_stack_keepout_$net_name {}]
 
   # Templates: one whole rail stack on each rail, found before any is removed
   set templates [dict create]
@@ -176,7 +177,7 @@ foreach net_name {VDD VSS} {
   }
   puts "base: $net_name [dict size $stacks] rail stacks by box count: $counts, templates on [dict size $templates] rails"
 
-  # Remove the rail stacks at the window channel's mouth
+  # Remove the rail stacks where the window data cross
   set removed 0
   dict for {key boxes} $stacks {
     lassign $key x y
@@ -303,7 +304,7 @@ foreach net_name {VDD VSS} {
     }
     set worst_gap [expr {max($worst_gap, $worst)}]
   }
-  puts [format "base: %s rail stacks, %d removed at the window channel mouth, %d added on channel rails,\
+  puts [format "base: %s rail stacks, %d removed where the window data cross, %d added on channel rails,\
     %d channel rails skipped, farthest point %.2f um from a stack" \
     $net_name $removed $added $skipped [expr {double($worst_gap) / $dbu}]]
 }
@@ -398,7 +399,8 @@ foreach {site_x site_y domain} $spare_plan(sites) {
   set y [expr {$core_y + int(round(double([um $site_y] - $core_y) / $row_height)) * $row_height}]
   set cursor $x_start
   set used_in_row 0
-  set tie_net [odb::dbNet_create $block ${tag}_tie]
+  set tie_net [odb::dbNet_create $block ${tag}_low]
+  set both_flops 0
   foreach cell $cells {
     lassign $cell master name
     set width [$master getWidth]
@@ -433,8 +435,12 @@ foreach {site_x site_y domain} $spare_plan(sites) {
       continue
     }
     if {[string match SDF* [$master getName]]} {
+      set clock $domain
+      if {$domain eq "both"} {
+        set clock [expr {[incr both_flops] % 2 ? "reg_clk" : "clk"}]
+      }
       [$inst findITerm D] connect $tie_net
-      [$inst findITerm CLK] connect [dict get $clock_nets $domain]
+      [$inst findITerm CLK] connect [dict get $clock_nets $clock]
       [$inst findITerm SE] connect $scan_enable
       continue
     }
@@ -452,14 +458,12 @@ puts [format "base: %d spare clusters, %d cells, %.1f um2" $cluster_index $spare
 
 # Placement limits
 # Each entry is a box and the largest density that global placement may put
-# in it; density 0 is a hard blockage that stays for every later stage.
+# in it. The limits are soft, because they stay for every later stage and the
+# legalizer rejects taps under a hard one.
 foreach {x0 y0 x1 y1 density} [setting place_limits {}] {
-  if {$density == 0} {
-    odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]
-  } else {
-    set limit [odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]]
-    $limit setMaxDensity [expr {100.0 * $density}]
-  }
+  set limit [odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]]
+  $limit setMaxDensity [expr {100.0 * $density}]
+  $limit setSoft
   puts "base: placement limit $density in $x0 $y0 $x1 $y1"
 }
 

@@ -12,15 +12,30 @@ set settings(rail_stack_pitch) 4.32 ;# one rail stack midway between the mesh's 
 # the queue channel, 5.5 um from the segment's only stack, and its overflow on
 # M6 at the window channel's mouth, where the rail stacks take the crossings.
 # Boxes are x0 y0 x1 y1 in um.
-set settings(rail_stack_keepout) {35.424 2.16 66.096 60.0} ;# the window channel's mouth and column 2's west edge, from the strip to the top of the lower window SRAMs
+set settings(rail_stack_keepout_VDD) {
+  35.424 2.16 97.2 71.28
+  35.424 71.28 66.096 90.0
+} ;# the window channel's mouth, column 2's gap and pin edge
+set settings(rail_stack_keepout_VSS) {} ;# VSS keeps its stacks, since its allowance is the tighter (6.6 against 10.2 mV)
 set settings(rail_stack_fill) {
-  97.2 12.96 113.184 59.76
-  165.456 12.96 174.096 96.96
-  209.952 12.96 218.592 96.96
-  254.448 12.96 263.088 96.96
-  298.944 12.96 307.584 96.96
-} ;# the queue channel and the four IBC channels
+  97.2 11.5 113.184 61.2
+  165.456 11.5 174.096 98.5
+  209.952 11.5 218.592 98.5
+  254.448 11.5 263.088 98.5
+  298.944 11.5 307.584 98.5
+} ;# the queue channel and the four IBC channels, with the rows that the halos add at both ends
 set settings(rail_stack_gap) 2.2 ;# no point of a channel rail further than 1.1 um from a stack
+
+# Placement limits (base stage)
+# Boxes x0 y0 x1 y1 with the largest density that global placement may put in
+# them. Run r13a, without limits, packed the window gap of column 2 with 951
+# cells and read 770 tracks over; limits on the gaps alone left 428 (r13b).
+set settings(place_limits) {
+  2.16 59.76 35.424 71.28 0.3
+  63.936 59.76 97.2 71.28 0.3
+  35.424 12.96 63.936 36.0 0.5
+  61.776 12.96 63.936 118.08 0.25
+} ;# the window gaps of both columns, the window channel's mouth and the strip beside column 2's pin edge
 
 # Clock tree
 # Build the reg_clk delay from a copy of the clk trunk, as release 1.2.

@@ -28,30 +28,33 @@ set spare_plan(tie) TIELOx1_ASAP7_75t_R
 set spare_plan(prefix) spare_
 
 # Cluster sites: x and y of the cluster's first cell in um, and the clock of
-# its flops. Rows above the macro band on a grid of 24 um by about 21 um,
-# five sites on reg_clk over the register block, and none in the port strip,
-# the macro channels or the window gap, where routing is crowded.
+# its flops (both: one on reg_clk and one on clk). Rows above the macro band
+# on a grid of 24 um by about 20 um, five sites over the register block and
+# its counters, and none in the port strip, the macro channels or the window
+# gap, where routing is crowded. Above the IBC banks the lowest row keeps
+# 19 um clear of the banks' top, where the channels' wires fan out.
 set spare_plan(sites) {
-  14 131 reg_clk   14 152 reg_clk   26 141 reg_clk   38 131 reg_clk   38 152 reg_clk
+  8 131 both       8 152 both       22 141 both      36 131 reg_clk   36 152 reg_clk
   62 131 clk       62 152 clk       86 131 clk       86 152 clk
   110 72 clk       110 94 clk       110 116 clk      110 138 clk      110 156 clk
   134 72 clk       134 94 clk       134 116 clk      134 138 clk      134 156 clk
-  160 110 clk      160 131 clk      160 152 clk
-  184 110 clk      184 131 clk      184 152 clk
-  208 110 clk      208 131 clk      208 152 clk
-  232 110 clk      232 131 clk      232 152 clk
-  256 110 clk      256 131 clk      256 152 clk
-  280 110 clk      280 131 clk      280 152 clk
-  304 110 clk      304 131 clk      304 152 clk
+  160 116 clk      160 134 clk      160 152 clk
+  184 116 clk      184 134 clk      184 152 clk
+  208 116 clk      208 134 clk      208 152 clk
+  232 116 clk      232 134 clk      232 152 clk
+  256 116 clk      256 134 clk      256 152 clk
+  280 116 clk      280 134 clk      280 152 clk
+  304 116 clk      304 134 clk      304 152 clk
 }
 
 # Rows of a cluster: its cells fill this many rows from the site upwards
 set spare_plan(rows) 2
 
-# Largest distance in um from any register to the nearest cluster's site
+# Largest distance in um, along x plus y as the router draws it, from any
+# register to the centre of the nearest cluster
 # The port strip and the macro channels hold no cluster, so their registers
-# lie furthest away, up to about 108 um on g3's placement.
-set spare_plan(max_distance) 115.0
+# lie furthest away, about 140 um in runs r13a to r13c.
+set spare_plan(max_distance) 150.0
 
 # Standard-cell area at the start, spares and tie cells included, in um2
 # (specification, section Synthesis and area ceiling: 63.0% of the core)

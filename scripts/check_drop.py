@@ -88,7 +88,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", required=True,
                         help="sign-off output folder, with report.json and ir/VDD.voltage.csv and ir/VSS.voltage.csv")
+    parser.add_argument("--share", type=float, default=1.0,
+                        help="part of the chip grid's allowance that the block may take, such as 0.9")
     args = parser.parse_args()
+    if not 0 < args.share <= 1:
+        report(False, "share", f"{args.share} is not a part of the allowance")
+        return 1
     print(f"check_drop: reading {args.signoff}", flush=True)
 
     # Current of the workload
@@ -109,14 +114,19 @@ def main():
         ohms = chip_drop / CHIP_CURRENT_MA
         chip = ohms * current
         allowance = budget - chip
-        report(drop <= allowance, f"drop {net}",
-               f"{drop:.3f} mV at {instance} ({x:.3f}, {y:.3f}), allowance {allowance:.3f} mV "
-               f"({budget:.1f} mV less {chip:.3f} mV across the chip's {1e3 * ohms:.2f} milliohms)")
+        limit = args.share * allowance
+        report(drop <= limit, f"drop {net}",
+               f"{drop:.3f} mV at {instance} ({x:.3f}, {y:.3f}), "
+               + (f"limit {limit:.3f} mV ({100 * args.share:.0f}% of " if args.share < 1 else "")
+               + f"allowance {allowance:.3f} mV "
+               f"({budget:.1f} mV less {chip:.3f} mV across the chip's {1e3 * ohms:.2f} milliohms)"
+               + (")" if args.share < 1 else ""))
 
     if failures:
         print(f"check_drop: FAILED: {', '.join(dict.fromkeys(failures))}")
         return 1
-    print("check_drop: PASS, the drop of both nets is within the chip grid's allowance")
+    print("check_drop: PASS, the drop of both nets is within "
+          + (f"{100 * args.share:.0f}% of " if args.share < 1 else "") + "the chip grid's allowance")
     return 0
 
 
