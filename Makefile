@@ -299,12 +299,12 @@ ifeq ($(origin RELEASE),file)
 handoff:
 	@$(MAKE) --no-print-directory handoff-release RELEASE=1.1
 	@$(MAKE) --no-print-directory eco-src RELEASE=1.1
-	@$(MAKE) --no-print-directory handoff-release RELEASE=1.2
+	@$(MAKE) --no-print-directory handoff-release RELEASE=1.3
 
 handoff-check:
 	@$(MAKE) --no-print-directory handoff-check-release RELEASE=1.1
 	@$(MAKE) --no-print-directory eco-src RELEASE=1.1
-	@$(MAKE) --no-print-directory handoff-check-release RELEASE=1.2
+	@$(MAKE) --no-print-directory handoff-check-release RELEASE=1.3
 else
 handoff: handoff-release
 
@@ -464,17 +464,19 @@ reduce-sim: build-folder
 # the routed designs with the flow's own extraction instead: the layout check
 # fails on negative slack that signoff/pending does not list, and the early
 # sign-off of the routed DEF on an unconstrained endpoint or a constraint that
-# matches nothing. The grade runs its own flow after the ECO stage, and its
+# matches nothing. Release 1.3 runs its own flow after the ECO stage, and its
 # sign-off checks the bench at the grade's period, its layout and its frozen
-# pins against eco1e. Its RTL is the patched copy, whose mutants and coverage
-# the ECO's source checks run.
+# pins against eco1e, with the spare check beside the own checks. Its RTL is
+# the patched copy, whose mutants and coverage the ECO's source checks run.
+# Release 1.2's flow is not run; its stages are compared with their committed
+# digests instead.
 CI_SOURCE_CHECKS := lock,design,bench,mutants,coverage
 CI_LAYOUT_CHECKS := bench,placement,goals,macros,grid,routing
 CI_ECO_LAYOUT_CHECKS := bench,frozen,placement,goals,macros,grid,routing
 CI_GRADE_LAYOUT_CHECKS := lock,design,bench,frozen,placement,goals,macros,grid,routing
 CI_RELEASE_CONFIG := signoff/jaleo_me.toml
 CI_ECO_CONFIG := signoff/jaleo_me_eco1.toml
-CI_GRADE_CONFIG := signoff/jaleo_me_1500.toml
+CI_R13_CONFIG := signoff/jaleo_me_1500_r3.toml
 ci signoff-ci: build-folder
 	@failed=""; background=""; start=$$(date +%s); \
 	mkdir -p $(BUILD)/signoff; \
@@ -508,24 +510,25 @@ ci signoff-ci: build-folder
 	  else \
 	    failed="$$failed eco"; \
 	  fi; \
-	  echo "ci: grade flow through detailed routing and fill"; \
-	  if $(MAKE) --no-print-directory grade-design && $(MAKE) --no-print-directory final RELEASE=1.2; then \
-	    echo "ci: grade done after $$(( $$(date +%s) - start )) s"; \
-	    echo "ci: sign-off bench and layout checks of the grade, in the background"; \
-	    signoff run $(CI_GRADE_CONFIG) -j $(THREADS) --only $(CI_GRADE_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout-grade \
-	      > $(BUILD)/signoff/layout-grade.log 2>&1 & background="$$background $$!:layout-grade"; \
-	    signoff run $(CI_GRADE_CONFIG) -j 3 --early $(BUILD)/g1500/pnr/6_final.def --out $(BUILD)/signoff/early-grade \
-	      > $(BUILD)/signoff/early-grade.log 2>&1 & background="$$background $$!:early-grade"; \
-	    $(MAKE) --no-print-directory gds RELEASE=1.2 > $(BUILD)/signoff/grade-gds.log 2>&1 & background="$$background $$!:grade-gds"; \
-	    echo "ci: early sign-off of the grade's placed design"; \
-	    signoff run $(CI_GRADE_CONFIG) -j $(THREADS) --early $(BUILD)/g1500/pnr/2_place.def --out $(BUILD)/signoff/early-grade-placed \
-	      || failed="$$failed early-grade-placed"; \
-	    for check in check-floorplan check-layout scan-sim reset-sim equiv-final equiv grade-pin-table grade-supply-pins; do \
-	      echo "ci: release 1.2, $$check"; \
-	      $(MAKE) --no-print-directory $$check RELEASE=1.2 || failed="$$failed $$check-1.2"; \
+	  echo "ci: release 1.3 flow through detailed routing and fill"; \
+	  if $(MAKE) --no-print-directory grade-design && $(MAKE) --no-print-directory final RELEASE=1.3; then \
+	    echo "ci: release 1.3 done after $$(( $$(date +%s) - start )) s"; \
+	    echo "ci: sign-off bench and layout checks of release 1.3, in the background"; \
+	    signoff run $(CI_R13_CONFIG) -j $(THREADS) --only $(CI_GRADE_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout-r13 \
+	      > $(BUILD)/signoff/layout-r13.log 2>&1 & background="$$background $$!:layout-r13"; \
+	    signoff run $(CI_R13_CONFIG) -j 3 --early $(BUILD)/r13/pnr/6_final.def --out $(BUILD)/signoff/early-r13 \
+	      > $(BUILD)/signoff/early-r13.log 2>&1 & background="$$background $$!:early-r13"; \
+	    $(MAKE) --no-print-directory gds RELEASE=1.3 > $(BUILD)/signoff/r13-gds.log 2>&1 & background="$$background $$!:r13-gds"; \
+	    echo "ci: early sign-off of release 1.3's placed design"; \
+	    signoff run $(CI_R13_CONFIG) -j $(THREADS) --early $(BUILD)/r13/pnr/2_place.def --out $(BUILD)/signoff/early-r13-placed \
+	      || failed="$$failed early-r13-placed"; \
+	    for check in check-floorplan check-layout scan-sim reset-sim equiv-final equiv grade-pin-table grade-supply-pins check-spares; do \
+	      echo "ci: release 1.3, $$check"; \
+	      $(MAKE) --no-print-directory $$check RELEASE=1.3 || failed="$$failed $$check-1.3"; \
 	    done; \
+	    $(MAKE) --no-print-directory check-spares-fails || failed="$$failed spares-fails"; \
 	  else \
-	    failed="$$failed grade"; \
+	    failed="$$failed r13"; \
 	  fi; \
 	  echo "ci: early sign-off of the placed design"; \
 	  signoff run $(CI_RELEASE_CONFIG) -j $(THREADS) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early \
@@ -549,7 +552,10 @@ ci signoff-ci: build-folder
 	$(MAKE) --no-print-directory check-layout-fails || failed="$$failed layout-fails"; \
 	$(MAKE) --no-print-directory grade-supply-pins-fails || failed="$$failed supply-pins-fails"; \
 	$(MAKE) --no-print-directory grade-drop-fails || failed="$$failed drop-fails"; \
-	$(MAKE) --no-print-directory pin-table-fails RELEASE=1.2 || failed="$$failed pin-table-fails"; \
+	$(MAKE) --no-print-directory pin-table-fails RELEASE=1.3 || failed="$$failed pin-table-fails"; \
+	echo "ci: release 1.2's stages against their committed digests"; \
+	$(MAKE) --no-print-directory g3-stages || failed="$$failed g3-stages"; \
+	$(MAKE) --no-print-directory g3-stages-fails || failed="$$failed g3-stages-fails"; \
 	echo "ci: equivalence of the synthesized netlists and their RTL"; \
 	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
 	$(MAKE) --no-print-directory eco-equiv || failed="$$failed eco-equiv"; \
@@ -576,8 +582,9 @@ SIGNOFF_FLAGS :=
 RELEASE_CHECKS_1.0 :=
 RELEASE_CHECKS_1.1 := equiv-final eco-pin-table
 RELEASE_CHECKS_1.2 := equiv-final grade-pin-table grade-supply-pins grade-drop
-.PHONY: signoff-release signoff-1.1 signoff-1.2
-signoff-release: handoff-release $(if $(filter 1.2,$(RELEASE)),grade-design)
+RELEASE_CHECKS_1.3 := equiv-final grade-pin-table grade-supply-pins r13-drop check-spares
+.PHONY: signoff-release signoff-1.1 signoff-1.2 signoff-1.3
+signoff-release: handoff-release $(if $(filter $(GRADE_RELEASES),$(RELEASE)),grade-design)
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in clock-report handoff-check-release check-floorplan check-layout scan-sim reset-sim $(RELEASE_CHECKS_$(RELEASE)); do \
@@ -589,9 +596,9 @@ signoff-release: handoff-release $(if $(filter 1.2,$(RELEASE)),grade-design)
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-1.1 || failed="$$failed 1.1"; \
-	$(MAKE) --no-print-directory signoff-1.2 || failed="$$failed 1.2"; \
+	$(MAKE) --no-print-directory signoff-1.3 || failed="$$failed 1.3"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED releases:$$failed"; exit 1; fi; \
-	echo "signoff: releases 1.1 and 1.2, every own check passed; each sign-off's verdict is its last line above"
+	echo "signoff: releases 1.1 and 1.3, every own check passed; each sign-off's verdict is its last line above"
 
 signoff-1.0:
 	@$(MAKE) --no-print-directory signoff-release RELEASE=1.0
@@ -604,6 +611,12 @@ signoff-1.2:
 	@$(MAKE) --no-print-directory eco RELEASE=1.1
 	@$(MAKE) --no-print-directory eco-src RELEASE=1.1
 	@$(MAKE) --no-print-directory signoff-release RELEASE=1.2
+
+# Release 1.3's frozen check and supply pin check start from eco1e's final DEF too
+signoff-1.3:
+	@$(MAKE) --no-print-directory eco RELEASE=1.1
+	@$(MAKE) --no-print-directory eco-src RELEASE=1.1
+	@$(MAKE) --no-print-directory signoff-release RELEASE=1.3
 
 # Release 1.1 ECO: patched sources
 # The release's RTL, model and testbench stay frozen. The ECO's changes to

@@ -457,15 +457,47 @@ foreach {site_x site_y domain} $spare_plan(sites) {
 puts [format "base: %d spare clusters, %d cells, %.1f um2" $cluster_index $spare_count $spare_area]
 
 # Placement limits
-# Each entry is a box and the largest density that global placement may put
-# in it. The limits are soft, because they stay for every later stage and the
-# legalizer rejects taps under a hard one.
+# Global placement may fill each box only to the density given, because fixed
+# decap cells take the rest of its rows, in runs of 8.64 um with the free part
+# left as one gap, wide enough for any flop. A placement blockage would do the
+# same, but one that the legalizer accepts over the taps is soft and partial
+# at once, which the DEF reader rejects.
+set decap [$db findMaster DECAPx10_ASAP7_75t_R]
+set decap_width [$decap getWidth]
+set period [um 8.64]
+set decaps 0
+set limit_index 0
 foreach {x0 y0 x1 y1 density} [setting place_limits {}] {
-  set limit [odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]]
-  $limit setMaxDensity [expr {100.0 * $density}]
-  $limit setSoft
+  set blocked [expr {int((1.0 - $density) * $period / $decap_width)}]
+  set row_count 0
+  for {set y [expr {$core_y + int(ceil(double([um $y0] - $core_y) / $row_height)) * $row_height}]} \
+      {$y + $row_height <= [um $y1]} {incr y $row_height} {
+    set stagger [expr {($row_count % 2) * $period / 2}]
+    for {set start [expr {[um $x0] + $stagger}]} {$start < [um $x1]} {incr start $period} {
+      set cursor $start
+      for {set i 0} {$i < $blocked} {incr i} {
+        set spot [free_x $y $cursor $decap_width]
+        if {$spot eq "-1"} {
+          break
+        }
+        lassign $spot x row
+        if {$x + $decap_width > [um $x1] || $x >= $start + $period} {
+          break
+        }
+        set inst [odb::dbInst_create $block $decap [format "limit_decap_%d" $decaps]]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        dict lappend taken $y [list $x [expr {$x + $decap_width}]]
+        set cursor [expr {$x + $decap_width}]
+        incr decaps
+      }
+    }
+    incr row_count
+  }
   puts "base: placement limit $density in $x0 $y0 $x1 $y1"
 }
+puts "base: $decaps decap cells hold the placement limits"
 
 # Report the starting utilisation, spares included
 set cell_area 0.0
@@ -475,7 +507,7 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![string match TAPCELL* [$master getName]]} {
+  } elseif {![string match TAPCELL* [$master getName]] && ![$master isFiller]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }

@@ -16,7 +16,10 @@ set settings(rail_stack_keepout_VDD) {
   35.424 2.16 97.2 71.28
   35.424 71.28 66.096 90.0
 } ;# the window channel's mouth, column 2's gap and pin edge
-set settings(rail_stack_keepout_VSS) {} ;# VSS keeps its stacks, since its allowance is the tighter (6.6 against 10.2 mV)
+set settings(rail_stack_keepout_VSS) {
+  63.936 59.76 97.2 71.28
+  35.424 60.0 66.096 90.0
+} ;# column 2's gap and pin edge only, since VSS's allowance is the tighter (6.6 against 10.2 mV)
 set settings(rail_stack_fill) {
   97.2 11.5 113.184 61.2
   165.456 11.5 174.096 98.5
@@ -29,13 +32,16 @@ set settings(rail_stack_gap) 2.2 ;# no point of a channel rail further than 1.1 
 # Placement limits (base stage)
 # Boxes x0 y0 x1 y1 with the largest density that global placement may put in
 # them. Run r13a, without limits, packed the window gap of column 2 with 951
-# cells and read 770 tracks over; limits on the gaps alone left 428 (r13b).
+# cells and read 770 tracks over; limits on the gaps alone left 428 (r13b),
+# and these, with the lower window channel and column 2's pin edge at the
+# gap's height, 193 (r13p).
 set settings(place_limits) {
   2.16 59.76 35.424 71.28 0.3
   63.936 59.76 97.2 71.28 0.3
-  35.424 12.96 63.936 36.0 0.5
+  35.424 12.96 63.936 50.0 0.5
   61.776 12.96 63.936 118.08 0.25
-} ;# the window gaps of both columns, the window channel's mouth and the strip beside column 2's pin edge
+  58.32 45.0 63.936 95.0 0.2
+} ;# the window gaps of both columns, the lower window channel, and the strips beside column 2's pin edge
 
 # Clock tree
 # Build the reg_clk delay from a copy of the clk trunk, as release 1.2.

@@ -209,3 +209,27 @@ patch = "tests/faults/g1500_dr7_no_ocv_derate.patch"
 command = "signoff run signoff/jaleo_me_1500_r3.toml -j 2 --early build/r13/pnr/2_place.def --out build/signoff/fault_early_r3"
 says = "FAIL  sdc"
 needs = ["build/r13/pnr/2_place.def"]
+
+# Planted faults of release 1.3's base stage and of the stages it must leave alone
+# The spare faults rebuild the base stage and placement in a folder of their
+# own, so that release 1.3's layout stays as it is.
+[[fault]]
+# the spare NAND2 gates' inputs are left open
+name = "r13_spare_input_open"
+patch = "tests/faults/r13_spare_input_open.patch"
+command = "make spares-placed"
+says = "FAIL  gate inputs"
+
+[[fault]]
+# the spare flops' data inputs are left open
+name = "r13_spare_flop_data_open"
+patch = "tests/faults/r13_spare_flop_data_open.patch"
+command = "make spares-placed"
+says = "FAIL  flop data"
+
+[[fault]]
+# a grid script that release 1.2 shares is changed
+name = "r13_g3_grid_changed"
+patch = "tests/faults/r13_g3_grid_changed.patch"
+command = "make g3-stages"
+says = "g3-stages: FAILED"

@@ -1,0 +1,71 @@
+Release 1.3 runs r13a to r13s
+=============================
+
+Release 1.3 runs the grade's flow in ``build/r13`` with the settings of
+``flow/release_1_3.tcl`` and the base stage, which moves rail stacks, places
+the 40 spare clusters and sets placement limits (specification, section
+Release 1.3 base layers). Each run was judged by the fresh global route of its
+final layout (``make r13-congestion``, the script that measured eco1e at 85
+tracks, run g2 at 214 and g3 at 550) and by setup and hold on the flow's
+extraction after the timing ECO stage. Every run routed with no router
+violation. Runs that differ only in settings ran side by side in folders of
+their own (``R13_DIR``, ``FLOW_SETTINGS``).
+
+Grid and spares alone
+---------------------
+
+Run r13a removed both nets' rail stacks at the window channel's mouth and
+filled the IBC and queue channel rails with stacks, with no placement limit.
+It read 770 tracks over, 641 on M6. The crowding had moved from the mouth to
+the window gap of column 2 (x 64 to 97 um, y 60 to 71 um), which the placer
+had filled with 951 cells of the alignment logic against 439 in g3, and to
+column 2's pin edge at the gap's height. The nets there run from the
+``tw_half`` and ``rotate_span`` registers and their multiplexers beside the
+upper window SRAM's pins to the logic above the queue SRAM, across the
+column.
+
+Placement limits
+----------------
+
+The limits cap the density that global placement may reach in a box. They
+were first placement blockages with a maximum density. One that stays for
+the later stages must be soft for the legalizer to accept the taps under it,
+and the sign-off's DEF reader rejects a blockage that is soft and partial at
+once (DEFPARS-6543, seen in a power run of r13h), so from run r13j on fixed
+DECAPx10 cells hold the limits, in runs of 8.64 um that leave one gap for
+the placer. The runs marked with a star were built before the review
+findings R4-1 to R4-6 moved sites and stack boxes.
+
+====== ======================================================== ======== ==========
+run    change                                                   overflow setup (ps)
+====== ======================================================== ======== ==========
+r13a*  grid and spares, no limit                                770      +8.1
+r13b*  density 0.3 on both window gaps                          428      +7.5
+r13c*  r13b, 0.5 at the window channel's mouth (y to 36 um),    213      +5.5
+       0.25 beside column 2's pin edge
+r13d*  r13c with the edge strip wider at 0.2 and 0.5 on the     427      +6.3
+       upper window channel
+r13e   r13c after the review fixes, ``VSS`` stacks kept at the  413      +5.3
+       mouth
+r13f   r13e with the ``VSS`` stacks removed too                 622      +5.6
+r13g   r13e and 0.5 on the upper window channel                 527      +7.3
+r13h   r13e, ``VDD`` stacks also out of column 2's gap and pin  399
+       edge up to y 90 um
+r13i   r13h, ``VSS`` stacks also out of column 2's gap and pin  369      +5.6
+       edge
+r13j   r13h and 0.2 on x 58.3 to 63.9 um, y 45 to 95 um         248      +5.0
+r13k   r13j without the limit on column 2's gap                 355      -2.8
+r13l   r13j with r13i's stacks (same as r13m)                   222      +2.5
+r13n   r13l with 0.15 at the edge and 0.4 at the mouth          363
+r13o   r13l with the edge strip down to y 13 um                 273
+r13p   r13l with the mouth box up to y 50 um                    193      +5.1
+r13r   r13l and 0.6 on x 35.4 to 58.3 um, y 36 to 50 um         471      +9.7
+r13s   r13l with the mouth box up to y 50 um at 0.6             395      +9.7
+====== ======================================================== ======== ==========
+
+The figure moves by 100 to 300 tracks between runs whose settings differ
+little, because the crowded gcells lie where the placer happens to put the
+alignment multiplexers around column 2's pin edge. The limits that pay in
+every run are those on column 2's gap and beside its pin edge. Run r13p is
+the only one under the 214 tracks of run g2 and is the release's layout; it
+does not reach eco1e's 85.
