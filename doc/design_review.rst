@@ -479,7 +479,7 @@ R4-5  medium   The distance was measured straight, while the     The check measu
                slew limit at SS with no spare at the register's  misses slew or timing needs an all-layer ECO.
                end.                                              This stays open.
 R4-6  medium   Clusters c19 and c22 at y 110 um lay within one   The lowest sites above the IBC banks move to      spare check (congestion)
-               gcell of the crowding above the IBC banks.        y 116 um.
+               gcell of the crowding above the IBC banks.        y 120 um.
 R4-7  low      The frozen check's layers leave the rail stacks   The trial's run compares the supply nets' shapes  ``make trial-eco``
                and rails on M1 to V6 free, so a metal-only fix   with the released layout.
                that removed supply stacks would pass it.

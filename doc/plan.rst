@@ -737,7 +737,7 @@ with the candidate generator and the result control within one grid step.
 There are none in the port strip, the macro channels (window, queue and IBC)
 or the window gap between the stacked window SRAMs, where routing is crowded
 and a metal-only fix could not reach a spare. Above the IBC banks the lowest
-sites keep 19 um clear of the banks' top, where the channels' wires fan out.
+sites keep 23 um clear of the banks' top, where the channels' wires fan out.
 Distances are measured along x plus y, as the router draws the wire. A
 register above the band lies within about 25 um of a cluster. The registers of
 the port strip and the channels lie furthest, about 140 um in runs r13a to
@@ -786,12 +786,13 @@ Grid
 The M9 straps stay exactly as release 1.1 has them, and every rail keeps its
 M8 strap. The base stage changes the rail stacks in two places:
 
-* At the mouth of the window channel and the west edge of window column 2
-  (x 35.4 to 66.1 um, y 2.2 to 60.0 um) the ``VDD`` rail stacks are removed,
-  about 380, so that the window data get half of those M6 crossings back. The
-  mesh's own stacks stay, and ``VSS`` keeps its rail stacks there, because its
-  allowance is the tighter one (6.6 against 10.2 mV) and release 1.2 already
-  read 5.3 mV on ``VSS`` at the mouth.
+* Where the window data cross, the ``VDD`` rail stacks are removed: at the
+  mouth of the window channel, in column 2's window gap and along its pin edge
+  (x 35.4 to 97.2 um up to y 71.3 um, and x 35.4 to 66.1 um up to y 90 um).
+  ``VSS`` loses its rail stacks only in column 2's gap and along the pin edge
+  above y 60 um, and keeps them at the mouth, because its allowance is the
+  tighter one (6.6 against 10.2 mV) and release 1.2 already read 5.3 mV on
+  ``VSS`` there. The mesh's own stacks stay everywhere.
 * On the rail segments of the four IBC channels and the queue channel, which
   have one mesh stack each and carry release 1.2's worst drop, stacks are
   added until no point of a segment lies further than 1.1 um from one
@@ -805,6 +806,30 @@ M8 strap. The base stage changes the rail stacks in two places:
 Placement limits
 ~~~~~~~~~~~~~~~~
 
-The base stage also sets placement density limits where the grade's global
-route crowds, at the window channel's mouth and around window column 2. Their
-values come from runs r13a to r13c (run record r13).
+The base stage also caps the placement density where the grade's global
+route crowds, around window column 2. Fixed DECAPx10 cells fill part of each
+box's rows in runs of 8.64 um, so that the placer keeps at most the density
+below and finds one gap in each run wide enough for any cell. A placement
+blockage with a density would serve global placement too, but one that stays
+for the later stages must be soft, and the sign-off cannot read a DEF with a
+blockage that is soft and partial.
+
+=============================================== =======
+box (um)                                        density
+=============================================== =======
+window gap of column 1, x 2.2 to 35.4, y 59.8   0.3
+to 71.3
+window gap of column 2, x 63.9 to 97.2, y 59.8  0.3
+to 71.3
+lower window channel, x 35.4 to 63.9, y 13.0    0.5
+to 50.0
+beside column 2's pin edge, x 61.8 to 63.9,     0.25
+y 13.0 to 118.1
+beside column 2's pin edge at the gap's height, 0.2
+x 58.3 to 63.9, y 45.0 to 95.0
+=============================================== =======
+
+The boxes and values come from runs r13a to r13s (run record r13), in which
+the overflow moved by 100 to 300 tracks between runs whose settings differed
+little. The decaps take 2,376 cells and about 760 um2, which the floorplan and
+spare checks count as fill, not as logic.

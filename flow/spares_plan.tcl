@@ -32,19 +32,21 @@ set spare_plan(prefix) spare_
 # on a grid of 24 um by about 20 um, five sites over the register block and
 # its counters, and none in the port strip, the macro channels or the window
 # gap, where routing is crowded. Above the IBC banks the lowest row keeps
-# 19 um clear of the banks' top, where the channels' wires fan out.
+# 23 um clear of the banks' top, where the channels' wires fan out, and the
+# sites stand 6 um east of the grid's columns, where runs r13p, r13v1 and
+# r13v2 put single crowded gcells on clusters.
 set spare_plan(sites) {
   8 131 both       8 152 both       22 141 both      36 131 reg_clk   36 152 reg_clk
   62 131 clk       62 152 clk       86 131 clk       86 152 clk
   110 72 clk       110 94 clk       110 116 clk      110 138 clk      110 156 clk
   134 72 clk       134 94 clk       134 116 clk      134 138 clk      134 156 clk
-  160 116 clk      160 134 clk      160 152 clk
-  184 116 clk      184 134 clk      184 152 clk
-  208 116 clk      208 134 clk      208 152 clk
-  232 116 clk      232 134 clk      232 152 clk
-  256 116 clk      256 134 clk      256 152 clk
-  280 116 clk      280 134 clk      280 152 clk
-  304 116 clk      304 134 clk      304 152 clk
+  166 120 clk      166 137 clk      166 154 clk
+  190 120 clk      190 137 clk      190 154 clk
+  214 120 clk      214 137 clk      214 154 clk
+  238 120 clk      238 137 clk      238 154 clk
+  262 120 clk      262 137 clk      262 154 clk
+  286 120 clk      286 137 clk      286 154 clk
+  310 120 clk      310 137 clk      310 154 clk
 }
 
 # Rows of a cluster: its cells fill this many rows from the site upwards

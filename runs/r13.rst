@@ -66,6 +66,43 @@ r13s   r13l with the mouth box up to y 50 um at 0.6             395      +9.7
 The figure moves by 100 to 300 tracks between runs whose settings differ
 little, because the crowded gcells lie where the placer happens to put the
 alignment multiplexers around column 2's pin edge. The limits that pay in
-every run are those on column 2's gap and beside its pin edge. Run r13p is
-the only one under the 214 tracks of run g2 and is the release's layout; it
-does not reach eco1e's 85.
+every run are those on column 2's gap and beside its pin edge.
+
+Spare sites
+-----------
+
+Run r13p met the bound, but its spare check failed: two over-capacity edges
+of one track each lay in the gcells of clusters c25 and c33 above the IBC
+banks, where single crowded gcells are scattered. Moving the sites, with
+r13p's settings otherwise:
+
+====== ======================================================== ======== ============= ==========
+run    sites above the IBC banks                                overflow edges on      setup (ps)
+                                                                         clusters
+====== ======================================================== ======== ============= ==========
+r13p   rows at y 116, 134, 152 um                               193      2             +5.1
+r13v1  c25 and c33 moved by 6 and 4 um in y                     211      2             +4.1
+r13v2  c25 and c33 moved by 4 um in x                           190      2             +6.4
+r13v3  c25 and c33 moved in x and y                             339
+r13w1  rows at y 122, 138, 154 um                               124      1             +8.5
+r13w2  rows at y 120, 137, 154 um, columns 6 um east            183      0             +6.8
+r13w3  rows at y 122, 140, 156 um, columns 4 um west            386
+====== ======================================================== ======== ============= ==========
+
+Run r13w2 is the release's layout: 183 tracks over, under run g2's 214, with
+no crowded gcell on a cluster, 0 router violations, setup +6.8 ps and hold
++10.2 ps on the flow's extraction. It does not reach eco1e's 85.
+
+Drop
+----
+
+The sign-off's power and drop checks on run r13p (``--only power,ir``, its
+own output folder) read 189.9 mW and 6.01 mV on ``VDD`` and 5.23 mV on
+``VSS``, within 90% of the chip grid's allowance (10.26 and 6.64 mV at
+271 mA), against 11.34 and 6.30 mV for g3. The worst points moved off the
+channel rails, to the window channel's mouth (``VDD``, where its stacks were
+removed) and to an IBC channel (``VSS``). On run r13h, with ``VSS`` stacks
+kept everywhere, three SRAM clock taps stood together at the end of one rail
+of the upper window channel and read 9.09 mV on ``VSS``, so the drop there
+depends on where the clock tree puts those taps; the release's figure is its
+own sign-off's.
