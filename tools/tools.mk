@@ -36,7 +36,8 @@ PLACE = env $(PNR_ENV) JME_DB=$(PLACE_DB) $(PNR) flow/place.tcl
 # scripts after setup.tcl.
 ROUTE_THREADS := 8
 PNR_ROUTE = laypnr -exit -no_splash -threads $(ROUTE_THREADS)
-CTS = env $(PNR_ENV) JME_DB=$(PNR_DIR)/2_place.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/cts.tcl
+PORTS = env $(PNR_ENV) JME_DB=$(PNR_DIR)/2_place.odb $(PNR) flow/port_buffers.tcl
+CTS = env $(PNR_ENV) JME_DB=$(CTS_DB) JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/cts.tcl
 ROUTE = env $(PNR_ENV) JME_DB=$(PNR_DIR)/3_cts.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/route.tcl
 TIMING_ECO = env $(PNR_ENV) JME_DB=$(PNR_DIR)/4_route.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/timing_eco.tcl
 CONGESTION = env $(PNR_ENV) JME_DB=$(PNR_DIR)/3_cts.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/congestion.tcl
@@ -133,7 +134,8 @@ ECO_LAYOUT = env JME_PLATFORM=$(PLATFORM) JME_SDC=constraints/func.sdc JME_OUT=$
 # The stage rewires spare cells of release 1.3's final database by the
 # committed edit list and routes the touched nets again. The bad trial runs
 # the same stage with one spare moved, for the frozen check to reject. The
-# proof takes the trial's RTL with the hints of release 1.3's synthesis.
+# trial's RTL is synthesized only for the hints of the proof, in which the
+# spare flop stands for its RTL register.
 TRIAL_DIR := $(BUILD)/r13_trial
 TRIAL_SRC := $(TRIAL_DIR)/src
 TRIAL_PNR_DIR := $(TRIAL_DIR)/pnr
@@ -145,4 +147,9 @@ TRIAL_ECO_ENV = JME_PLATFORM=$(PLATFORM) JME_SDC=constraints/func_1500.sdc JME_S
   JME_DB=$(TRIAL_BASE_DIR)/6_final.odb JME_EDITS=$(TRIAL_EDITS) JME_THREADS=$(THREADS)
 TRIAL_ECO = env $(TRIAL_ECO_ENV) JME_OUT=$(TRIAL_PNR_DIR) $(PNR) flow/metal_eco.tcl
 TRIAL_ECO_BAD = env $(TRIAL_ECO_ENV) JME_OUT=$(TRIAL_BAD_DIR) JME_MOVE_SPARE=$(TRIAL_BAD_SPARE) $(PNR) flow/metal_eco.tcl
-TRIAL_EQUIV = tools/equiv.sh $(PLATFORM) $(THREADS) r13_trial/pnr/6_final.v r13_trial/equiv_final $(TRIAL_SRC) r13/syn/stages
+TRIAL_SYNTH_DIR := $(TRIAL_DIR)/syn
+TRIAL_HINTS := $(TRIAL_DIR)/hints
+TRIAL_SYNTH = env -C $(TRIAL_SRC) JME_PLATFORM=$(PLATFORM) JME_FILELIST=rtl/files.f \
+  JME_SDC=$(CURDIR)/constraints/func_1500.sdc JME_OUT=$(CURDIR)/$(TRIAL_SYNTH_DIR) JME_THREADS=$(THREADS) \
+  gatesyn $(CURDIR)/tools/synth.tcl
+TRIAL_EQUIV = tools/equiv.sh $(PLATFORM) $(THREADS) r13_trial/pnr/6_final.v r13_trial/equiv_final $(TRIAL_SRC) r13_trial/hints
