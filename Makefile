@@ -76,6 +76,7 @@ else ifeq ($(RELEASE),1.3)
   PICTURE_DOC := doc/layout_1_3.png
   START_DEF = $(PNR_DIR)/1_base.def
   PLACE_DB = $(PNR_DIR)/1_base.odb
+  CTS_DB = $(PNR_DIR)/2_ports.odb
 else
   FLOW_DIR := $(BUILD)
   FUNC_SDC := constraints/func.sdc
@@ -91,6 +92,7 @@ endif
 # Database and DEF that placement starts from
 START_DEF ?= $(PNR_DIR)/1_floorplan.def
 PLACE_DB ?= $(PNR_DIR)/1_floorplan.odb
+CTS_DB ?= $(PNR_DIR)/2_place.odb
 SPARE_PLAN := flow/spares_plan.tcl
 
 include tools/tools.mk
@@ -106,7 +108,7 @@ VIEWS_SCRIPTS := flow/setup.tcl flow/views.tcl
 LAYOUT_SCRIPTS := flow/setup.tcl flow/report_layout.tcl
 LAYOUT_INPUTS = $(FINAL_DIR)/6_final.odb $(START_DEF) $(FUNC_SDC) constraints/shift.sdc $(LAYOUT_SCRIPTS)
 
-.PHONY: all synth floorplan place cts congestion route timing-eco clock-match final gds views handoff picture doc-picture bench bench-verilator bench-four-state equiv equiv-final \
+.PHONY: all synth floorplan base place ports cts congestion route timing-eco clock-match final gds views handoff picture doc-picture bench bench-verilator bench-four-state equiv equiv-final \
   check-floorplan check-floorplan-fails report-layout check-layout check-layout-fails \
   check-layout-exception-fails clock-report scan-sim scan-sim-fails reset-sim reset-sim-fails check-constraints reduce-sim \
   ci signoff-ci signoff clean build-folder
@@ -145,10 +147,17 @@ place: $(if $(filter 1.3,$(RELEASE)),base,floorplan)
 	  "$(PLACE_DB) $(FUNC_SDC) $(FLOW_SETTINGS) $(PLACE_SCRIPTS)" \
 	  "$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def" "$(TOOL_VERSIONS)" -- $(PLACE)
 
+# Release 1.3: port buffers that placement's repair removed, and port nets kept
+ports: place
+	@$(STAGE) ports $(PNR_DIR)/2_ports.stamp \
+	  "$(PNR_DIR)/2_place.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/setup.tcl flow/port_buffers.tcl" \
+	  "$(PNR_DIR)/2_ports.odb $(PNR_DIR)/2_ports.def" "$(TOOL_VERSIONS)" -- $(PORTS)
+	@grep '^port buffers: ' $(PNR_DIR)/2_ports.log
+
 # Clock trees, hold repair and SRAM clock taps
-cts: place
+cts: $(if $(filter 1.3,$(RELEASE)),ports,place)
 	@$(STAGE) cts $(PNR_DIR)/3_cts.stamp \
-	  "$(PNR_DIR)/2_place.odb $(FUNC_SDC) $(FLOW_SETTINGS) $(CTS_SCRIPTS)" \
+	  "$(CTS_DB) $(FUNC_SDC) $(FLOW_SETTINGS) $(CTS_SCRIPTS)" \
 	  "$(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def" "$(TOOL_VERSIONS)" -- $(CTS)
 
 # Global and detailed routing, antennas and fill
@@ -922,7 +931,10 @@ grade-design: eco-src
 # the netlist against the trial's RTL and runs the sign-off's frozen,
 # routing, LVS and slack checks. trial-eco-fails passes only when the frozen
 # check rejects the bad trial, which moves one spare.
-.PHONY: trial-src trial-eco trial-eco-fails
+# The proof's hints are the trial synthesis's stages, with each register of
+# the edit list's register lines taken by its spare flop. Without them the
+# checker finds no partner for the new register, whose spare keeps its name.
+.PHONY: trial-src trial-synth trial-eco trial-eco-fails
 TRIAL_PATCH := tests/cases/trial_eco.patch
 TRIAL_CONFIG := signoff/jaleo_me_1500_r3_trial.toml
 TRIAL_CHECKS := frozen,routing,lvs,slack
@@ -934,7 +946,19 @@ trial-src: eco-src
 	@$(STAGE) trial-src $(TRIAL_DIR)/src.stamp "$(TRIAL_PATCH) $(ECO_DIR)/src.stamp" "$(TRIAL_SRC)/rtl/files.f" "" -- \
 	  sh -c 'rm -rf $(TRIAL_SRC) && cp -r $(ECO_SRC) $(TRIAL_SRC) && patch -p1 --batch --forward -d $(TRIAL_SRC) < $(TRIAL_PATCH)'
 
-trial-eco: trial-src
+trial-synth: trial-src
+	@$(STAGE) trial-synth $(TRIAL_SYNTH_DIR)/synth.stamp \
+	  "$(TRIAL_SRC)/rtl/files.f $(TRIAL_RTL_FILES) constraints/func_1500.sdc $(SYNTH_SCRIPTS)" \
+	  "$(TRIAL_SYNTH_DIR)/jaleo_me.v $(TRIAL_SYNTH_DIR)/stages/ladder.txt" "$(TOOL_VERSIONS)" -- $(TRIAL_SYNTH)
+	@rm -rf $(TRIAL_HINTS)
+	@cp -r $(TRIAL_SYNTH_DIR)/stages $(TRIAL_HINTS)
+	@awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "register") spare[$$2] = $$3; next } \
+	  ($$1 in spare) && $$2 == "kept" { $$3 = spare[$$1]; taken++ } { print } \
+	  END { if (taken != length(spare)) { print "trial-synth: a register line matches no kept register" > "/dev/stderr"; exit 1 } }' \
+	  $(TRIAL_EDITS) $(TRIAL_SYNTH_DIR)/stages/ladder.txt > $(TRIAL_HINTS)/ladder.txt
+	@echo "trial-synth: hints in $(TRIAL_HINTS), registers on spares: $$(grep -c '^register' $(TRIAL_EDITS))"
+
+trial-eco: trial-synth
 	@$(STAGE) trial-layout $(TRIAL_PNR_DIR)/6_final.stamp "$(TRIAL_LAYOUT_INPUTS)" \
 	  "$(TRIAL_PNR_DIR)/6_final.odb $(TRIAL_PNR_DIR)/6_final.def $(TRIAL_PNR_DIR)/6_final.v" "$(TOOL_VERSIONS)" -- $(TRIAL_ECO)
 	@grep '^metal eco: ' $(TRIAL_PNR_DIR)/6_final.log
@@ -944,7 +968,7 @@ trial-eco: trial-src
 	  -rd def=$(TRIAL_PNR_DIR)/6_final.def -rd out=$(TRIAL_PNR_DIR)/6_final.gds
 	@failed=""; mkdir -p $(BUILD)/signoff; \
 	$(STAGE) trial-equiv $(TRIAL_DIR)/equiv_final/equiv.stamp \
-	  "$(TRIAL_SRC)/rtl/files.f $(TRIAL_RTL_FILES) $(TRIAL_PNR_DIR)/6_final.v $(EQUIV_SCRIPTS)" \
+	  "$(TRIAL_SRC)/rtl/files.f $(TRIAL_RTL_FILES) $(TRIAL_PNR_DIR)/6_final.v $(TRIAL_HINTS)/ladder.txt $(EQUIV_SCRIPTS)" \
 	  "$(TRIAL_DIR)/equiv_final/report.json" "$(TOOL_VERSIONS)" -- $(TRIAL_EQUIV) || failed="$$failed equivalence"; \
 	echo "trial-eco: sign-off checks $(TRIAL_CHECKS)"; \
 	signoff run $(TRIAL_CONFIG) -j $(THREADS) --only $(TRIAL_CHECKS) --out $(BUILD)/signoff/trial \

@@ -46,3 +46,10 @@ set settings(place_limits) {
 # Clock tree
 # Build the reg_clk delay from a copy of the clk trunk, as release 1.2.
 set settings(reg_clk_delay) clk_path
+
+# Timing ECO on the routed design
+# The sign-off reads the south-edge input ports about 6 ps worse than the
+# flow's extraction (run signoff15: +0.7 ps on ref_data[119] against +6.8 ps),
+# and hold repair on those paths spends setup, so setup is repaired to a
+# wider margin first.
+set settings(eco_setup_margin) 12.0
