@@ -873,6 +873,25 @@ spares-placed:
 r13-drop:
 	python3 scripts/check_drop.py --signoff $(BUILD)/signoff/jaleo_me_1500_r3 --share 0.9
 
+# Picture of release 1.3 with its spare clusters highlighted; doc-r13-picture
+# copies it to doc/
+.PHONY: r13-picture doc-r13-picture
+r13-picture:
+	@$(MAKE) --no-print-directory final RELEASE=1.3
+	@awk '/^COMPONENTS/{on=1} /^END COMPONENTS/{on=0} on && $$2 ~ /^spare_c/ {print $$2}' \
+	  $(BUILD)/r13/pnr/6_final.def > $(BUILD)/r13/pnr/spare_cells.txt
+	@: > $(BUILD)/r13/pnr/spare_nets.txt
+	@$(STAGE) r13-picture $(BUILD)/r13/pnr/6_final_picture.stamp \
+	  "$(BUILD)/r13/pnr/6_final.def $(BUILD)/r13/pnr/spare_cells.txt flow/picture_eco.tcl" \
+	  "$(BUILD)/r13/pnr/6_final.png $(BUILD)/r13/pnr/6_final_zoom.png" "$$(openroad -version)" -- \
+	  env QT_QPA_PLATFORM=offscreen JME_PLATFORM=$(PLATFORM) JME_DEF=$(BUILD)/r13/pnr/6_final.def \
+	  JME_ECO_CELLS=$(BUILD)/r13/pnr/spare_cells.txt JME_ECO_NETS=$(BUILD)/r13/pnr/spare_nets.txt \
+	  JME_PICTURE=$(BUILD)/r13/pnr/6_final.png JME_PICTURE_ZOOM=$(BUILD)/r13/pnr/6_final_zoom.png \
+	  openroad -gui -no_splash -exit flow/picture_eco.tcl
+
+doc-r13-picture: r13-picture
+	convert $(BUILD)/r13/pnr/6_final.png -resize 800x doc/layout_1_3.png
+
 # Release 1.2's stages against the committed list of their digests
 # Release 1.3 adds its own stages and settings, and must leave every stage of
 # release 1.2 as it was: each stage's committed inputs, settings and command
