@@ -60,3 +60,9 @@ signoff12,228d461,12,whole sign-off of the grade from a clean clone and an empty
 signoff13,228d461,12,whole sign-off of release 1.1 (eco1e) in signoff12's clone (stopped),,,,,,,,ended by the kernel for lack of memory after 16 checks had passed (slack routing power among them) while CI run ci8 ran beside it; repeated as signoff14
 ci8,5efed10,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,passed in 2075 s (releases 1.0 1.1 and the grade) with the whole sign-offs signoff13 and signoff14 of release 1.1 beside it
 signoff14,228d461,12,whole sign-off of release 1.1 (eco1e) in signoff12's clone from a clean checkout,24.5,,7.3,as signoff10,0,13788,81741,SIGNOFF PASS jaleo_me_eco1 (31 passed; record 18 of 18 equal to signoff10); every own check passed; so make signoff-1.1 and make signoff-1.2 both pass at 228d461
+r13a,f983116,12,detailed route (release 1.3),8.1,0.0,8.9,770 tracks on 591 edges (fresh global route; eco1e 85),0,,,spares and moved rail stacks without placement limits; window gap of column 2 packed with 951 cells
+r13c,tree before 0e4ebcd,12,detailed route (release 1.3),5.5,0.0,10.3,213 tracks on 199 edges,0,,,placement limits on the window gaps mouth and column 2 edge (blockages); before the review fixes
+r13p,tree before 330936c,12,detailed route (release 1.3),5.1,0.0,9.7,193 tracks on 193 edges,0,,,decap cells hold the limits; spare check failed: 2 crowded edges on clusters c25 c33; sign-off power and ir: 189.9 mW VDD 6.01 mV VSS 5.23 mV
+r13w2,385fa7b,12,detailed route (release 1.3),6.8,0.0,10.2,183 tracks on 180 edges,0,14051,83827,spare sites above the IBC banks moved; spare check passed
+signoff15,385fa7b,12,whole sign-off of release 1.3 from a clean clone (r13w2),0.7,,9.9,183 tracks on 180 edges,0,14051,83827,SIGNOFF FAIL jaleo_me_1500_r3: 29 passed and electrical:port_buffers failed on seed_valid (its input buffer removed by placement's setup repair); 27 of 27 faults caught
+r13,8aaa31e,12,detailed route (release 1.3),7.1,0.0,6.0,203 tracks on 200 edges,0,,83869,port buffer stage puts back seed_valid's and scan_en's buffers; timing ECO setup margin 12 ps; spare check passed

@@ -6,7 +6,8 @@ reconstructed region of the current picture, temporal vectors into a
 reference window, and block-plus-temporal pairs, and returns the best
 candidate of five partitions for each list. It is a flat ASAP7 hard macro,
 `jaleo_me`, at 1,350 MHz with 13 SRAM macros and 12 SAD lanes, and a
-1,500 MHz grade of it (release 1.2) in the same outline and pins.
+1,500 MHz grade of it in the same outline and pins (release 1.2, and release
+1.3, whose base layers carry spare cells for metal-only fixes).
 
 ![routed jaleo_me](doc/layout.png)
 
@@ -70,6 +71,42 @@ grade's loop report and picture into `doc/`, and leave every layout as it
 is. The final DEFs rebuild with the same SHA-256 in main's build folder, in
 run signoff12 and in CI run ci7: `d515643a...` (route18), `8d291746...`
 (eco1e) and `10efc0b9...` (g3).
+
+## Release 1.3: production base layers of the grade
+
+Release 1.3 is a new layout of the grade (release 1.1's function at `clk`
+666.6 ps and `reg_clk` 1,333.2 ps) in release 1.1's outline, pins and M9
+supply straps, a drop-in part like release 1.2. `make final RELEASE=1.3`
+builds it in `build/r13` with the grade's scripts and constraints, the
+settings of `flow/release_1_3.tcl`, and two stages of its own, so that every
+stage of release 1.2 stays as it was (`make g3-stages` compares their digests
+with `tests/g3_stages.txt`):
+
+- The base stage (`flow/base.tcl`), between the floorplan and placement,
+  places 40 clusters of spare cells (`flow/spares_plan.tcl`: 880 cells in
+  110.2 um2, gates and scan flops in RVT, each cluster tied low by its own tie
+  cell), moves rail stacks from where the window data cross to the IBC and
+  queue channel rails, where release 1.2's drop peaked, and holds placement
+  density limits around window column 2 with fixed decap cells.
+- The port buffer stage (`flow/port_buffers.tcl`), after placement, puts
+  back the port buffers that placement's setup repair removed and keeps every
+  port net.
+
+The plan, its amounts and the review findings B-1 to B-5 and R4-1 to R4-8
+are in the specification (section Release 1.3 base layers) and the design
+review (section Release 1.3 base layers review). The runs that chose the
+stack boxes, the limits and the spare sites are in `runs/r13.rst`. The
+sign-off configuration is `signoff/jaleo_me_1500_r3.toml`, which includes
+the grade's locked limits. `make check-spares` holds the spares of the final
+layout to the plan, with no crowded gcell of the fresh global route on a
+cluster (`make r13-congestion`), and `make r13-drop` holds the drop to 90% of
+the chip grid's allowance. The trial metal-only fix that shows the spares
+serving is `make trial-eco`, outside CI (`runs/trial1.rst`).
+
+![release 1.3 with its spare clusters](doc/layout_1_3.png)
+
+Release 1.3 (`make doc-r13-picture`): the 40 spare clusters (green) above
+the macro band, none in the port strip or the macro channels.
 
 ## Release 1.2: 1,500 MHz grade
 
@@ -415,21 +452,26 @@ The test command, which CI runs through `.ci/run`, is:
 It starts the sign-off's checks of the sources (lock, design, testbench,
 mutants, coverage) of releases 1.0 and 1.1 beside the flow, which it runs at
 full size through detailed routing, the clock match and fill, and then the
-ECO stage on route18 and the grade's own flow in `build/g1500`. On route18 it
+ECO stage on route18 and release 1.3's own flow in `build/r13`. On route18 it
 then runs side by side the sign-off's layout checks (placement, the goals
 with the locked outline and the testbench figures, macros, power grid,
 routing and the router's check), the early sign-off of the routed DEF, which
 fails on an unconstrained endpoint or a constraint that matches nothing in
 either mode, and the early sign-off of the placed DEF; on the ECO the same
 layout checks with the frozen layout and the ECO's size goals, and its GDS;
-on the grade the lock, design and testbench checks at its period, the same
+on release 1.3 the lock, design and testbench checks at its period, the same
 layout checks with its frozen pins against eco1e, the early sign-off of its
 placed and its routed DEF, and its GDS. For each release it runs the
 floorplan and scan check, the layout check, which fails on negative slack on
 the flow's own extraction at SS (setup), FF (hold) and in the shift mode, the
 scan shift and reset simulations and the equivalence of the routed netlist
-with its RTL; for the ECO and the grade the pin table, and for the grade the
-supply pins against eco1e's and the equivalence of its synthesized netlist.
+with its RTL; for the ECO and release 1.3 the pin table, and for release 1.3
+the supply pins against eco1e's, the equivalence of its synthesized netlist
+and the spare check with its bad inputs. Release 1.2's flow no longer runs in
+CI: `make g3-stages` compares the digests of its stages' committed inputs,
+settings and commands with `tests/g3_stages.txt` and fails on a difference,
+and `make g3-stages-fails` shows that a changed setting is caught. CI builds
+route18, eco1e and release 1.3.
 The constraints check of both functional SDCs, the reduction testbench, the
 own checks on bad inputs and the equivalence of the releases' synthesized
 netlists close it. A miss that `signoff/pending` does not list fails it. The
@@ -447,20 +489,23 @@ beside it, and on a clean clone of 5efed10 in 34.6 minutes (run ci8,
 whole run takes about 36 GB of the machine's 48 (run signoff13, a whole run
 of release 1.1 with a CI run beside it, was ended by the kernel for lack of
 memory): release 1.1
-(`make signoff-1.1`) and then the grade (`make signoff-1.2`). Each rebuilds
-its layout from the repository (route18 and the ECO, then the grade, whose
-frozen check starts from the ECO's final DEF) and its hand-off views, runs
-the whole sign-off of its configuration (`signoff/jaleo_me_eco1.toml`,
-`signoff/jaleo_me_1500.toml`) and then the project's own checks on its
+(`make signoff-1.1`) and then release 1.3 (`make signoff-1.3`). Each
+rebuilds its layout from the repository (route18 and the ECO, then release
+1.3, whose frozen check starts from the ECO's final DEF) and its hand-off
+views, runs the whole sign-off of its configuration
+(`signoff/jaleo_me_eco1.toml`, `signoff/jaleo_me_1500_r3.toml`) and then the
+project's own checks on its
 layout: the clock report on the sign-off's extraction, the read-back of the
 hand-off views, the floorplan check, the layout targets and loop report, the
 scan shift and reset simulations, the equivalence proof of the routed netlist
 with its RTL and the pin table against the committed one; the grade adds its
 supply pins against eco1e's and its static drop against the chip's allowance
-(`make grade-drop`). `make signoff-1.0` does the same for route18 with the
-release 1.0 configuration. `SIGNOFF_FLAGS` passes `--release` or `--record`
-to the sign-off, and `RELEASE=1.0`, `1.1` or `1.2` points every flow,
-hand-off and own-check target at route18, the ECO or the grade. Only the
+(`make grade-drop`), and release 1.3 the same with its drop within 90% of
+that allowance (`make r13-drop`) and the spare check. `make signoff-1.0` and
+`make signoff-1.2` do the same for route18 and the grade (g3).
+`SIGNOFF_FLAGS` passes `--release` or `--record` to the sign-off, and
+`RELEASE=1.0`, `1.1`, `1.2` or `1.3` points every flow, hand-off and
+own-check target at route18, the ECO, the grade or release 1.3. Only the
 sign-off's own `SIGNOFF PASS` line signs the design off.
 
 Other targets:
@@ -490,6 +535,12 @@ Other targets:
 | `make grade-congestion` | fresh global route of eco1e's and the grade's final layouts by one script, compared |
 | `make grade-supply-pins`, `grade-drop`, `grade-pin-table` | the grade's supply pins against eco1e's, its static drop against the chip's allowance, its pin table |
 | `make grade-supply-pins-fails`, `grade-drop-fails`, `pin-table-fails` | those checks on their bad inputs |
+| `make final RELEASE=1.3`, `base RELEASE=1.3`, `ports RELEASE=1.3` | release 1.3 through fill in `build/r13`, its base stage and its port buffer stage |
+| `make r13-congestion`, `check-spares`, `check-spares-fails`, `r13-drop` | release 1.3's fresh global route against eco1e's, its spare check, that check on its bad inputs, its drop within 90% of the allowance |
+| `make spares-placed` | the base stage and placement of release 1.3 in a folder of their own with the spare check, for its planted faults |
+| `make g3-stages`, `g3-stages-fails` | release 1.2's stage digests against `tests/g3_stages.txt`, and a changed setting rejected |
+| `make trial-eco`, `trial-eco-fails` | the trial metal-only fix on release 1.3's spares with its proof and sign-off checks, and a bad trial that the frozen check rejects (outside CI) |
+| `make r13-picture`, `doc-r13-picture` | release 1.3's picture with the spare clusters highlighted, and its copy in `doc/` |
 
 `build/` may be a link to a cache folder; a stage is redone when the content
 of its inputs changes.
@@ -503,10 +554,10 @@ of its inputs changes.
 | `macros/` | behavioural models of the SRAM macros, for simulation |
 | `model/`, `tb/` | reference model, self-checking testbench, reduction, scan and reset testbenches |
 | `constraints/` | SDC for the functional and scan-shift modes, and for the grade's functional mode |
-| `flow/` | layout scripts: setup, floorplan, power grid, scan, placement, clock tree, routing, the grade's timing ECO and settings, clock match, final layout, views, hand-off, layout figures, picture |
+| `flow/` | layout scripts: setup, floorplan, power grid, scan, placement, clock tree, routing, the grade's timing ECO and settings, release 1.3's base stage, spare plan, port buffer stage, settings and trial metal-only ECO, clock match, final layout, views, hand-off, layout figures, picture |
 | `tools/` | tool command lines, synthesis script, versions |
 | `scripts/` | stage stamps, GDS merge, congestion map, cell breakdown, the own checks, view finishing, pin table and loop report generators |
-| `signoff/` | sign-off configurations of release 1.0, of the ECO and of the grade, locked limits and open items |
+| `signoff/` | sign-off configurations of release 1.0, of the ECO, of the grade, of release 1.3 and of its trial fix, locked limits and open items |
 | `runs/` | run table, run records and the sign-off figures (`signoff.csv`) |
-| `tests/` | bad inputs of the own checks (`cases/`) and the planted faults (`faults/`, `eco1_*` for the ECO) |
+| `tests/` | bad inputs of the own checks and the trial fix's patch and edits (`cases/`), the planted faults (`faults/`, `eco1_*` for the ECO, `r13_*` for release 1.3) and release 1.2's stage digests (`g3_stages.txt`) |
 | `eco/` | the release 1.1 patch of the RTL, model and testbench |
