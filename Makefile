@@ -1005,7 +1005,8 @@ trial-eco-fails:
 	@if signoff run $(TRIAL_CONFIG) -D trial=r13_trial_bad -j $(THREADS) --only frozen --out $(BUILD)/signoff/trial-bad \
 	    > $(BUILD)/signoff/trial-bad.log 2>&1; then \
 	  tail -n 20 $(BUILD)/signoff/trial-bad.log; echo "trial-eco-fails: the moved spare passed"; exit 1; \
-	elif grep -E 'FAIL +frozen' $(BUILD)/signoff/trial-bad.log; then \
+	elif grep -E 'FAIL +frozen' $(BUILD)/signoff/trial-bad.log && \
+	    grep -E 'fail base_layers: .*$(TRIAL_BAD_SPARE)' $(BUILD)/signoff/trial-bad.log; then \
 	  echo "trial-eco-fails: rejected as expected"; \
 	else \
 	  tail -n 20 $(BUILD)/signoff/trial-bad.log; echo "trial-eco-fails: failed, but not on the frozen check"; exit 1; \
