@@ -66,3 +66,4 @@ r13p,tree before 330936c,12,detailed route (release 1.3),5.1,0.0,9.7,193 tracks 
 r13w2,385fa7b,12,detailed route (release 1.3),6.8,0.0,10.2,183 tracks on 180 edges,0,14051,83827,spare sites above the IBC banks moved; spare check passed
 signoff15,385fa7b,12,whole sign-off of release 1.3 from a clean clone (r13w2),0.7,,9.9,183 tracks on 180 edges,0,14051,83827,SIGNOFF FAIL jaleo_me_1500_r3: 29 passed and electrical:port_buffers failed on seed_valid (its input buffer removed by placement's setup repair); 27 of 27 faults caught
 r13,8aaa31e,12,detailed route (release 1.3),7.1,0.0,6.0,203 tracks on 200 edges,0,,83869,port buffer stage puts back seed_valid's and scan_en's buffers; timing ECO setup margin 12 ps; spare check passed
+signoff16,8aaa31e,12,whole sign-off of release 1.3 from a clean clone (r13),,,,203 tracks on 200 edges,0,,83869,SIGNOFF FAIL jaleo_me_1500_r3: 29 passed and faults failed on one item (the testbench build of eco1_blocks_drops_event stopped on a precompiled header); own checks passed but the hand-off read-back (flat setup -0.12 ps with the hand-off SDC; ref_data hold model difference 5.77 ps)

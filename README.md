@@ -45,8 +45,14 @@ pins, pin order, outline and ports equal to eco1e's, and every own check of
 the grade passed (`runs/signoff12.rst`). In the same clone, `make
 signoff-1.1` then gave **SIGNOFF PASS jaleo_me_eco1** again (run signoff14,
 31 checks passed, the record equal to signoff10's) with every own check
-passing, so both parts of `make signoff` pass at 228d461. The weaknesses
-below are still listed.
+passing, so both parts of `make signoff` pass at 228d461. **Release 1.3 is built but not signed off.** Its whole
+sign-off (run signoff16, `make signoff-1.3` on a clean clone of 8aaa31e)
+passed 29 checks, slack included, and failed `faults` on one item, where the
+simulator's build of the testbench for fault `eco1_blocks_drops_event` broke
+on a precompiled header. Of its own checks the hand-off read-back failed
+(flat setup -0.12 ps at SS with the hand-off constraints, and a model hold
+difference of 5.77 ps on `ref_data[253]` against 5 ps), and the rest passed
+(`runs/signoff16.rst`). The weaknesses below are still listed.
 
 The block is flat, so its own timing is the flat timing of the whole macro;
 there is no hierarchy to time across.
@@ -58,6 +64,7 @@ there is no hierarchy to time across.
 | 1.0 | f1d223b | route18 | signoff6 (commit 2e9ab19, `--record`) and signoff7 (commit f1d223b, `--release`): SIGNOFF PASS |
 | 1.1 | 95b8dc4 | eco1e: route18 with the counter clear ECO | signoff10 (commit 95b8dc4, `--record`) and signoff11 (commit f112076, `--release`): SIGNOFF PASS, every own check passed; the earlier signoff9 (commit f21ee6f, layout eco1d) failed `electrical:port_buffers`, which eco1e fixes |
 | 1.2 | 228d461 | g3: a new layout of release 1.1's function at 1,500 MHz | signoff12 (commit 228d461, `make signoff-1.2 SIGNOFF_FLAGS=--record`): SIGNOFF PASS, every own check passed; release 1.1 again in signoff14 at the same commit: SIGNOFF PASS |
+| 1.3 (not signed off) | 8aaa31e | r13: the grade's base layers with 40 spare clusters, moved rail stacks and placement limits | signoff16 (commit 8aaa31e, `--record`): SIGNOFF FAIL, 29 passed, `faults` failed on a testbench build error; hand-off read-back failed (flat setup -0.12 ps) |
 
 A clone of main carries no release tags, so the releases are named by commit.
 The layout of release 1.1 is the one that commit 8751ccb first built; the
