@@ -40,9 +40,13 @@ PORTS = env $(PNR_ENV) JME_DB=$(PNR_DIR)/2_place.odb $(PNR) flow/port_buffers.tc
 CTS = env $(PNR_ENV) JME_DB=$(CTS_DB) JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/cts.tcl
 ROUTE = env $(PNR_ENV) JME_DB=$(PNR_DIR)/3_cts.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/route.tcl
 TIMING_ECO = env $(PNR_ENV) JME_DB=$(PNR_DIR)/4_route.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/timing_eco.tcl
+VT_ECO = env $(PNR_ENV) JME_DB=$(PNR_DIR)/4_eco.odb JME_SPEF=$(PNR_DIR)/4_eco.spef \
+  JME_CLOCK_SWAPS=$(PNR_DIR)/5_clock_swaps.txt JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/vt_eco.tcl
+ECO_EXTRACT = env JME_PLATFORM=$(PLATFORM) JME_DEF=$(PNR_DIR)/4_eco.def JME_SPEF=$(PNR_DIR)/4_eco.spef \
+  openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl
 CONGESTION = env $(PNR_ENV) JME_DB=$(PNR_DIR)/3_cts.odb JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/congestion.tcl
 CONGESTION_FINAL = env JME_PLATFORM=$(PLATFORM) JME_SDC=$(FUNC_SDC) JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/congestion_final.tcl
-CLOCK_MATCH = env $(PNR_ENV) JME_DB=$(ROUTED_DB) JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/clock_match.tcl
+CLOCK_MATCH = env $(PNR_ENV) JME_DB=$(MATCH_DB) JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/clock_match.tcl
 FINAL = env $(PNR_ENV) JME_DB=$(ROUTED_DB) JME_CLOCK_SWAPS=$(PNR_DIR)/5_clock_swaps.txt JME_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/final.tcl
 
 # Hand-off views
