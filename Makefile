@@ -70,8 +70,10 @@ else ifeq ($(RELEASE),1.3)
   FLOW_SETTINGS ?= flow/release_1_3.tcl
   FLOW_SETTINGS_ENV := JME_SETTINGS=$(FLOW_SETTINGS)
   SYNTH_RTL_INPUTS = $(ECO_SRC)/rtl/files.f $(ECO_RTL_FILES)
-  ROUTED_TARGET := timing-eco
-  ROUTED_DB = $(PNR_DIR)/4_eco.odb
+  ROUTED_TARGET := vt-eco
+  ROUTED_DB = $(PNR_DIR)/4_vt.odb
+  MATCH_TARGET := timing-eco
+  MATCH_DB = $(PNR_DIR)/4_eco.odb
   LOOP_REPORT_DOC := doc/loop_report_1_3.rst
   PICTURE_DOC := doc/layout_1_3.png
   START_DEF = $(PNR_DIR)/1_base.def
@@ -88,6 +90,11 @@ else
   LOOP_REPORT_DOC := doc/loop_report.rst
   PICTURE_DOC := doc/layout.png
 endif
+
+# Layout that the clock match reads: the routed layout, or for release 1.3
+# the first timing ECO's, whose clock swaps the setup ECO takes in
+MATCH_TARGET ?= $(ROUTED_TARGET)
+MATCH_DB ?= $(ROUTED_DB)
 
 # Database and DEF that placement starts from
 START_DEF ?= $(PNR_DIR)/1_floorplan.def
@@ -108,7 +115,7 @@ VIEWS_SCRIPTS := flow/setup.tcl flow/views.tcl
 LAYOUT_SCRIPTS := flow/setup.tcl flow/report_layout.tcl
 LAYOUT_INPUTS = $(FINAL_DIR)/6_final.odb $(START_DEF) $(FUNC_SDC) constraints/shift.sdc $(LAYOUT_SCRIPTS)
 
-.PHONY: all synth floorplan base place ports cts congestion route timing-eco clock-match final gds views handoff picture doc-picture bench bench-verilator bench-four-state equiv equiv-final \
+.PHONY: all synth floorplan base place ports cts congestion route timing-eco eco-spef vt-eco clock-match final gds views handoff picture doc-picture bench bench-verilator bench-four-state equiv equiv-final \
   check-floorplan check-floorplan-fails report-layout check-layout check-layout-fails \
   check-layout-exception-fails clock-report scan-sim scan-sim-fails reset-sim reset-sim-fails check-constraints reduce-sim \
   ci signoff-ci signoff clean build-folder
@@ -181,14 +188,30 @@ timing-eco: route
 	  "$(PNR_DIR)/4_route.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/setup.tcl flow/timing_eco.tcl" \
 	  "$(PNR_DIR)/4_eco.odb $(PNR_DIR)/4_eco.def" "$(TOOL_VERSIONS)" -- $(TIMING_ECO)
 
+# Release 1.3: setup ECO by threshold-voltage swaps alone
+# The sign-off reads the input paths of the south edge up to 20 ps worse than
+# the flow's extraction (run signoff16 and r13x), so the first ECO's layout is
+# extracted as the sign-off extracts it, and setup is repaired to a wide
+# margin on those parasitics, with the clock match's swaps in place and no
+# cell moved or resized, which keeps the placement and every wire.
+eco-spef: timing-eco
+	@$(STAGE) eco-spef $(PNR_DIR)/4_eco_spef.stamp \
+	  "$(PNR_DIR)/4_eco.def flow/extract.tcl" "$(PNR_DIR)/4_eco.spef" "$$(openroad -version)" -- $(ECO_EXTRACT)
+
+vt-eco: eco-spef clock-match
+	@$(STAGE) vt-eco $(PNR_DIR)/4_vt.stamp \
+	  "$(PNR_DIR)/4_eco.odb $(PNR_DIR)/4_eco.spef $(PNR_DIR)/5_clock_swaps.txt $(FUNC_SDC) $(FLOW_SETTINGS) flow/setup.tcl flow/vt_eco.tcl" \
+	  "$(PNR_DIR)/4_vt.odb $(PNR_DIR)/4_vt.def $(PNR_DIR)/4_vt_swaps.txt" "$(TOOL_VERSIONS)" -- $(VT_ECO)
+	@grep '^vt eco: ' $(PNR_DIR)/4_vt.log
+
 # Match the reg_clk tree to the clk tree on the extracted routes
-clock-match: $(ROUTED_TARGET)
+clock-match: $(MATCH_TARGET)
 	@$(STAGE) clock-match $(PNR_DIR)/5_clock.stamp \
-	  "$(ROUTED_DB) $(FUNC_SDC) $(FLOW_SETTINGS) $(CLOCK_MATCH_SCRIPTS)" \
+	  "$(MATCH_DB) $(FUNC_SDC) $(FLOW_SETTINGS) $(CLOCK_MATCH_SCRIPTS)" \
 	  "$(PNR_DIR)/5_clock_swaps.txt $(PNR_DIR)/5_clock.rpt" "$(TOOL_VERSIONS)" -- $(CLOCK_MATCH)
 
 # Fill, final layout, netlist and constraints
-final: clock-match
+final: $(if $(filter 1.3,$(RELEASE)),vt-eco,clock-match)
 	@$(STAGE) final $(PNR_DIR)/6_final.stamp \
 	  "$(ROUTED_DB) $(PNR_DIR)/5_clock_swaps.txt $(FUNC_SDC) $(FLOW_SETTINGS) $(FINAL_SCRIPTS)" \
 	  "$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/jaleo_me_func.sdc" \
