@@ -487,3 +487,29 @@ R4-8  low      The register block's extent, the chains that take Corrected in th
                the spare flops and the rows of a cluster were
                misstated.
 ===== ======== ================================================= ================================================= ==========================================
+
+Findings from the sign-off of release 1.3 (runs signoff16 and r13x1 to r13x4,
+read from the paths and reports):
+
+===== ======== ================================================= ================================================= ==========================================
+id    severity failing case                                      fix                                               covered by
+===== ======== ================================================= ================================================= ==========================================
+S-1   high     The flow's extraction reads the long input wires  A setup ECO times the layout on parasitics        sign-off ``slack`` of release 1.3, hand-off
+               of the south edge up to 15 ps faster than the     extracted as the sign-off extracts them and       read-back (flat setup with the hand-off
+               sign-off, and the flow's two-corner session takes repairs to 25 ps by flavour swaps alone.          constraints)
+               a port reference 5 ps earlier: ``ref_data[66]``
+               read +25.1 ps in the flow and +4.2 ps at sign-off.
+S-2   medium   Placement left 79 inputs' buffers up to 73 um     The port stage adds a buffer beside the pin of    hand-off read-back (model against flat
+               from their pins; the model's lumped pin           each input whose nearest load lies over 10 um     timing, within 5 ps)
+               capacitance then missed the flat hold timing of   away.
+               ``ref_data[253]`` by 5.77 ps.
+S-3   medium   The fresh global route is timing-driven, so the   None in the flow: the bound is judged on the      ``make r13-congestion``, run table r13
+               overflow figure moves with timing alone (187 and  final layout's own figure, and a change of timing
+               219 tracks for runs r13x2 and r13x3, 215 for      is measured again before it is kept.
+               r13x1) and sits 5 tracks under the bound.
+S-4   low      The hand-off read-back compares the models with   None yet: listed as a weakness. Since S-2 every   hand-off read-back (six buses only)
+               the flat timing on six buses only; ``seed_data``, input's buffer stands beside its pin.
+               ``rec_addr``, ``ref_addr`` and the single-bit
+               ports, where S-2's long port wires were, are not
+               compared.
+===== ======== ================================================= ================================================= ==========================================

@@ -833,3 +833,25 @@ The boxes and values come from runs r13a to r13s (run record r13), in which
 the overflow moved by 100 to 300 tracks between runs whose settings differed
 little. The decaps take 2,376 cells and about 760 um2, which the floorplan and
 spare checks count as fill, not as logic.
+
+Ports and the setup ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input port's first buffer stands beside its pin. Placement put the
+buffers of 82 inputs (``seed_data`` and the upper ``ref_data`` bits, whose
+pins lie under column 2's lower SRAM, and a few ``rec_addr`` and ``ref_addr``
+bits) 10 to 73 um from their pins, which makes the chip's driver see up to
+13 fF of wire and the timing model's lumped pin capacitance miss the flat
+hold timing by 5.8 ps (run signoff16). The port stage therefore adds a
+buffer beside the pin of each input whose nearest load lies over 10 um away;
+the far buffer stays as a repeater, and every port net is kept from later
+repair.
+
+The flow's own extraction reads those long input wires up to 15 ps faster
+than the sign-off does. After the timing ECO, a second ECO times the layout
+on parasitics extracted as the sign-off extracts them, with the clock
+match's ``reg_clk`` chain in place, and repairs setup to 25 ps by
+threshold-voltage swaps alone. A flavour swap keeps a cell's outline and pin
+shapes, so no cell moves and no wire changes, and the placement that the
+routing margin was measured on stays as it is (run record r13, runs r13x1 to
+r13x4).

@@ -106,3 +106,52 @@ kept everywhere, three SRAM clock taps stood together at the end of one rail
 of the upper window channel and read 9.09 mV on ``VSS``, so the drop there
 depends on where the clock tree puts those taps; the release's figure is its
 own sign-off's.
+
+Setup margin at sign-off
+------------------------
+
+Run signoff16 read layout r13 (8aaa31e) at +0.1 ps on ``ref_in_data[90]`` at
+SS, and the hand-off read-back failed: flat setup -0.12 ps, and the model's
+hold on ``ref_data[253]`` 5.77 ps off the flat timing. Two causes were read
+from the paths:
+
+- The flow's extraction reads the long input wires of the south edge faster
+  than the sign-off's: on ``ref_data[66]`` the input buffer's load is 8.9 fF
+  against 10.4 fF, and the data path 171 ps against 186 ps. The flow's
+  session with both corners also takes a port reference register whose clock
+  arrives 5 ps earlier at SS than the one that the sign-off, one corner at a
+  time, takes. The flow read that path at +25.1 ps, the sign-off at +4.2 ps.
+- Placement left the buffers of 79 inputs (``seed_data`` and upper
+  ``ref_data`` bits, whose pins lie under column 2's lower SRAM) 25 to 73 um
+  from their pins. The chip's driver then sees up to 13 fF of wire, which the
+  timing model holds as a lumped pin capacitance; that is the 5.77 ps.
+
+The fresh global route is timing-driven (each net counts by its slack), so a
+timing change alone moves the overflow figure, with the placement unchanged.
+
+====== ============================================================ ========= ============== ===================
+run    change                                                       overflow  setup, hold    sign-off setup,
+                                                                              flow (ps)      hold (ps)
+====== ============================================================ ========= ============== ===================
+r13x1  second timing ECO at a 25 ps setup margin, all repair moves  215       +19.7, +5.9
+       (224 flavour swaps, 35 resizes, 6 hold buffers)
+r13x2  setup ECO by flavour swaps alone, 25 ps, flow's extraction   187       +5.4, +6.0     +4.2, +7.1
+       (239 swaps; the clock match then costs ``reg_clk`` to
+       ``clk`` paths 7 ps)
+r13x3  r13x2 with a buffer beside the pin of each input whose       219       +18.5, +9.2
+       nearest load lay over 10 um away (82 ports)
+r13x4  r13x3 with the swap ECO on the sign-off's kind of            209       +17.8, +9.2    +22.7, +8.9
+       extraction and the clock match's swaps in place (149 swaps)
+====== ============================================================ ========= ============== ===================
+
+Run r13x1 added and moved cells and went over the bound, so the ECO was made
+one of flavour swaps alone, which moves no cell and changes no wire (the
+flavours of a cell differ only in their threshold-voltage layers). Run r13x2
+left the input paths as the flow's extraction reads them: its sign-off slack
+(``--only slack``) was +4.2 ps, and the hand-off read-back still failed on
+``ref_data[253]``. Run r13x4, at 7b0c440, is the release's layout: 209 tracks
+over on 205 gcell edges (bound 214), no crowded gcell on a spare cluster,
+0 router violations, sign-off slack (``--only slack``) +22.7 ps setup and
++8.9 ps hold, and the hand-off read-back passes with the models within
+0.82 ps of the flat timing (``ref_data[209]`` hold at SS). It places 83,654
+cells, 82,774 without the spares.

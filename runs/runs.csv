@@ -67,3 +67,7 @@ r13w2,385fa7b,12,detailed route (release 1.3),6.8,0.0,10.2,183 tracks on 180 edg
 signoff15,385fa7b,12,whole sign-off of release 1.3 from a clean clone (r13w2),0.7,,9.9,183 tracks on 180 edges,0,14051,83827,SIGNOFF FAIL jaleo_me_1500_r3: 29 passed and electrical:port_buffers failed on seed_valid (its input buffer removed by placement's setup repair); 27 of 27 faults caught
 r13,8aaa31e,12,detailed route (release 1.3),7.1,0.0,6.0,203 tracks on 200 edges,0,,83869,port buffer stage puts back seed_valid's and scan_en's buffers; timing ECO setup margin 12 ps; spare check passed
 signoff16,8aaa31e,12,whole sign-off of release 1.3 from a clean clone (r13),,,,203 tracks on 200 edges,0,,83869,SIGNOFF FAIL jaleo_me_1500_r3: 29 passed and faults failed on one item (the testbench build of eco1_blocks_drops_event stopped on a precompiled header); own checks passed but the hand-off read-back (flat setup -0.12 ps with the hand-off SDC; ref_data hold model difference 5.77 ps)
+r13x1,tree after 6368b9b,12,detailed route (release 1.3),19.7,0.0,5.9,215 tracks on 211 edges,0,,,second timing ECO at 25 ps with all repair moves; over the routing bound
+r13x2,tree after 6368b9b,12,detailed route (release 1.3),5.4,0.0,6.0,187 tracks on 181 edges,0,,,setup ECO by flavour swaps on the flow's extraction; sign-off --only slack +4.2 ps setup +7.1 ps hold; hand-off model 5.77 ps off on ref_data[253] hold
+r13x3,tree after b1ac604,12,detailed route (release 1.3),18.5,0.0,9.2,219 tracks on 212 edges,0,,,r13x2 and a buffer beside the pin of 82 inputs; over the routing bound
+r13x4,7b0c440,12,detailed route (release 1.3),17.8,0.0,9.2,209 tracks on 205 edges,0,14008,83654,swap ECO on sign-off-style extraction with the clock match's swaps; sign-off --only slack +22.7 ps setup +8.9 ps hold; hand-off read-back passed; spare check passed

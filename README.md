@@ -85,7 +85,7 @@ Release 1.3 is a new layout of the grade (release 1.1's function at `clk`
 666.6 ps and `reg_clk` 1,333.2 ps) in release 1.1's outline, pins and M9
 supply straps, a drop-in part like release 1.2. `make final RELEASE=1.3`
 builds it in `build/r13` with the grade's scripts and constraints, the
-settings of `flow/release_1_3.tcl`, and two stages of its own, so that every
+settings of `flow/release_1_3.tcl`, and four stages of its own, so that every
 stage of release 1.2 stays as it was (`make g3-stages` compares their digests
 with `tests/g3_stages.txt`):
 
@@ -96,8 +96,14 @@ with `tests/g3_stages.txt`):
   queue channel rails, where release 1.2's drop peaked, and holds placement
   density limits around window column 2 with fixed decap cells.
 - The port buffer stage (`flow/port_buffers.tcl`), after placement, puts
-  back the port buffers that placement's setup repair removed and keeps every
-  port net.
+  back the port buffers that placement's setup repair removed, adds a buffer
+  beside the pin of each input whose nearest load lies over 10 um away, and
+  keeps every port net.
+- After the timing ECO, the layout is extracted as the sign-off extracts it
+  (`make eco-spef RELEASE=1.3`), and a setup ECO of threshold-voltage swaps
+  alone (`flow/vt_eco.tcl`, `make vt-eco RELEASE=1.3`) repairs setup to 25 ps
+  on those parasitics with the clock match's swaps in place, moving no cell
+  and changing no wire.
 
 The plan, its amounts and the review findings B-1 to B-5 and R4-1 to R4-8
 are in the specification (section Release 1.3 base layers) and the design
@@ -314,6 +320,22 @@ fixed at die 326.70 x 163.35 um (53,366 um2) and core 322.38 x 159.03 um
 check holds, and the floorplan check holds it too.
 
 ## Known weaknesses
+
+Release 1.3 adds these (design review, section Release 1.3 base layers review,
+findings R4-5 and S-1 to S-4):
+
+- A fresh global route of release 1.3's final layout reads 209 tracks over
+  the adjusted capacity (run r13x4), under the bound of 214 but far from
+  eco1e's 85. The figure is timing-driven and moved between 187 and 219 tracks
+  with timing changes alone (runs r13x1 to r13x4).
+- The strip registers lie up to 139.5 um from a spare cluster, since clusters
+  stay out of the port strip: a fix there that misses slew or timing needs an
+  all-layer ECO (R4-5).
+- The hand-off read-back compares the timing models with the flat timing on
+  six buses only; `seed_data`, `rec_addr`, `ref_addr` and the single-bit
+  ports are not compared (S-4).
+- Release 1.3 places 83,654 cells, 82,774 without the spares, 6% above the
+  78,000 of the statement of work.
 
 The weaknesses of releases 1.0 and 1.1 below stand for the grade too, where
 they concern its RTL, testbench, SRAM views and hand-off views. Release 1.2
@@ -542,7 +564,7 @@ Other targets:
 | `make grade-congestion` | fresh global route of eco1e's and the grade's final layouts by one script, compared |
 | `make grade-supply-pins`, `grade-drop`, `grade-pin-table` | the grade's supply pins against eco1e's, its static drop against the chip's allowance, its pin table |
 | `make grade-supply-pins-fails`, `grade-drop-fails`, `pin-table-fails` | those checks on their bad inputs |
-| `make final RELEASE=1.3`, `base RELEASE=1.3`, `ports RELEASE=1.3` | release 1.3 through fill in `build/r13`, its base stage and its port buffer stage |
+| `make final RELEASE=1.3`, `base RELEASE=1.3`, `ports RELEASE=1.3`, `eco-spef RELEASE=1.3`, `vt-eco RELEASE=1.3` | release 1.3 through fill in `build/r13`, its base stage, its port buffer stage, the sign-off-style extraction of its first timing ECO and its swap-only setup ECO |
 | `make r13-congestion`, `check-spares`, `check-spares-fails`, `r13-drop` | release 1.3's fresh global route against eco1e's, its spare check, that check on its bad inputs, its drop within 90% of the allowance |
 | `make spares-placed` | the base stage and placement of release 1.3 in a folder of their own with the spare check, for its planted faults |
 | `make g3-stages`, `g3-stages-fails` | release 1.2's stage digests against `tests/g3_stages.txt`, and a changed setting rejected |
@@ -561,7 +583,7 @@ of its inputs changes.
 | `macros/` | behavioural models of the SRAM macros, for simulation |
 | `model/`, `tb/` | reference model, self-checking testbench, reduction, scan and reset testbenches |
 | `constraints/` | SDC for the functional and scan-shift modes, and for the grade's functional mode |
-| `flow/` | layout scripts: setup, floorplan, power grid, scan, placement, clock tree, routing, the grade's timing ECO and settings, release 1.3's base stage, spare plan, port buffer stage, settings and trial metal-only ECO, clock match, final layout, views, hand-off, layout figures, picture |
+| `flow/` | layout scripts: setup, floorplan, power grid, scan, placement, clock tree, routing, the grade's timing ECO and settings, release 1.3's base stage, spare plan, port buffer stage, swap-only setup ECO, settings and trial metal-only ECO, clock match, final layout, views, hand-off, layout figures, picture |
 | `tools/` | tool command lines, synthesis script, versions |
 | `scripts/` | stage stamps, GDS merge, congestion map, cell breakdown, the own checks, view finishing, pin table and loop report generators |
 | `signoff/` | sign-off configurations of release 1.0, of the ECO, of the grade, of release 1.3 and of its trial fix, locked limits and open items |
