@@ -50,10 +50,11 @@ Layout
 ------
 
 ``make trial-eco`` ran on release 1.3's final layout as ``make final
-RELEASE=1.3`` left it after commit 8aaa31e (633,229 cells with the fill).
-The stage (``flow/metal_eco.tcl``) took 8 s. It rewired the spares, ripped
-up and routed again 19 nets with 0 router violations and 0 antenna
-violations, and found every cell with its master, place and orientation::
+RELEASE=1.3`` leaves it after commit 7b0c440 (run r13x4, 634,478 cells with
+the fill). The stage (``flow/metal_eco.tcl``) took 10 s. It rewired the
+spares, ripped up and routed again 19 nets with 0 router violations and 0
+antenna violations, and found every cell with its master, place and
+orientation::
 
     metal eco: 9 nets added, 29 spare pins and 1 design pins connected, 10 spares used
     metal eco: spare_c01_sdfhx1_0 holds u_regs.scratch_q
@@ -68,22 +69,22 @@ V1 to V5. No wire of the trial reaches M7 or the power grid's layers.
 Timing
 ------
 
-Setup is at SS and hold at FF. The flow's figures are the stage's own
-extraction, and the sign-off's come from the slack check of the run below.
+Setup is at SS and hold at FF, on the sign-off's extraction of the trial
+layout (the slack check of the run below, and the same parasitics read in
+OpenSTA for the two endpoints):
 
-================================= ============== ============== =============== ==============
-endpoint                          base, flow     trial, flow    trial, sign-off trial, sign-off
-                                  setup / hold   setup / hold   setup           hold
-================================= ============== ============== =============== ==============
-``u_regs.rdata_q[3]/D``           +194.9 / +29.2 +134.0 / +48.1 +142.7          +45.5
-``spare_c01_sdfhx1_0/D``          tied           +780.3 / +42.1 +789.8          +40.4
-whole design                      +5.5 / +6.0    +5.5 / +6.0    +0.1            +9.0
-================================= ============== ============== =============== ==============
+================================= =============== ==============
+endpoint                          setup (ps)      hold (ps)
+================================= =============== ==============
+``u_regs.rdata_q[3]/D``           +124.1          +46.4
+``spare_c01_sdfhx1_0/D``          +795.0          +40.6
+whole design                      +22.7           +8.9
+================================= =============== ==============
 
-The whole design's worst setup on the sign-off's extraction, +0.1 ps, lies
-on ``ref_data[90]`` to ``ref_in_data[90]``, a south-edge input path that the
-trial does not touch. Its worst hold is +9.0 ps at FF. The base layout was
-not timed on the sign-off's extraction in this run.
+The whole design's worst setup and hold are the base layout's own (run
+r13x4: +22.7 ps and +8.9 ps with ``--only slack``), which the trial leaves
+unchanged. On the flow's extraction in the stage, the new nets have at least
++113.1 ps of setup and +42.5 ps of hold.
 
 Sign-off
 --------
@@ -93,11 +94,11 @@ The sign-off ran as ``signoff run signoff/jaleo_me_1500_r3_trial.toml -j 4
 is release 1.3's final DEF, and it holds the base layers, placement, pins,
 pin order, outline and the layers V7 to M9::
 
-    PASS  frozen       9 of 9 items passed, 176 s
-    PASS  lvs          7 of 7 items passed, 238 s
-    PASS  slack        36 of 36 items passed, 389 s
-    PASS  routing      6 of 6 items passed, 638 s
-    figures: wire_length_um=8.7099e+05 period_ns=0.6666 setup_slack_ns=9.7e-05 hold_slack_ns=0.009028
+    PASS  frozen       9 of 9 items passed, 195 s
+    PASS  lvs          7 of 7 items passed, 273 s
+    PASS  slack        36 of 36 items passed, 441 s
+    PASS  routing      6 of 6 items passed, 736 s
+    figures: wire_length_um=8.7189e+05 period_ns=0.6666 setup_slack_ns=0.022711 hold_slack_ns=0.008869
     SIGNOFF PARTIAL jaleo_me_1500_r3_trial (not signed off): 4 passed
 
 The frozen check counted 0 cells added, removed, resized or moved and 19
@@ -135,7 +136,7 @@ Bad trial
 moved by 0.216 um into ``build/r13_trial_bad`` and a frozen check alone on
 it, which must fail::
 
-    FAIL  frozen       7 of 9 items passed, 147 s
+    FAIL  frozen       7 of 9 items passed, 184 s
             fail base_layers: 2 changes: spare_c01_invx2_2 (INVx2_ASAP7_75t_R gone from 8.262 152.28 R0), spare_c01_invx2_2 (INVx2_ASAP7_75t_R new at 8.478 152.28 R0)
             fail placement: 1 changes: spare_c01_invx2_2 (was 8.262 152.28 R0, is 8.478 152.28 R0)
     trial-eco-fails: rejected as expected
@@ -150,14 +151,14 @@ once (DEFPARS-6543), so all four checks failed. The base stage now holds the
 limits with decap cells. On run r13p every check but slack passed, and slack
 missed by 0.6 ps on ``ref_data[87]`` to ``ref_in_data[87]``, an input path
 that the trial leaves alone. On run r13w2 all four checks passed at +0.7 ps
-setup. On the current base a second run of ``make trial-eco`` wrote the same
-DEF and netlist, so the GDS and the proof stayed up to date, and the four
-checks passed again with the same figures.
+setup, and on layout r13 (8aaa31e) at +0.1 ps setup and +9.0 ps hold, with
+``u_regs.rdata_q[3]/D`` at +142.7 ps and +45.5 ps. The figures above are
+from the current base, r13x4, where the four checks and the proof passed
+again and the bad trial failed frozen as before.
 
 Not checked
 -----------
 
 The testbench, the scan shift and reset simulations, and the sign-off's
 other checks (electrical, antenna, DRC among them) were not run on the
-trial. The patched model was not exercised. The whole design's setup margin
-on the sign-off's extraction is 0.1 ps, and it comes from the base layout.
+trial. The patched model was not exercised.
