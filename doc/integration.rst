@@ -14,8 +14,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the repository, of release 1.1 into
-``build/eco1/handoff`` and of the 1,500 MHz grade into ``build/g1500/handoff``
-(``RELEASE=1.0`` builds release 1.0's into ``build/handoff``), and
+``build/eco1/handoff`` and of release 1.3 into ``build/r13/handoff``
+(``RELEASE=1.2`` builds the grade's first layout into ``build/g1500/handoff``
+and ``RELEASE=1.0`` release 1.0's into ``build/handoff``), and
 ``make handoff-check`` reads each one back with the
 tool that consumes it.
 
@@ -322,3 +323,116 @@ the grade's.
 The grade's scan chains are stitched anew: chains 0 to 14 on ``clk`` hold
 1,332 or 1,333 flops each and chain 15 on ``reg_clk`` 218, 20,203 flops in
 all, so patterns of release 1.1 do not apply to the grade.
+
+Release 1.3: the grade's production base layers
+-----------------------------------------------
+
+Release 1.3 is a new layout of the grade, release 1.1's function at ``clk``
+666.6 ps and ``reg_clk`` 1,333.2 ps, whose base layers carry spare cells for
+metal-only fixes. It drops into the same place in the chip as releases 1.1
+and 1.2: the frozen check of its sign-off found its pins, pin order, outline
+and ports equal to eco1e's, and its M9 supply straps are eco1e's shape for
+shape (``make grade-supply-pins RELEASE=1.3``). Its constraints are the
+grade's, so the port budgets outside the block are those of release 1.2.
+Figures in this section come from its whole sign-off, run signoff17 on
+layout r13x4 (commit 7b0c440's layout), and its views are built by ``make
+handoff`` into ``build/r13/handoff`` with the same file names as above.
+
+============================================== =================================
+figure (signoff17)                             release 1.3
+============================================== =================================
+``clk`` and ``reg_clk`` periods                666.6 and 1,333.2 ps
+power of the workload at TT, 0.70 V            191.7 mW, 118.0 mW of it in the
+                                               SRAMs, 1.77 mW leakage
+current of each supply net                     273.8 mA
+static drop inside the block, fed at its       5.91 mV (0.84%) on ``VDD``,
+straps                                         4.91 mV (0.70%) on ``VSS``
+leakage in the SS timing model                 2.35 mW
+============================================== =================================
+
+With 3% of the supply (21.0 mV) for the whole path from the chip's source to
+the block's cells, the chip's grid may drop up to 15.09 mV on ``VDD`` and
+16.09 mV on ``VSS`` at the block's straps at 273.8 mA. A chip grid that
+served release 1.1 (35.4 and 50.2 milliohms, see `Power`_) drops 9.69 and
+13.75 mV there, so the block's drop uses 52% of what is left to it on
+``VDD`` (5.91 of 11.31 mV) and 68% on ``VSS`` (4.91 of 7.25 mV), within the
+90% that its build holds (``make r13-drop``). The SRAM power rests on their
+typical-only views, scaled to 1,500 MHz, so the current and the drop are
+estimates.
+
+Mean insertion on the sign-off's extraction (``make clock-report``):
+
+====== ============ ============ ===========================
+corner ``clk``      ``reg_clk``  ``reg_clk`` minus ``clk``
+====== ============ ============ ===========================
+SS     351.1 ps     349.3 ps     -1.8 ps
+FF     187.8 ps     189.7 ps     +1.9 ps
+====== ============ ============ ===========================
+
+The trees are 49 ps (SS) and 24 ps (FF) longer than release 1.2's, and a
+chip that balances its clock pins as `Clocks`_ asks takes that from the
+timing models. With the pins balanced, the worst paths between the clocks
+have +165.4 ps (``clk`` to ``reg_clk``) and +24.9 ps (``reg_clk`` to
+``clk``) setup at SS and +10.8 and +28.1 ps hold at FF. The block's worst
+slack on the sign-off's extraction is +22.7 ps setup at SS and +8.9 ps hold
+at FF, in both modes. The timing models were read back against the flat
+timing at SS and FF and agree within 0.82 ps, on the hold of
+``ref_data[209]`` at SS.
+
+What differs from release 1.2:
+
+* 40 clusters of spare cells (below), whose 80 spare flops sit in the scan
+  chains: chains 0 to 14 on ``clk`` hold 1,337 or 1,338 flops and chain 15 on
+  ``reg_clk`` 225, 20,283 flops in all, so patterns of releases 1.1 and 1.2
+  do not apply.
+* Every input port's first buffer stands beside its pin, so the chip's
+  driver sees the pin and a short wire (release 1.2's layout had one input,
+  ``rec_valid``, 39 um from its buffer; release 1.3's first placement had
+  79).
+* The rail stacks moved from where the window data cross to the IBC and
+  queue channel rails; the M8 and M9 grid is release 1.2's.
+* 83,654 placed cells (82,774 without the spares) against release 1.2's
+  84,662, and 14,008 um2 of cell area against 14,079 um2.
+
+Spares and metal-only fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 40 clusters holds the same 22 cells, named
+``spare_cNN_KIND_I``, with its inputs tied low by its own tie cell
+``spare_cNN_tie`` on net ``spare_cNN_low``:
+
+============ ===== ======= =================================================
+cell         each  in all  where
+============ ===== ======= =================================================
+SDFHx1       2     80      clusters c00 to c02 (over the register block and
+                           the candidate generator's counters): one on
+                           ``clk``, one on ``reg_clk``; c03 and c04: two on
+                           ``reg_clk``; every other cluster: two on ``clk``;
+                           all in scan chains, data input tied
+NAND2x1      3     120     every cluster
+NOR2x1       3     120     every cluster
+INVx2        3     120     every cluster
+BUFx4        2     80      every cluster
+AOI21x1      2     80      every cluster
+OAI21x1      2     80      every cluster
+AOI22x1      1     40      every cluster
+OAI22x1      1     40      every cluster
+XOR2x2       2     80      every cluster
+TIELOx1      1     40      every cluster
+============ ===== ======= =================================================
+
+The clusters stand on a grid of about 24 by 20 um over the rows above the
+macro band, five of them over the register block, none in the port strip,
+the macro channels or the window gap. Every register above the band lies
+within about 25 um of a cluster (14,752 of 20,203), and the registers of the
+port strip within 139.5 um (specification, section Release 1.3 base layers).
+
+A metal-only fix on release 1.3 keeps every cell, tap and filler in its
+place with its master, and the pins, pin order and outline. It may rewire
+M1 to M7 and the vias V1 to V6; V7, M8, V8 and M9 carry the power grid and
+stay as they are. Its sign-off holds ``base_layers``, ``placement``,
+``pins``, ``pin_order``, ``outline`` and those four layers against release
+1.3's final DEF, as the trial fix's configuration does
+(``signoff/jaleo_me_1500_r3_trial.toml``, run record trial1). A fix cannot
+resize a cell or add a hold buffer, so timing repair uses spare buffers and
+wiring alone.

@@ -72,3 +72,4 @@ r13x2,tree after 6368b9b,12,detailed route (release 1.3),5.4,0.0,6.0,187 tracks 
 r13x3,tree after b1ac604,12,detailed route (release 1.3),18.5,0.0,9.2,219 tracks on 212 edges,0,,,r13x2 and a buffer beside the pin of 82 inputs; over the routing bound
 r13x4,7b0c440,12,detailed route (release 1.3),17.8,0.0,9.2,209 tracks on 205 edges,0,14008,83654,swap ECO on sign-off-style extraction with the clock match's swaps; sign-off --only slack +22.7 ps setup +8.9 ps hold; hand-off read-back passed; spare check passed
 trial1,7b0c440,12,metal-only trial on release 1.3 (r13x4),22.7,0.0,8.9,,0,,,CTRL[3] scratch bit on cluster c01 (1 flop and 9 gates); 19 nets rerouted; frozen routing lvs slack passed; EQUIVALENT; the bad trial failed frozen
+signoff17,7b0c440,12,whole sign-off of release 1.3 from a clean clone (r13x4),22.7,,8.9,209 tracks on 205 edges,0,14008,83654,SIGNOFF PASS jaleo_me_1500_r3: 30 passed; 27 of 27 faults caught; every own check passed

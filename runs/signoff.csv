@@ -31,6 +31,22 @@ jaleo_me_1500,setup_slack_ns,0.006394
 jaleo_me_1500,synth_cells,71047
 jaleo_me_1500,timed_endpoints,86048
 jaleo_me_1500,wire_length_um,860755
+jaleo_me_1500_r3,bench_block_cycles,688
+jaleo_me_1500_r3,bench_group_cycles,16
+jaleo_me_1500_r3,bench_groups_per_block,43
+jaleo_me_1500_r3,cell_area_um2,14007.9
+jaleo_me_1500_r3,core_area_um2,51268.1
+jaleo_me_1500_r3,die_area_um2,53366.4
+jaleo_me_1500_r3,excepted_endpoints,24
+jaleo_me_1500_r3,exceptions,9
+jaleo_me_1500_r3,hold_slack_ns,0.008869
+jaleo_me_1500_r3,max_delays_ns,6.9998
+jaleo_me_1500_r3,period_ns,0.6666
+jaleo_me_1500_r3,power_mw,191.655
+jaleo_me_1500_r3,setup_slack_ns,0.022711
+jaleo_me_1500_r3,synth_cells,71047
+jaleo_me_1500_r3,timed_endpoints,86208
+jaleo_me_1500_r3,wire_length_um,871817
 jaleo_me_eco1,bench_block_cycles,688
 jaleo_me_eco1,bench_group_cycles,16
 jaleo_me_eco1,bench_groups_per_block,43

@@ -45,14 +45,15 @@ pins, pin order, outline and ports equal to eco1e's, and every own check of
 the grade passed (`runs/signoff12.rst`). In the same clone, `make
 signoff-1.1` then gave **SIGNOFF PASS jaleo_me_eco1** again (run signoff14,
 31 checks passed, the record equal to signoff10's) with every own check
-passing, so both parts of `make signoff` pass at 228d461. **Release 1.3 is built but not signed off.** Its whole
-sign-off (run signoff16, `make signoff-1.3` on a clean clone of 8aaa31e)
-passed 29 checks, slack included, and failed `faults` on one item, where the
-simulator's build of the testbench for fault `eco1_blocks_drops_event` broke
-on a precompiled header. Of its own checks the hand-off read-back failed
-(flat setup -0.12 ps at SS with the hand-off constraints, and a model hold
-difference of 5.77 ps on `ref_data[253]` against 5 ps), and the rest passed
-(`runs/signoff16.rst`). The weaknesses below are still listed.
+passing, so both parts of `make signoff` pass at 228d461. **Release 1.3, the grade's production base layers with spare cells, is
+signed off:** `make signoff-1.3` from a clean clone of 7b0c440 with an empty
+build folder gave **SIGNOFF PASS jaleo_me_1500_r3** in run signoff17 (30
+checks passed, 27 of 27 planted faults caught), and every own check of the
+release passed, the hand-off read-back, the drop within 90% of the chip
+grid's allowance and the spare check among them (`runs/signoff17.rst`). The
+earlier run signoff16, at 8aaa31e, had failed on a testbench build error and
+on the hand-off read-back (`runs/signoff16.rst`). The weaknesses below are
+still listed.
 
 The block is flat, so its own timing is the flat timing of the whole macro;
 there is no hierarchy to time across.
@@ -64,7 +65,7 @@ there is no hierarchy to time across.
 | 1.0 | f1d223b | route18 | signoff6 (commit 2e9ab19, `--record`) and signoff7 (commit f1d223b, `--release`): SIGNOFF PASS |
 | 1.1 | 95b8dc4 | eco1e: route18 with the counter clear ECO | signoff10 (commit 95b8dc4, `--record`) and signoff11 (commit f112076, `--release`): SIGNOFF PASS, every own check passed; the earlier signoff9 (commit f21ee6f, layout eco1d) failed `electrical:port_buffers`, which eco1e fixes |
 | 1.2 | 228d461 | g3: a new layout of release 1.1's function at 1,500 MHz | signoff12 (commit 228d461, `make signoff-1.2 SIGNOFF_FLAGS=--record`): SIGNOFF PASS, every own check passed; release 1.1 again in signoff14 at the same commit: SIGNOFF PASS |
-| 1.3 (not signed off) | 8aaa31e | r13: the grade's base layers with 40 spare clusters, moved rail stacks and placement limits | signoff16 (commit 8aaa31e, `--record`): SIGNOFF FAIL, 29 passed, `faults` failed on a testbench build error; hand-off read-back failed (flat setup -0.12 ps) |
+| 1.3 | 7b0c440 | r13x4: the grade's base layers with 40 spare clusters, moved rail stacks, placement limits, input buffers beside their pins and a swap-only setup ECO | signoff17 (commit 7b0c440, `make signoff-1.3 SIGNOFF_FLAGS=--record`): SIGNOFF PASS, every own check passed; the earlier signoff16 (commit 8aaa31e, layout r13) failed |
 
 A clone of main carries no release tags, so the releases are named by commit.
 The layout of release 1.1 is the one that commit 8751ccb first built; the
@@ -114,7 +115,9 @@ the grade's locked limits. `make check-spares` holds the spares of the final
 layout to the plan, with no crowded gcell of the fresh global route on a
 cluster (`make r13-congestion`), and `make r13-drop` holds the drop to 90% of
 the chip grid's allowance. The trial metal-only fix that shows the spares
-serving is `make trial-eco`, outside CI (`runs/trial1.rst`).
+serving is `make trial-eco`, outside CI (`runs/trial1.rst`). The integration
+notes have a section on release 1.3, with its spares and what a metal-only
+fix may change.
 
 ![release 1.3 with its spare clusters](doc/layout_1_3.png)
 
@@ -205,46 +208,48 @@ before the clear has acted (design review, section Release 1.1 ECO review).
 
 ## Targets and results
 
-Releases 1.1 and 1.2: every figure of release 1.1 comes from run signoff10,
+Releases 1.1, 1.2 and 1.3: every figure of release 1.1 comes from run signoff10,
 `make signoff` on a clean clone of commit 95b8dc4 (layout eco1e), and every
 figure of the grade from run signoff12, `make signoff-1.2` on a clean clone
-of commit 228d461 (layout g3), each from the sign-off's report and the own
-checks that the same command ran. The grade's limits are release 1.1's with
+of commit 228d461 (layout g3), and every figure of release 1.3 from run
+signoff17, `make signoff-1.3` on a clean clone of commit 7b0c440 (layout
+r13x4), each from the sign-off's report and the own checks that the same
+command ran. The grade's limits are release 1.1's with
 `clk` at 666.6 ps and `reg_clk` at 1,333.2 ps and the SRAM power scaled to
 1,500 MHz.
 
-| target | limit | release 1.1 (eco1e) | release 1.2 (g3) |
-|---|---|---|---|
-| whole sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; antenna, rebuilt, levels and record not applicable | SIGNOFF PASS, 30 checks passed; antenna, rebuilt, levels and record not applicable |
-| frozen layout | unchanged but for the listed exceptions | pins, pin order, outline, placement, clock tree, ports against route18: 0 changes beyond the 2 added flops and 36 removed gates | pins, pin order, outline, ports against eco1e: 0 changes |
-| ECO size | at most 200 added, 36 removed, 0 resized, 0 moved, 500 rerouted | 173, 36, 0, 0, 452 | not an ECO |
-| setup at SS, sign-off extraction, 5% OCV | no negative slack | +24.5 ps (func), +3,482.4 ps (shift) | +6.4 ps (func), +3,533.7 ps (shift) |
-| hold at FF, sign-off extraction | no negative slack | +7.3 ps (both modes) | +9.2 ps (both modes) |
-| cycles a block, a group; groups a block (workload) | at most 690, at most 16.0; at least 43 | 688.0, 16.00; 43.0 | 688.0, 16.00; 43.0 |
-| mutants caught | 85% of all, 70% of control | 28 of 30 and 20 of 20 (mutant 90 set aside by the sign-off's rule) | 28 of 30 and 20 of 20 (same RTL, same survivors) |
-| planted faults | every one caught | 22 of 22: 13 of the release and 9 of the counter clear | 24 of 24: those 22 and 2 in the grade's constraints |
-| coverage | 90% of lines and branches | 100.0% and 99.2% | 100.0% and 99.2% |
-| placed cells | about 78,000 (planned about 81,600) | 81,741 and 13 SRAMs | 84,662 and 13 SRAMs |
-| cell area; utilisation at start and final | 62% starting, ± 1 | 13,788 um2; 61.87%, 64.35% | 14,079 um2; 62.07%, 64.91% |
-| outline (goal of the locked limits) | die 53,366 to 53,367 um2 | 53,366.4 um2, die 326.70 x 163.35 um | 53,366.4 um2, die 326.70 x 163.35 um |
-| clock arrival at the registers, mean, SS / FF | one insertion delay | clk 337.8 / 215.4 ps, reg_clk 342.6 / 194.9 ps: reg_clk +4.8 / -20.5 ps | clk 278.8 / 178.4 ps, reg_clk 276.9 / 173.1 ps: reg_clk -2.0 / -5.3 ps |
-| skew at the port registers, clk | 5% of the period | 7.7 ps | 9.8 ps |
-| clock slew | at most 60 ps | 33.6 ps (TT) | 35.2 ps (TT) |
-| static IR drop | at most 3% | 1.78% (12.4 mV), worse of VDD and VSS | 1.62% (11.3 mV), worse of VDD and VSS |
-| static drop against the chip grid of release 1.1 (`make grade-drop`) | 21.0 mV less the chip's drop at the grade's current | | VDD 11.34 mV against 11.36 mV, VSS 6.30 mV against 7.32 mV at 272 mA |
-| supply pins against eco1e (`make grade-supply-pins`) | equal | | 77 M9 shapes equal |
-| power of the workload, TT |  | 170.1 mW, 106.3 mW of it in the SRAMs | 190.7 mW, 117.9 mW of it in the SRAMs |
-| energy of the sign-off's workload |  | 4,286 nJ in 25,196 ns | 4,324 nJ in 22,675 ns |
-| DRC, LVS, router check | clean | clean, 0 router violations (DRC on 113 of 561 windows) | clean, 0 router violations (DRC on 113 of 561 windows) |
-| global-route overflow, fresh route of the final layout (`make grade-congestion`) | none over the adjusted capacity | 85 tracks on 69 gcell edges | 550 tracks on 447 gcell edges (mostly M6 in the window channel) |
-| best-candidate loops, single cycle | no exception, slack reported | all 15 met, no exception, no edit of the ECO on them; slacks as route18's | all 15 met, no exception, no skew scheduled; worst +63.9 ps setup at SS and +27.5 ps hold at FF on the sign-off's extraction (`doc/loop_report_1500.rst`) |
-| SLVT share of cells | at most 35% | 6.62% | 8.60% |
-| hold-buffer area | under 7% of cell area | 2.34% | 3.66% |
-| scan chains | full scan, every chain shifts | 16 chains, 20,203 flops, all pass (`make scan-sim`) | 16 chains, 20,203 flops, all pass |
-| control outputs after reset | never unknown | known in every cycle, netlist and patched RTL (`make reset-sim`) | known in every cycle, netlist and patched RTL |
-| hand-off views against the flat timing | read back by their consumers | LEF and GDS pins as the DEF; models within 0.82 ps (`make handoff-check`) | LEF and GDS pins as the DEF; models within 0.66 ps |
-| pin table of the final DEF | equal to `doc/pin_table.rst` | equal (`make eco-pin-table`) | equal (`make grade-pin-table`) |
-| routed netlist against the patched RTL | equivalent | EQUIVALENT (`make equiv-final`) | EQUIVALENT (`make equiv-final RELEASE=1.2`) |
+| target | limit | release 1.1 (eco1e) | release 1.2 (g3) | release 1.3 (r13x4) |
+|---|---|---|---| --- |
+| whole sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; antenna, rebuilt, levels and record not applicable | SIGNOFF PASS, 30 checks passed; antenna, rebuilt, levels and record not applicable | SIGNOFF PASS, 30 checks passed; antenna, rebuilt, levels and record not applicable |
+| frozen layout | unchanged but for the listed exceptions | pins, pin order, outline, placement, clock tree, ports against route18: 0 changes beyond the 2 added flops and 36 removed gates | pins, pin order, outline, ports against eco1e: 0 changes | pins, pin order, outline, ports against eco1e: 0 changes |
+| ECO size | at most 200 added, 36 removed, 0 resized, 0 moved, 500 rerouted | 173, 36, 0, 0, 452 | not an ECO | not an ECO |
+| setup at SS, sign-off extraction, 5% OCV | no negative slack | +24.5 ps (func), +3,482.4 ps (shift) | +6.4 ps (func), +3,533.7 ps (shift) | +22.7 ps (func), +3,554.9 ps (shift) |
+| hold at FF, sign-off extraction | no negative slack | +7.3 ps (both modes) | +9.2 ps (both modes) | +8.9 ps (both modes) |
+| cycles a block, a group; groups a block (workload) | at most 690, at most 16.0; at least 43 | 688.0, 16.00; 43.0 | 688.0, 16.00; 43.0 | 688.0, 16.00; 43.0 |
+| mutants caught | 85% of all, 70% of control | 28 of 30 and 20 of 20 (mutant 90 set aside by the sign-off's rule) | 28 of 30 and 20 of 20 (same RTL, same survivors) | 28 of 30 and 20 of 20 (same RTL, same survivors) |
+| planted faults | every one caught | 22 of 22: 13 of the release and 9 of the counter clear | 24 of 24: those 22 and 2 in the grade's constraints | 27 of 27: the grade's 24 and 3 of the base layers |
+| coverage | 90% of lines and branches | 100.0% and 99.2% | 100.0% and 99.2% | 100.0% and 99.2% |
+| placed cells | about 78,000 (planned about 81,600) | 81,741 and 13 SRAMs | 84,662 and 13 SRAMs | 83,654 and 13 SRAMs (82,774 without the 880 spares) |
+| cell area; utilisation at start and final | 62% starting, ± 1 | 13,788 um2; 61.87%, 64.35% | 14,079 um2; 62.07%, 64.91% | 14,008 um2; 62.28%, 64.77% |
+| outline (goal of the locked limits) | die 53,366 to 53,367 um2 | 53,366.4 um2, die 326.70 x 163.35 um | 53,366.4 um2, die 326.70 x 163.35 um | 53,366.4 um2, die 326.70 x 163.35 um |
+| clock arrival at the registers, mean, SS / FF | one insertion delay | clk 337.8 / 215.4 ps, reg_clk 342.6 / 194.9 ps: reg_clk +4.8 / -20.5 ps | clk 278.8 / 178.4 ps, reg_clk 276.9 / 173.1 ps: reg_clk -2.0 / -5.3 ps | clk 351.1 / 187.8 ps, reg_clk 349.3 / 189.7 ps: reg_clk -1.8 / +1.9 ps |
+| skew at the port registers, clk | 5% of the period | 7.7 ps | 9.8 ps | 6.8 ps |
+| clock slew | at most 60 ps | 33.6 ps (TT) | 35.2 ps (TT) | 26.8 ps (TT) |
+| static IR drop | at most 3% | 1.78% (12.4 mV), worse of VDD and VSS | 1.62% (11.3 mV), worse of VDD and VSS | 0.84% (5.9 mV), worse of VDD and VSS |
+| static drop against the chip grid of release 1.1 (`make grade-drop`) | 21.0 mV less the chip's drop at the grade's current | | VDD 11.34 mV against 11.36 mV, VSS 6.30 mV against 7.32 mV at 272 mA | `make r13-drop`: VDD 5.91 mV against 10.18 mV, VSS 4.91 mV against 6.53 mV (90% of the allowance) at 274 mA |
+| supply pins against eco1e (`make grade-supply-pins`) | equal | | 77 M9 shapes equal | 77 M9 shapes equal |
+| power of the workload, TT |  | 170.1 mW, 106.3 mW of it in the SRAMs | 190.7 mW, 117.9 mW of it in the SRAMs | 191.7 mW, 118.0 mW of it in the SRAMs |
+| energy of the sign-off's workload |  | 4,286 nJ in 25,196 ns | 4,324 nJ in 22,675 ns | 4,346 nJ in 22,675 ns |
+| DRC, LVS, router check | clean | clean, 0 router violations (DRC on 113 of 561 windows) | clean, 0 router violations (DRC on 113 of 561 windows) | clean, 0 router violations |
+| global-route overflow, fresh route of the final layout (`make grade-congestion`) | none over the adjusted capacity | 85 tracks on 69 gcell edges | 550 tracks on 447 gcell edges (mostly M6 in the window channel) | 209 tracks on 205 gcell edges (`make r13-congestion`, bound 214, run r13x4), none on a spare cluster |
+| best-candidate loops, single cycle | no exception, slack reported | all 15 met, no exception, no edit of the ECO on them; slacks as route18's | all 15 met, no exception, no skew scheduled; worst +63.9 ps setup at SS and +27.5 ps hold at FF on the sign-off's extraction (`doc/loop_report_1500.rst`) | all 15 met, no exception, no skew scheduled; worst +52.8 ps setup at SS and +26.7 ps hold at FF on the sign-off's extraction (`doc/loop_report_1_3.rst`) |
+| SLVT share of cells | at most 35% | 6.62% | 8.60% | 8.33% |
+| hold-buffer area | under 7% of cell area | 2.34% | 3.66% | 2.04% |
+| scan chains | full scan, every chain shifts | 16 chains, 20,203 flops, all pass (`make scan-sim`) | 16 chains, 20,203 flops, all pass | 16 chains, 20,283 flops (80 of them spares), all pass |
+| control outputs after reset | never unknown | known in every cycle, netlist and patched RTL (`make reset-sim`) | known in every cycle, netlist and patched RTL | known in every cycle, netlist and patched RTL |
+| hand-off views against the flat timing | read back by their consumers | LEF and GDS pins as the DEF; models within 0.82 ps (`make handoff-check`) | LEF and GDS pins as the DEF; models within 0.66 ps | LEF and GDS pins as the DEF; models within 0.82 ps |
+| pin table of the final DEF | equal to `doc/pin_table.rst` | equal (`make eco-pin-table`) | equal (`make grade-pin-table`) | equal (`make grade-pin-table RELEASE=1.3`) |
+| routed netlist against the patched RTL | equivalent | EQUIVALENT (`make equiv-final`) | EQUIVALENT (`make equiv-final RELEASE=1.2`) | EQUIVALENT (`make equiv-final RELEASE=1.3`) |
 
 Release 1.0:
 Every figure below comes from run signoff6 on commit 2e9ab19 (route18,
