@@ -73,3 +73,4 @@ r13x3,tree after b1ac604,12,detailed route (release 1.3),18.5,0.0,9.2,219 tracks
 r13x4,7b0c440,12,detailed route (release 1.3),17.8,0.0,9.2,209 tracks on 205 edges,0,14008,83654,swap ECO on sign-off-style extraction with the clock match's swaps; sign-off --only slack +22.7 ps setup +8.9 ps hold; hand-off read-back passed; spare check passed
 trial1,7b0c440,12,metal-only trial on release 1.3 (r13x4),22.7,0.0,8.9,,0,,,CTRL[3] scratch bit on cluster c01 (1 flop and 9 gates); 19 nets rerouted; frozen routing lvs slack passed; EQUIVALENT; the bad trial failed frozen
 signoff17,7b0c440,12,whole sign-off of release 1.3 from a clean clone (r13x4),22.7,,8.9,209 tracks on 205 edges,0,14008,83654,SIGNOFF PASS jaleo_me_1500_r3: 30 passed; 27 of 27 faults caught; every own check passed
+signoff18,cd36942,12,whole sign-off of release 1.2 from a clean clone at release 1.3's final commit (g3),6.4,,9.2,,0,14079,84662,SIGNOFF PASS jaleo_me_1500: 30 passed; 24 of 24 faults caught; every own check passed; final DEFs d515643a 8d291746 10efc0b9 as in signoff12; record figures equal to signoff12; control mutant 90 a survivor (19 of 20)

@@ -45,7 +45,11 @@ pins, pin order, outline and ports equal to eco1e's, and every own check of
 the grade passed (`runs/signoff12.rst`). In the same clone, `make
 signoff-1.1` then gave **SIGNOFF PASS jaleo_me_eco1** again (run signoff14,
 31 checks passed, the record equal to signoff10's) with every own check
-passing, so both parts of `make signoff` pass at 228d461. **Release 1.3, the grade's production base layers with spare cells, is
+passing, so both parts of `make signoff` pass at 228d461. At release 1.3's
+final commit cd36942, `make signoff-1.2` on a clean clone gave **SIGNOFF PASS
+jaleo_me_1500** again (run signoff18) with g3's final DEF digest
+`10efc0b9...` unchanged and the record's 16 figures equal to signoff12's
+(`runs/signoff18.rst`), so release 1.3's stages left release 1.2 alone. **Release 1.3, the grade's production base layers with spare cells, is
 signed off:** `make signoff-1.3` from a clean clone of 7b0c440 with an empty
 build folder gave **SIGNOFF PASS jaleo_me_1500_r3** in run signoff17 (30
 checks passed, 27 of 27 planted faults caught), and every own check of the
@@ -64,7 +68,7 @@ there is no hierarchy to time across.
 |---|---|---|---|
 | 1.0 | f1d223b | route18 | signoff6 (commit 2e9ab19, `--record`) and signoff7 (commit f1d223b, `--release`): SIGNOFF PASS |
 | 1.1 | 95b8dc4 | eco1e: route18 with the counter clear ECO | signoff10 (commit 95b8dc4, `--record`) and signoff11 (commit f112076, `--release`): SIGNOFF PASS, every own check passed; the earlier signoff9 (commit f21ee6f, layout eco1d) failed `electrical:port_buffers`, which eco1e fixes |
-| 1.2 | 228d461 | g3: a new layout of release 1.1's function at 1,500 MHz | signoff12 (commit 228d461, `make signoff-1.2 SIGNOFF_FLAGS=--record`): SIGNOFF PASS, every own check passed; release 1.1 again in signoff14 at the same commit: SIGNOFF PASS |
+| 1.2 | 228d461 | g3: a new layout of release 1.1's function at 1,500 MHz | signoff12 (commit 228d461, `make signoff-1.2 SIGNOFF_FLAGS=--record`): SIGNOFF PASS, every own check passed; release 1.1 again in signoff14 at the same commit: SIGNOFF PASS; at release 1.3's final commit cd36942 again in signoff18: SIGNOFF PASS, same DEF digest and figures |
 | 1.3 | 7b0c440 | r13x4: the grade's base layers with 40 spare clusters, moved rail stacks, placement limits, input buffers beside their pins and a swap-only setup ECO | signoff17 (commit 7b0c440, `make signoff-1.3 SIGNOFF_FLAGS=--record`): SIGNOFF PASS, every own check passed; the earlier signoff16 (commit 8aaa31e, layout r13) failed |
 
 A clone of main carries no release tags, so the releases are named by commit.
@@ -78,7 +82,9 @@ after 228d461 change documents, records and the targets that copy the
 grade's loop report and picture into `doc/`, and leave every layout as it
 is. The final DEFs rebuild with the same SHA-256 in main's build folder, in
 run signoff12 and in CI run ci7: `d515643a...` (route18), `8d291746...`
-(eco1e) and `10efc0b9...` (g3).
+(eco1e) and `10efc0b9...` (g3). On a new machine at release 1.3's final
+commit cd36942, run signoff18 rebuilt all three from a clean clone with the
+same digests.
 
 ## Release 1.3: production base layers of the grade
 
@@ -389,7 +395,9 @@ but for the ECO's cells and wires. The ECO adds these:
   release 1.0, with the same arguments below, and no new one: in run
   signoff10, 28 of 30 and 20 of 20 caught, with mutants 16 and 24 surviving
   and mutant 90 set aside by the sign-off's rule; in run eco-mutants, 19 of
-  20, with mutant 90 counted as a survivor when that rule's proof timed out.
+  20, with mutant 90 counted as a survivor when that rule's proof timed out,
+  and in run signoff18 (the grade at cd36942) 19 of 20 again, with mutant 90
+  a survivor and no reason in the report.
 - The `reg_clk` difference at FF stands on the ECO layout: on the
   sign-off's extraction of eco1e (run signoff10) the `reg_clk` registers are
   clocked 4.8 ps later at SS and 20.5 ps earlier at FF than `clk` (mean
