@@ -496,7 +496,9 @@ reduce-sim: build-folder
 # the routed designs with the flow's own extraction instead: the layout check
 # fails on negative slack that signoff/pending does not list, and the early
 # sign-off of the routed DEF on an unconstrained endpoint or a constraint that
-# matches nothing. Release 1.3 runs its own flow after the ECO stage, and its
+# matches nothing. The early sign-offs of the placed designs run in the
+# background too, since in the foreground they held the own checks back by
+# about 18 minutes (run ci12). Release 1.3 runs its own flow after the ECO stage, and its
 # sign-off checks the bench at the grade's period, its layout and its frozen
 # pins against eco1e, with the spare check beside the own checks. Its RTL is
 # the patched copy, whose mutants and coverage the ECO's source checks run.
@@ -532,6 +534,9 @@ ci signoff-ci: build-folder
 	  echo "ci: early sign-off of route18, in the background"; \
 	  signoff run $(CI_RELEASE_CONFIG) -j 3 --early $(PNR_DIR)/6_final.def --out $(BUILD)/signoff/early-final \
 	    > $(BUILD)/signoff/early-final.log 2>&1 & background="$$background $$!:early-final"; \
+	  echo "ci: early sign-off of route18's placed design, in the background"; \
+	  signoff run $(CI_RELEASE_CONFIG) -j 3 --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early \
+	    > $(BUILD)/signoff/early.log 2>&1 & background="$$background $$!:early"; \
 	  echo "ci: ECO stage on route18"; \
 	  if $(MAKE) --no-print-directory eco-layout; then \
 	    echo "ci: ECO done after $$(( $$(date +%s) - start )) s"; \
@@ -551,9 +556,9 @@ ci signoff-ci: build-folder
 	    signoff run $(CI_R13_CONFIG) -j 3 --early $(BUILD)/r13/pnr/6_final.def --out $(BUILD)/signoff/early-r13 \
 	      > $(BUILD)/signoff/early-r13.log 2>&1 & background="$$background $$!:early-r13"; \
 	    $(MAKE) --no-print-directory gds RELEASE=1.3 > $(BUILD)/signoff/r13-gds.log 2>&1 & background="$$background $$!:r13-gds"; \
-	    echo "ci: early sign-off of release 1.3's placed design"; \
-	    signoff run $(CI_R13_CONFIG) -j $(THREADS) --early $(BUILD)/r13/pnr/2_place.def --out $(BUILD)/signoff/early-r13-placed \
-	      || failed="$$failed early-r13-placed"; \
+	    echo "ci: early sign-off of release 1.3's placed design, in the background"; \
+	    signoff run $(CI_R13_CONFIG) -j 3 --early $(BUILD)/r13/pnr/2_place.def --out $(BUILD)/signoff/early-r13-placed \
+	      > $(BUILD)/signoff/early-r13-placed.log 2>&1 & background="$$background $$!:early-r13-placed"; \
 	    for check in check-floorplan check-layout scan-sim reset-sim equiv-final equiv grade-pin-table grade-supply-pins check-spares; do \
 	      echo "ci: release 1.3, $$check"; \
 	      $(MAKE) --no-print-directory $$check RELEASE=1.3 || failed="$$failed $$check-1.3"; \
@@ -562,9 +567,6 @@ ci signoff-ci: build-folder
 	  else \
 	    failed="$$failed r13"; \
 	  fi; \
-	  echo "ci: early sign-off of the placed design"; \
-	  signoff run $(CI_RELEASE_CONFIG) -j $(THREADS) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early \
-	    || failed="$$failed early"; \
 	  for release in 1.0 1.1; do \
 	    checks="check-floorplan check-layout scan-sim reset-sim equiv-final"; \
 	    [ $$release = 1.1 ] && checks="$$checks eco-pin-table"; \
