@@ -74,3 +74,5 @@ r13x4,7b0c440,12,detailed route (release 1.3),17.8,0.0,9.2,209 tracks on 205 edg
 trial1,7b0c440,12,metal-only trial on release 1.3 (r13x4),22.7,0.0,8.9,,0,,,CTRL[3] scratch bit on cluster c01 (1 flop and 9 gates); 19 nets rerouted; frozen routing lvs slack passed; EQUIVALENT; the bad trial failed frozen
 signoff17,7b0c440,12,whole sign-off of release 1.3 from a clean clone (r13x4),22.7,,8.9,209 tracks on 205 edges,0,14008,83654,SIGNOFF PASS jaleo_me_1500_r3: 30 passed; 27 of 27 faults caught; every own check passed
 signoff18,cd36942,12,whole sign-off of release 1.2 from a clean clone at release 1.3's final commit (g3),6.4,,9.2,,0,14079,84662,SIGNOFF PASS jaleo_me_1500: 30 passed; 24 of 24 faults caught; every own check passed; final DEFs d515643a 8d291746 10efc0b9 as in signoff12; record figures equal to signoff12; control mutant 90 a survivor (19 of 20)
+ci11,cd36942,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,passed in 3515 s (route18 eco1e and release 1.3 through detailed routing; r13 DEF digest not kept) with the whole sign-off signoff18 beside it on a new machine
+ci12,cd36942,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,passed in 2641 s with nothing else running; final DEFs d515643a 8d291746 2161f1cb (route18 eco1e r13x4) as in the earlier builds; the foreground early sign-offs of the placed designs took about 18 minutes
