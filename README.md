@@ -521,7 +521,19 @@ grade's RTL is release 1.1's patched copy, whose mutants and coverage the
 ECO's source checks run. The whole sign-off's timing audit, about an hour a
 release, runs only in `make signoff`.
 
-On a clean clone of 228d461 with an empty HOME, through `.ci/run`, it passed
+With release 1.3 in CI (route18, eco1e and release 1.3 built through
+detailed routing), on a clean clone of 504d37f with an empty HOME and nothing
+else running, `.ci/run` passed in 39.4 minutes (run ci13, 2,367 s) on the
+machine of runs signoff18 and later. That misses the aim of 30 minutes. What
+limits it: release 1.3's flow ends at 875 s, after route18's and the ECO's,
+and the sign-off's routing check of its layout then takes about 1,000 s in
+the background, while the own checks of three layouts run one after the
+other in the foreground and end at about the same time. Before 504d37f the
+early sign-offs of the placed designs ran in the foreground, and CI took
+44.0 minutes at cd36942 (run ci12, 2,641 s, nothing else running) and 58.6
+minutes with a whole sign-off beside it (run ci11, 3,515 s).
+
+Before release 1.3 joined CI: on a clean clone of 228d461 with an empty HOME, through `.ci/run`, it passed
 in 25.5 minutes (run ci7, 1,531 s) with a whole sign-off of the grade running
 beside it, and on a clean clone of 5efed10 in 34.6 minutes (run ci8,
 2,075 s) with whole sign-offs of release 1.1 beside it. Before the grade, it passed in 16.8 minutes on a clean clone of
