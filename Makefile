@@ -498,7 +498,9 @@ reduce-sim: build-folder
 # sign-off of the routed DEF on an unconstrained endpoint or a constraint that
 # matches nothing. The early sign-offs of the placed designs run in the
 # background too, since in the foreground they held the own checks back by
-# about 18 minutes (run ci12). Release 1.3 runs its own flow after the ECO stage, and its
+# about 18 minutes (run ci12), and so do the own checks of releases 1.0 and
+# 1.1, beside release 1.3's flow, since they read only their own layouts.
+# Release 1.3 runs its own flow after the ECO stage, and its
 # sign-off checks the bench at the grade's period, its layout and its frozen
 # pins against eco1e, with the spare check beside the own checks. Its RTL is
 # the patched copy, whose mutants and coverage the ECO's source checks run.
@@ -547,6 +549,19 @@ ci signoff-ci: build-folder
 	  else \
 	    failed="$$failed eco"; \
 	  fi; \
+	  echo "ci: own checks of releases 1.0 and 1.1, in the background"; \
+	  ( missed=""; \
+	    for release in 1.0 1.1; do \
+	      checks="check-floorplan check-layout scan-sim reset-sim equiv-final"; \
+	      [ $$release = 1.1 ] && checks="$$checks eco-pin-table"; \
+	      for check in $$checks; do \
+	        echo "ci: release $$release, $$check"; \
+	        $(MAKE) --no-print-directory $$check RELEASE=$$release || missed="$$missed $$check-$$release"; \
+	      done; \
+	    done; \
+	    if [ -n "$$missed" ]; then echo "ci: own checks of releases 1.0 and 1.1 FAILED:$$missed"; exit 1; fi; \
+	    echo "ci: own checks of releases 1.0 and 1.1 passed" \
+	  ) > $(BUILD)/signoff/own-1.0-1.1.log 2>&1 & background="$$background $$!:own-1.0-1.1"; \
 	  echo "ci: release 1.3 flow through detailed routing and fill"; \
 	  if $(MAKE) --no-print-directory grade-design && $(MAKE) --no-print-directory final RELEASE=1.3; then \
 	    echo "ci: release 1.3 done after $$(( $$(date +%s) - start )) s"; \
@@ -567,14 +582,6 @@ ci signoff-ci: build-folder
 	  else \
 	    failed="$$failed r13"; \
 	  fi; \
-	  for release in 1.0 1.1; do \
-	    checks="check-floorplan check-layout scan-sim reset-sim equiv-final"; \
-	    [ $$release = 1.1 ] && checks="$$checks eco-pin-table"; \
-	    for check in $$checks; do \
-	      echo "ci: release $$release, $$check"; \
-	      $(MAKE) --no-print-directory $$check RELEASE=$$release || failed="$$failed $$check-$$release"; \
-	    done; \
-	  done; \
 	else \
 	  failed="$$failed flow"; \
 	fi; \
