@@ -77,3 +77,4 @@ signoff18,cd36942,12,whole sign-off of release 1.2 from a clean clone at release
 ci11,cd36942,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,passed in 3515 s (route18 eco1e and release 1.3 through detailed routing; r13 DEF digest not kept) with the whole sign-off signoff18 beside it on a new machine
 ci12,cd36942,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,passed in 2641 s with nothing else running; final DEFs d515643a 8d291746 2161f1cb (route18 eco1e r13x4) as in the earlier builds; the foreground early sign-offs of the placed designs took about 18 minutes
 ci13,504d37f,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,passed in 2367 s with nothing else running; early sign-offs of the placed designs in the background; r13 DEF 2161f1cb; the sign-off routing check of release 1.3 and the foreground own checks end last; aim of 30 minutes missed
+ci14,beae4f7,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,passed in 2113 s with nothing else running; own checks of releases 1.0 and 1.1 in the background beside release 1.3's flow; final DEFs d515643a 8d291746 2161f1cb; the sign-off routing check of release 1.3 ends last; aim of 30 minutes missed by about 5

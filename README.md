@@ -347,6 +347,10 @@ findings R4-5 and S-1 to S-4):
   ports are not compared (S-4).
 - Release 1.3 places 83,654 cells, 82,774 without the spares, 6% above the
   78,000 of the statement of work.
+- CI with release 1.3 in it takes 35.2 minutes on a clean clone with nothing
+  else running (run ci14), against the aim of 30: the sign-off's routing
+  check of release 1.3's layout, which starts only once route18, the ECO and
+  release 1.3 are built, ends last.
 
 The weaknesses of releases 1.0 and 1.1 below stand for the grade too, where
 they concern its RTL, testbench, SRAM views and hand-off views. Release 1.2
@@ -522,16 +526,19 @@ ECO's source checks run. The whole sign-off's timing audit, about an hour a
 release, runs only in `make signoff`.
 
 With release 1.3 in CI (route18, eco1e and release 1.3 built through
-detailed routing), on a clean clone of 504d37f with an empty HOME and nothing
-else running, `.ci/run` passed in 39.4 minutes (run ci13, 2,367 s) on the
-machine of runs signoff18 and later. That misses the aim of 30 minutes. What
-limits it: release 1.3's flow ends at 875 s, after route18's and the ECO's,
-and the sign-off's routing check of its layout then takes about 1,000 s in
-the background, while the own checks of three layouts run one after the
-other in the foreground and end at about the same time. Before 504d37f the
-early sign-offs of the placed designs ran in the foreground, and CI took
-44.0 minutes at cd36942 (run ci12, 2,641 s, nothing else running) and 58.6
-minutes with a whole sign-off beside it (run ci11, 3,515 s).
+detailed routing), on a clean clone of beae4f7 with an empty HOME and nothing
+else running, `.ci/run` passed in 35.2 minutes (run ci14, 2,113 s), on the
+machine of runs signoff18 and later. That misses the aim of 30 minutes by
+about five. What limits it: release 1.3's flow ends at about 990 s, after
+route18's flow and the ECO stage, and the sign-off's routing check of its
+layout then takes about 1,100 s in the background, the last 7 minutes alone
+on one tile that the check routes again twice. The own checks end before it.
+Two earlier orders of the same steps took longer: 39.4 minutes at 504d37f
+(run ci13, 2,367 s), with the own checks of releases 1.0 and 1.1 in the
+foreground after release 1.3's, and 44.0 minutes at cd36942 (run ci12,
+2,641 s), with the early sign-offs of the placed designs in the foreground
+too; with a whole sign-off beside it, cd36942 took 58.6 minutes (run ci11,
+3,515 s).
 
 Before release 1.3 joined CI: on a clean clone of 228d461 with an empty HOME, through `.ci/run`, it passed
 in 25.5 minutes (run ci7, 1,531 s) with a whole sign-off of the grade running
