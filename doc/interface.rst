@@ -196,7 +196,7 @@ offset register      kind reset    fields
 0x020  PAIR_OFFSET   RW   0x0      as BV_OFFSET
 0x024  PAIR_GROUPS   RW   0x101    as BV_GROUPS
 0x040  STATUS        RO            [3:0] source blocks queued, [5:4] result
-                                   blocks held
+                                   blocks held, [6] ``FILL_WAIT`` (release 1.4)
 0x044  BLOCKS        RO            blocks whose last result beat has left
 0x048  GROUPS        RO            groups issued, empty slots included
 0x04C  STALLS        RO            cycles in which a write deadline stalled
@@ -204,7 +204,8 @@ offset register      kind reset    fields
 0x050  INFO          RO            [7:0] LANES, [15:8] scan chains (16),
                                    [31:16] 0x4A4D
 0x054  CLEAR         WO            [0] clear BLOCKS, [1] clear GROUPS, [2] clear
-                                   STALLS (release 1.1)
+                                   STALLS (release 1.1), [3] clear
+                                   ``FILL_WAIT`` (release 1.4)
 ====== ============= ==== ======== ==============================================
 
 The counters BLOCKS, GROUPS and STALLS are 32 bits, wrap, count every event
@@ -256,6 +257,70 @@ read address is accepted. A read whose address is accepted at edge ``h`` or
 earlier therefore returns the count before the clear. A read whose address is
 accepted at edge ``h + 1`` or later, and so every read accepted after the
 clear's B response, returns only the events counted at edge ``t`` and later.
+
+Fill wait (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS[6]`` (``FILL_WAIT``) tells firmware that the search has waited for
+the reference fill. It is set at each ``clk`` edge that ends a cycle in which
+a temporal or pair group is held from issue because its block's fill packet
+is not complete, or in which a block's snapshot is held because the fill lags
+eight packets behind. A block-vector group and the empty slot of a block
+without groups never set it. The specification gives the exact terms, in
+section Fill wait (release 1.4). Once set, the bit stays set until a write to CLEAR with
+``axil_wstrb[0]`` high and ``axil_wdata[3]`` set, or until ``rst_n``.
+``reg_rst_n`` alone and a read of STATUS leave it as it is.
+
+The clear of bit 3 acts exactly as the counter clears do (see `Counter clear
+(release 1.1)`_): it takes effect at the same ``clk`` edge ``t``, the write
+has the same handshake and its B response the same timing, and a set at edge
+``t`` itself is kept, as a counter keeps an event counted at ``t``. Bits
+[2:0] do not clear ``FILL_WAIT``, and bit 3 clears no counter. A read returns
+the bit as it stands one ``clk`` period before the ``reg_clk`` edge that
+captures the read data, as for the counters.
+
+The set edges depend on SRAM cycles and group loads that no port shows, so a
+testbench checks the bit by the rules below, and any case that they do not
+decide may read either value. Edges are rising ``clk`` edges. For a group
+``g``, ``p(g)`` is the edge at which a testbench sampling at rising edges sees
+its ``res_issue`` pulse high, so ``g`` issues at edge ``p(g) - 2``; ``g'`` is
+the group issued just before ``g``. For a fill packet, ``f`` is the edge at
+which its last beat is accepted; with its window SRAM free the packet counts
+as written two edges later.
+
+======================================= =======================================
+case                                    ``FILL_WAIT``
+======================================= =======================================
+after ``rst_n``, before any block       0
+a TV or pair group ``g`` whose packet   set at an edge from ``p(g') - 1`` to
+has ``f >= p(g') - 3``, when ``g`` is   ``p(g) - 3``
+not its block's first group or the
+block's seed packet was accepted by
+edge ``p(g') - 4``
+a TV or pair group ``g`` whose packet   not set by ``g``
+has ``f <= p(g') - 4``, when the
+previous block's first group was seen
+issuing before ``f`` and no TV or pair
+group of an earlier block after
+``f - 26``
+only BV groups and empty slots, with    not set
+at every edge ``e`` at most seven more
+seed packets accepted by ``e`` than
+fill packets accepted by ``e - 8``
+only BV groups and empty slots, with    set by the later of ``p`` and
+eight more seed packets accepted by     ``e + 4``, where ``p`` is the edge of
+edge ``e`` than fill packets ever       the last group before the eighth block
+accepted                                and ``e`` that of the eighth seed; that
+                                        block does not issue
+======================================= =======================================
+
+In a long wait, where ``f >= p(g') + 32`` for a TV or pair group ``g`` whose
+block's source block has been accepted, with ``res_ready`` high and no
+reconstruction beat from ``p(g')`` on, the bit is set at every edge from
+``p(g') - 1`` to exactly ``p(g) - 3``, and ``g`` issues one edge after the
+last. A clear at edge ``t`` during or after such a wait, with no later wait,
+therefore leaves ``FILL_WAIT`` at 1 when ``t <= p(g) - 3`` and at 0 when
+``t >= p(g) - 2``. ``STALLS`` counts none of these cycles.
 
 Where requests meet
 -------------------
@@ -309,6 +374,15 @@ register file during a clear     synchronized reset is asserted has sent its
 during a clear                   after the ready outputs fall, whether or not
                                  the clear has acted; the write completes with
                                  OKAY
+``CLEAR[3]`` and a fill wait in  the bit is set after the clear, so it
+the first ``clk`` cycle of       reads 1 (see `Fill wait (release 1.4)`_)
+``reg_clk`` cycle ``h + 1``
+``CLEAR[3]`` and a fill wait     the bit is cleared
+ending at edge ``h + 1`` or
+earlier
+``CLEAR[3]`` while ``rst_n`` is  ``FILL_WAIT`` stays 0; the write completes
+asserted                         with OKAY at edge ``h + 2``
+``reg_rst_n`` alone              ``FILL_WAIT`` keeps its value
 CLEAR in the first cycle after   acts as at any other time
 either reset ends
 two clears back to back          the second is accepted after the first's B

@@ -213,6 +213,50 @@ from its snapshot. A block's TV and pair groups issue only after its own fill
 packet has been written. The BV groups at the start of each block cover the
 fill time.
 
+Fill wait (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds a sticky status bit, ``FILL_WAIT`` (``STATUS[6]``), which is
+set whenever the search waits for the temporal window fill. Blocks and fill
+packets are numbered modulo 16 in snapshot order. Let ``F`` be the number of
+packets written, ``b`` the block of the group that the generator holds for
+issue, and ``n`` the block that takes the next snapshot. The generator
+compares two differences, each modulo 16:
+
+* The fill-ahead ``A = (F - b) mod 16``. Block ``b``'s packet is written when
+  ``1 <= A <= 8``, and missing when ``A = 0`` or ``A >= 9``. A block without
+  temporal groups takes its snapshot without its packet, so ``F`` can fall up
+  to seven packets behind ``b``, and ``A`` then reads 9 to 15. For example,
+  after five block-vector-only blocks with one packet written, block 5 reads
+  ``A = (1 - 5) mod 16 = 12``. A test of ``A = 0`` alone misses these cases.
+* The fill-lag ``G = (n + 1 - F) mod 16``. A packet is written only after
+  every earlier block's snapshot, so the fill runs at most one packet ahead
+  (``G = 0``). The snapshot of block ``n`` is held while ``G >= 8``: after
+  seven blocks that took their snapshots without their packets, the eighth
+  waits. ``G`` never exceeds 8, so its bit 3 decides the hold.
+
+``FILL_WAIT`` is set at the ``clk`` edge that ends a cycle in which either
+term is true:
+
+1. Temporal wait: the generator holds a TV or pair group and ``A = 0`` or
+   ``A >= 9``, whatever the group's other issue conditions (prepared, free
+   row reads, a queued source block, a free result buffer).
+2. Snapshot hold: the held group is its block's last, or no group is held;
+   the seed of block ``n`` stands at the head of the seed queue, which
+   excludes the one cycle in which the seed of the block whose last group was
+   just loaded is still there; and ``G >= 8``. This holds whatever the lists
+   of block ``n`` and whether the held group issues in the cycle.
+
+A block-vector group and the empty slot of a block without groups are not
+term 1, because their list codes are BV and empty. Term 2 depends on neither.
+
+A write to CLEAR with byte strobe 0 and data bit 3 clears the bit at the same
+``clk`` edge ``t`` as the counter clears: the bit takes the value of the
+cycle's terms at ``t`` instead of adding them, so a set at ``t`` is kept.
+``rst_n`` clears it, because it lives in the core domain with the counters,
+and ``reg_rst_n`` does not. Nothing else in the search, its results or its
+cycle counts changes.
+
 Source queue
 ~~~~~~~~~~~~
 
