@@ -13,7 +13,7 @@ TOOL_VERSIONS = $(shell { gatesyn --version; laypnr -version; poppy --version; e
 SYNTH_DIR := $(FLOW_DIR)/syn
 SYNTH_NETLIST := $(SYNTH_DIR)/jaleo_me.v
 SYNTH_SCRIPTS := tools/synth.tcl
-ifneq ($(filter 1.2 1.3,$(RELEASE)),)
+ifneq ($(filter 1.2 1.3 1.4,$(RELEASE)),)
 SYNTH = env -C $(BUILD)/eco1/src JME_PLATFORM=$(PLATFORM) JME_FILELIST=rtl/files.f JME_SDC=$(CURDIR)/$(FUNC_SDC) \
   JME_OUT=$(CURDIR)/$(SYNTH_DIR) JME_THREADS=$(THREADS) gatesyn $(CURDIR)/tools/synth.tcl
 else
@@ -104,13 +104,13 @@ RESET_SIM = env JME_RTL_ROOT=$(RTL_ROOT) tools/reset_sim.sh
 EQUIV_DIR := $(FLOW_DIR)/equiv
 EQUIV_SCRIPTS := tools/equiv.sh
 FLOW_REL = $(patsubst $(BUILD)/%,%,$(FLOW_DIR))
-ifneq ($(filter 1.2 1.3,$(RELEASE)),)
+ifneq ($(filter 1.2 1.3 1.4,$(RELEASE)),)
 EQUIV = tools/equiv.sh $(PLATFORM) $(THREADS) $(FLOW_REL)/syn/jaleo_me.v $(FLOW_REL)/equiv $(BUILD)/eco1/src $(FLOW_REL)/syn/stages
 else
 EQUIV = tools/equiv.sh $(PLATFORM) $(THREADS) syn/jaleo_me.v equiv
 endif
 EQUIV_FINAL = tools/equiv.sh $(PLATFORM) $(THREADS) $(patsubst $(BUILD)/%,%,$(FINAL_DIR))/6_final.v \
-  $(patsubst $(BUILD)/%,%,$(RELEASE_DIR)/equiv_final) $(RTL_ROOT) $(if $(filter 1.0,$(RELEASE)),syn/stages,$(if $(filter 1.2 1.3,$(RELEASE)),$(FLOW_REL)/syn/stages,eco1/syn/stages))
+  $(patsubst $(BUILD)/%,%,$(RELEASE_DIR)/equiv_final) $(RTL_ROOT) $(if $(filter 1.0,$(RELEASE)),syn/stages,$(if $(filter 1.2 1.3,$(RELEASE)),$(FLOW_REL)/syn/stages,$(if $(filter 1.4,$(RELEASE)),r14/hints,eco1/syn/stages)))
 
 # Patched copy of the release 1.1 ECO
 # Synthesis runs inside the copy, so the relative paths of its rtl/files.f
@@ -157,3 +157,23 @@ TRIAL_SYNTH = env -C $(TRIAL_SRC) JME_PLATFORM=$(PLATFORM) JME_FILELIST=rtl/file
   JME_SDC=$(CURDIR)/constraints/func_1500.sdc JME_OUT=$(CURDIR)/$(TRIAL_SYNTH_DIR) JME_THREADS=$(THREADS) \
   gatesyn $(CURDIR)/tools/synth.tcl
 TRIAL_EQUIV = tools/equiv.sh $(PLATFORM) $(THREADS) r13_trial/pnr/6_final.v r13_trial/equiv_final $(TRIAL_SRC) r13_trial/hints
+
+# Release 1.4: metal-only fix on release 1.3's spares
+# The stage rewires spare cells of release 1.3's final database by the
+# committed edit list and routes the touched nets again. The patched RTL is
+# synthesized for the sign-off's equivalence and for the hints of the final
+# proof, in which the spare flop stands for its RTL register.
+ECO2_DIR := $(BUILD)/r14
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_PNR_DIR := $(ECO2_DIR)/pnr
+ECO2_BASE_DIR := $(BUILD)/r13/pnr
+ECO2_EDITS := eco/eco2_edits.tsv
+ECO2_LAYOUT = env JME_PLATFORM=$(PLATFORM) JME_SDC=constraints/func_1500.sdc JME_SETTINGS=flow/release_1_3.tcl \
+  JME_DB=$(ECO2_BASE_DIR)/6_final.odb JME_EDITS=$(ECO2_EDITS) JME_THREADS=$(THREADS) JME_OUT=$(ECO2_PNR_DIR) \
+  $(PNR) flow/metal_eco.tcl
+ECO2_SYNTH_DIR := $(ECO2_DIR)/syn
+ECO2_HINTS := $(ECO2_DIR)/hints
+ECO2_SYNTH = env -C $(ECO2_SRC) JME_PLATFORM=$(PLATFORM) JME_FILELIST=rtl/files.f \
+  JME_SDC=$(CURDIR)/constraints/func_1500.sdc JME_OUT=$(CURDIR)/$(ECO2_SYNTH_DIR) JME_THREADS=$(THREADS) \
+  gatesyn $(CURDIR)/tools/synth.tcl
+ECO2_EQUIV = tools/equiv.sh $(PLATFORM) $(THREADS) r14/syn/jaleo_me.v r14/equiv $(ECO2_SRC) r14/syn/stages
