@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cells of release 1.3"""
+"""Spare cells of release 1.3 and its metal-only fixes"""
 
 import argparse
 import json
@@ -19,6 +19,7 @@ STITCHED_PINS = ("SI", "QN")
 SITE_MARGIN_UM = 12.0
 NEAR_UM = 25.0
 LISTED = 5
+EDIT_FIELDS = {"net": 1, "connect": 3, "move": 3, "register": 2}
 
 failures = []
 pin_lists = {}
@@ -466,15 +467,23 @@ def is_flop(master):
     return master.startswith("SDF")
 
 
-def check_gate_inputs(plan, clusters, masters, layout, ties):
+def edited_note(count):
+    return f", {count} set by the edit list" if count else ""
+
+
+def check_gate_inputs(plan, clusters, masters, layout, ties, edited):
     problems = []
     pins = 0
+    skipped = 0
     for k, members in sorted(clusters.items()):
         for name, component in sorted(members.items()):
             master = component["master"]
             if is_flop(master) or master == plan["tie"]:
                 continue
             for pin in pins_of(masters, master, "INPUT"):
+                if (name, pin) in edited:
+                    skipped += 1
+                    continue
                 pins += 1
                 net = layout["pin_nets"].get((name, pin))
                 if net is None:
@@ -482,22 +491,28 @@ def check_gate_inputs(plan, clusters, masters, layout, ties):
                 elif net != ties.get(k):
                     problems.append(f"{plain(name)}/{pin} on {plain(net)}")
     report(not problems, "gate inputs", listing(problems) if problems else
-           f"{pins} gate inputs on their cluster's tie net")
+           f"{pins} gate inputs on their cluster's tie net{edited_note(skipped)}")
 
 
-def check_flops(plan, clusters, layout, ties, before_stitch):
+def check_flops(plan, clusters, layout, ties, before_stitch, edited):
     data_problems, pin_problems = [], []
     flops = 0
     waived = 0
+    data_skipped = pins_skipped = 0
     for k, members in sorted(clusters.items()):
         for name, component in sorted(members.items()):
             if not is_flop(component["master"]):
                 continue
             flops += 1
             net = layout["pin_nets"].get((name, "D"))
-            if net is None or net != ties.get(k):
+            if (name, "D") in edited:
+                data_skipped += 1
+            elif net is None or net != ties.get(k):
                 data_problems.append(f"{plain(name)}/D " + ("unconnected" if net is None else f"on {plain(net)}"))
             for pin in FLOP_PINS:
+                if (name, pin) in edited:
+                    pins_skipped += 1
+                    continue
                 net = layout["pin_nets"].get((name, pin))
                 others = [] if net is None else [c for c in layout["nets"][net] if c != (name, pin)]
                 if others:
@@ -508,8 +523,9 @@ def check_flops(plan, clusters, layout, ties, before_stitch):
                 state = "unconnected" if net is None else f"alone on {plain(net)}"
                 pin_problems.append(f"{plain(name)}/{pin} {state}")
     report(not data_problems, "flop data", listing(data_problems) if data_problems else
-           f"D of {flops} flops on their cluster's tie net")
+           f"D of {flops - data_skipped} flops on their cluster's tie net{edited_note(data_skipped)}")
     waiver = f", {waived} SI or QN pins not yet stitched" if before_stitch else ""
+    waiver += edited_note(pins_skipped)
     report(not pin_problems, "flop pins", listing(pin_problems) + waiver if pin_problems else
            f"{', '.join(FLOP_PINS)} of {flops} flops connected{waiver}")
 
@@ -535,7 +551,7 @@ def clock_source(layout, masters, net):
     return None, f"{plain(net)} is in a loop"
 
 
-def check_flop_clocks(plan, clusters, masters, layout):
+def check_flop_clocks(plan, clusters, masters, layout, edited):
     problems = []
     domains = Counter()
     sources = {None: (None, "CLK unconnected")}
@@ -544,7 +560,7 @@ def check_flop_clocks(plan, clusters, masters, layout):
         allowed = ("clk", "reg_clk") if clock == "both" else (clock,)
         found = set()
         for name, component in sorted(members.items()):
-            if not is_flop(component["master"]):
+            if not is_flop(component["master"]) or (name, "CLK") in edited:
                 continue
             net = layout["pin_nets"].get((name, "CLK"))
             if net not in sources:
@@ -563,15 +579,19 @@ def check_flop_clocks(plan, clusters, masters, layout):
     report(not problems, "flop clocks", listing(problems) if problems else f"each flop on its site's clock, {counts}")
 
 
-def check_gate_outputs(plan, clusters, masters, layout):
+def check_gate_outputs(plan, clusters, masters, layout, edited):
     problems = []
     pins = 0
+    skipped = 0
     for members in clusters.values():
         for name, component in sorted(members.items()):
             master = component["master"]
             if is_flop(master) or master == plan["tie"]:
                 continue
             for pin in pins_of(masters, master, "OUTPUT"):
+                if (name, pin) in edited:
+                    skipped += 1
+                    continue
                 pins += 1
                 net = layout["pin_nets"].get((name, pin))
                 if net is None:
@@ -579,15 +599,18 @@ def check_gate_outputs(plan, clusters, masters, layout):
                 loads = [c for c in layout["nets"][net] if c != (name, pin)]
                 if loads:
                     problems.append(f"{plain(name)}/{pin} drives {plain(net)} with {len(loads)} more pins")
-    report(not problems, "gate outputs", listing(problems) if problems else f"{pins} gate outputs without load")
+    report(not problems, "gate outputs", listing(problems) if problems else
+           f"{pins} gate outputs without load{edited_note(skipped)}")
 
 
-def check_tie_loads(plan, clusters, masters, layout, ties):
+def check_tie_loads(plan, clusters, masters, layout, ties, edited):
     problems = []
     for k, net in sorted(ties.items()):
         members = clusters[k]
         for inst, pin in layout["nets"][net]:
             component = members.get(inst)
+            if (inst, pin) in edited:
+                continue
             if component is None:
                 problems.append(f"{plain(net)} reaches {plain(inst)}/{pin}" if inst != "PIN" else
                                 f"{plain(net)} reaches port {plain(pin)}")
@@ -691,6 +714,212 @@ def check_area(plan, masters, start, path):
             "spare_um2": round(spare_area, 2), "spare_cells": spares}
 
 
+# Edit list of a metal-only fix
+
+def read_edits(path):
+    """Return the numbered lines of an edit list, or None when it cannot be read."""
+    print(f"reading edit list {path}", flush=True)
+    try:
+        with open(path) as source:
+            lines = source.read().splitlines()
+    except OSError as error:
+        report(False, "edits", f"{path}: {error}")
+        return None
+    edits = []
+    problems = []
+    for number, text in enumerate(lines, 1):
+        words = text.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] not in EDIT_FIELDS or len(words) != EDIT_FIELDS[words[0]] + 1:
+            problems.append(f"line {number} not understood: {text.strip()[:60]}")
+            continue
+        edits.append((number, words[0], words[1:]))
+    if not edits:
+        problems.append("no edits")
+    if problems:
+        report(False, "edits", f"{path}: {listing(problems)}")
+        return None
+    return edits
+
+
+def check_edits(plan, spares, masters, layout, before, edits):
+    """Hold every pin that the list connects or moves to its net, and return those pins and the spares used."""
+    cells = {plain(name): name for name in layout["components"]}
+    net_names = {plain(name) for name in layout["nets"]}
+    ties = {name for name, component in spares.items() if component["master"] == plan["tie"]}
+    problems = []
+
+    # Find the pins that each line changes
+    new_nets = {}
+    changed = {}
+    for number, kind, fields in edits:
+        if kind == "net":
+            if fields[0] in new_nets:
+                problems.append(f"line {number}: net {fields[0]} declared twice")
+            new_nets[fields[0]] = number
+            continue
+        if kind == "register":
+            continue
+        inst = cells.get(fields[0])
+        if inst is None:
+            problems.append(f"line {number}: no cell {fields[0]}")
+        elif fields[1] not in masters[layout["components"][inst]["master"]]["pins"]:
+            problems.append(f"line {number}: {fields[0]} has no pin {fields[1]}")
+        elif inst in ties:
+            problems.append(f"line {number}: {fields[0]} is a tie cell, not a spare")
+        elif kind == "connect" and inst not in spares:
+            problems.append(f"line {number}: {fields[0]} is not a spare")
+        else:
+            changed.setdefault((inst, fields[1]), []).append(number)
+
+    # Follow the list in order, so that INSTANCE/PIN names the pin's net at that line
+    wanted = {}
+    for number, kind, fields in edits:
+        if kind not in ("connect", "move") or cells.get(fields[0]) is None:
+            continue
+        key = (cells[fields[0]], fields[1])
+        if key not in changed:
+            continue
+        target = fields[2]
+        if target in new_nets or target in net_names:
+            if "/" in target and target.rsplit("/", 1)[0] in cells:
+                problems.append(f"line {number}: {target} is both a net and a pin")
+            wanted[key] = (target, number)
+            continue
+        cell, _, pin = target.rpartition("/")
+        source = (cells.get(cell), pin)
+        if source[0] is None or pin not in masters[layout["components"][source[0]]["master"]]["pins"]:
+            problems.append(f"line {number}: {target} is neither a net nor a pin")
+            continue
+        if source in wanted:
+            wanted[key] = (wanted[source][0], number)
+            continue
+
+        # A pin that a later line changes is read in the layout before the fix
+        later = [line for line in changed.get(source, []) if line > number]
+        if later:
+            if before is None:
+                problems.append(f"line {number}: {target} changes at line {later[0]}, "
+                                "so its net before the fix needs --before-def")
+                continue
+            net = before["pin_nets"].get(source)
+            print(f"line {number}: {target} read before the fix, on " +
+                  (plain(net) if net else "no net") + f" (changed at line {later[0]})", flush=True)
+        else:
+            net = layout["pin_nets"].get(source)
+        if net is None:
+            problems.append(f"line {number}: {target} is on no net")
+            continue
+        wanted[key] = (plain(net), number)
+
+    # Compare every changed pin with the net the list names
+    for (inst, pin), (net, number) in sorted(wanted.items()):
+        found = layout["pin_nets"].get((inst, pin))
+        if found is None or plain(found) != net:
+            state = "unconnected" if found is None else f"on {plain(found)}"
+            problems.append(f"{plain(inst)}/{pin} {state}, line {number} names {net}")
+
+    # Hold the new nets to the pins the list gives them
+    listed = {}
+    for (inst, pin), (net, _) in wanted.items():
+        listed.setdefault(net, set()).add((inst, pin))
+    old_nets = set() if before is None else {plain(name) for name in before["nets"]}
+    raw_nets = {plain(name): name for name in layout["nets"]}
+    for name, number in sorted(new_nets.items(), key=lambda item: item[1]):
+        if name in old_nets:
+            problems.append(f"new net {name} (line {number}) is in the layout before the fix")
+        if name not in raw_nets:
+            problems.append(f"new net {name} (line {number}) is not in the layout")
+            continue
+        if name not in listed:
+            problems.append(f"new net {name} (line {number}) has no pin in the list")
+        strays = [f"{plain(inst)}/{pin}" for inst, pin in layout["nets"][raw_nets[name]]
+                  if (inst, pin) not in listed.get(name, ())]
+        if strays:
+            problems.append(f"new net {name} also reaches {listing(strays)}")
+
+    # Hold the other pins of a used spare on their nets from before the fix
+    used = {inst for inst, _ in changed if inst in spares}
+    if before is not None:
+        for inst in sorted(used):
+            for pin in masters[spares[inst]["master"]]["pins"]:
+                if (inst, pin) in changed:
+                    continue
+                old, new = before["pin_nets"].get((inst, pin)), layout["pin_nets"].get((inst, pin))
+                if old != new:
+                    problems.append(f"{plain(inst)}/{pin} on {plain(new) if new else 'no net'}, "
+                                    f"before the fix on {plain(old) if old else 'no net'}, and no line moves it")
+
+    # Check that each register sits on a spare flop that the list uses
+    registers = {}
+    for number, kind, fields in edits:
+        if kind != "register":
+            continue
+        inst = cells.get(fields[1])
+        if inst not in used or not is_flop(spares[inst]["master"]):
+            problems.append(f"line {number}: {fields[1]} is not a spare flop that the list uses")
+        registers[fields[0]] = fields[1]
+
+    spare_pins = sum(1 for inst, _ in changed if inst in spares)
+    design_pins = len(changed) - spare_pins
+    kept = ", their other pins as before the fix" if before is not None else ""
+    report(not problems, "edits", listing(problems) if problems else
+           f"{len(new_nets)} new nets, {spare_pins} spare pins and {design_pins} design "
+           f"pin{'' if design_pins == 1 else 's'} on the nets the list names, {len(used)} spares used{kept}")
+    return set(changed), used, registers
+
+
+def tabulate(plan, clusters, used, registers):
+    """Return the lines and figures of spares used and left by cluster and kind."""
+    kinds = [master for master, _ in plan["cluster"]]
+    rows = {}
+    for k, members in sorted(clusters.items()):
+        found = Counter(component["master"] for component in members.values())
+        taken = Counter(members[name]["master"] for name in used if name in members)
+        rows[f"c{k:02d}"] = {master: (taken[master], found[master] - taken[master]) for master in kinds}
+    total = {master: (sum(row[master][0] for row in rows.values()), sum(row[master][1] for row in rows.values()))
+             for master in kinds}
+    used_count = sum(taken for taken, _ in total.values())
+    left_count = sum(left for _, left in total.values())
+    busy = [label for label, row in rows.items() if any(taken for taken, _ in row.values())]
+    idle = [label for label in rows if label not in busy]
+
+    # Print the used spares and then the table
+    lines = [f"spares used: {used_count} in {len(busy)} of {len(rows)} clusters, {left_count} left (ties not counted)"]
+    for label in busy:
+        names = sorted(plain(name)[len(plan['prefix']) + 4:] for name in used if plain(name).startswith(
+            f"{plan['prefix']}{label}_"))
+        lines.append(f"  {label} ({len(names)}): {' '.join(names)}")
+    for rtl, spare in registers.items():
+        lines.append(f"  register {rtl} on {spare}")
+    table = [(label, rows[label]) for label in busy]
+    shapes = {tuple(rows[label].values()) for label in idle}
+    if len(idle) > 1 and len(shapes) == 1:
+        table.append((f"{len(idle)} others, each", rows[idle[0]]))
+    else:
+        table.extend((label, rows[label]) for label in idle)
+    table.append(("all", total))
+    header = ["cluster"] + [short(master) for master in kinds] + ["used", "left"]
+    body = [[label] + [f"{taken}/{left}" for taken, left in row.values()] +
+            [str(sum(taken for taken, _ in row.values())), str(sum(left for _, left in row.values()))]
+            for label, row in table]
+    widths = [max(len(line[column]) for line in [header] + body) for column in range(len(header))]
+    lines.append("spares used/left by cluster and kind")
+    for line in [header] + body:
+        lines.append("  " + "  ".join(word.ljust(widths[0]) if column == 0 else word.rjust(widths[column])
+                                      for column, word in enumerate(line)))
+
+    figures = {"spares_used": used_count, "spares_left": left_count, "clusters_used": len(busy),
+               "used": {label: sorted(plain(name) for name in used if plain(name).startswith(
+                   f"{plan['prefix']}{label}_")) for label in busy},
+               "registers": registers,
+               "by_cluster": {label: {master: {"used": taken, "left": left} for master, (taken, left) in row.items()}
+                              for label, row in rows.items()},
+               "by_kind": {master: {"used": taken, "left": left} for master, (taken, left) in total.items()}}
+    return lines, figures
+
+
 def summarise(plan, clusters, masters, layout):
     spares = [component for members in clusters.values() for component in members.values()]
     ties = sum(1 for component in spares if component["master"] == plan["tie"])
@@ -715,17 +944,26 @@ def main():
     parser.add_argument("--before-stitch", action="store_true", help="accept unconnected SI and QN on spare flops")
     parser.add_argument("--congestion", help="global route report of over-capacity gcell edges")
     parser.add_argument("--json")
+    parser.add_argument("--edits", help="edit list of a metal-only fix, whose spares are held as used")
+    parser.add_argument("--before-def", help="final layout that the edit list was applied to")
     args = parser.parse_args()
+    if args.before_def and not args.edits:
+        parser.error("--before-def goes with --edits")
 
     # Read the inputs
     plan = read_plan(args.plan)
     masters = read_lefs(args.lef)
     figures = {"def": args.layout, "start_def": args.start_def}
     summary = None
+    usage = []
     if plan is not None:
         layout = read_def(args.layout, True)
         start = read_def(args.start_def, False)
         layouts = [found for found in (layout, start) if found is not None]
+        edits = read_edits(args.edits) if args.edits else None
+        before = read_def(args.before_def, True) if args.before_def else None
+        if args.before_def and before is None:
+            edits = None
         known = check_masters(masters, layouts, plan)
 
         # Judge the layout
@@ -738,11 +976,20 @@ def main():
             check_placed(spares)
             check_site_boxes(plan, clusters, masters, layout["units"])
             ties = tie_nets(plan, clusters, masters, layout)
-            check_gate_inputs(plan, clusters, masters, layout, ties)
-            check_flops(plan, clusters, layout, ties, args.before_stitch)
-            check_flop_clocks(plan, clusters, masters, layout)
-            check_gate_outputs(plan, clusters, masters, layout)
-            check_tie_loads(plan, clusters, masters, layout, ties)
+
+            # Take the pins of a metal-only fix out of the tied and open checks
+            edited, used, registers = set(), set(), {}
+            if edits is not None:
+                edited, used, registers = check_edits(plan, spares, masters, layout, before, edits)
+            check_gate_inputs(plan, clusters, masters, layout, ties, edited)
+            check_flops(plan, clusters, layout, ties, args.before_stitch, edited)
+            check_flop_clocks(plan, clusters, masters, layout, edited)
+            check_gate_outputs(plan, clusters, masters, layout, edited)
+            check_tie_loads(plan, clusters, masters, layout, ties, edited)
+            if edits is not None:
+                usage, figures["edits"] = tabulate(plan, clusters, used, registers)
+                figures["edits"]["list"] = args.edits
+                figures["edits"]["before_def"] = args.before_def
             figures["distance"] = check_distance(plan, clusters, masters, layout)
             if args.congestion:
                 figures["congestion"] = check_congestion(plan, clusters, masters, layout, args.congestion)
@@ -751,6 +998,8 @@ def main():
             figures["area"] = check_area(plan, masters, start, args.start_def)
         if summary:
             print(summary, flush=True)
+        for line in usage:
+            print(line, flush=True)
 
     # Write the figures and the verdict
     figures["failures"] = failures
