@@ -39,8 +39,16 @@ else ifeq ($(RELEASE),1.3)
   SIGNOFF_NAME := jaleo_me_1500_r3
   FINAL_RTL_INPUTS = $(ECO_SRC)/rtl/files.f $(ECO_RTL_FILES)
   RTL_ROOT := $(BUILD)/eco1/src
+else ifeq ($(RELEASE),1.4)
+  RELEASE_DIR := $(BUILD)/r14
+  FINAL_TARGET := eco2-layout
+  GDS_TARGET := eco2-gds
+  SIGNOFF_CONFIG := signoff/jaleo_me_1500_eco2.toml
+  SIGNOFF_NAME := jaleo_me_1500_eco2
+  FINAL_RTL_INPUTS = $(ECO2_SRC)/rtl/files.f $(ECO2_RTL_FILES)
+  RTL_ROOT := $(BUILD)/r14/src
 else
-  $(error RELEASE is 1.0, 1.1, 1.2 or 1.3)
+  $(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4)
 endif
 FINAL_DIR := $(RELEASE_DIR)/pnr
 
@@ -50,7 +58,8 @@ FINAL_DIR := $(RELEASE_DIR)/pnr
 # folder of its own, with its own constraints and the layout settings of
 # flow/grade_1500.tcl. Release 1.3 runs them with the settings of
 # flow/release_1_3.tcl in build/r13, and adds the base stage between the
-# floorplan and placement.
+# floorplan and placement. Release 1.4 is a metal-only fix on release 1.3's
+# final layout, so its flow variables are release 1.3's.
 ROUTE18_DIR := $(BUILD)/pnr
 GRADE_RELEASES := 1.2 1.3
 ifeq ($(RELEASE),1.2)
@@ -63,7 +72,7 @@ ifeq ($(RELEASE),1.2)
   ROUTED_DB = $(PNR_DIR)/4_eco.odb
   LOOP_REPORT_DOC := doc/loop_report_1500.rst
   PICTURE_DOC := doc/layout_1500.png
-else ifeq ($(RELEASE),1.3)
+else ifneq ($(filter 1.3 1.4,$(RELEASE)),)
   R13_DIR ?= $(BUILD)/r13
   FLOW_DIR := $(R13_DIR)
   FUNC_SDC := constraints/func_1500.sdc
@@ -74,7 +83,7 @@ else ifeq ($(RELEASE),1.3)
   ROUTED_DB = $(PNR_DIR)/4_vt.odb
   MATCH_TARGET := timing-eco
   MATCH_DB = $(PNR_DIR)/4_eco.odb
-  LOOP_REPORT_DOC := doc/loop_report_1_3.rst
+  LOOP_REPORT_DOC := doc/loop_report_1_$(if $(filter 1.4,$(RELEASE)),4,3).rst
   PICTURE_DOC := doc/layout_1_3.png
   START_DEF = $(PNR_DIR)/1_base.def
   PLACE_DB = $(PNR_DIR)/1_base.odb
@@ -130,7 +139,7 @@ build-folder:
 	@mkdir -p $(BUILD)
 
 # Synthesis
-synth: build-folder $(if $(filter $(GRADE_RELEASES),$(RELEASE)),eco-src)
+synth: build-folder $(if $(filter $(GRADE_RELEASES) 1.4,$(RELEASE)),eco-src)
 	@$(STAGE) synth $(SYNTH_DIR)/synth.stamp \
 	  "$(SYNTH_RTL_INPUTS) $(FUNC_SDC) $(SYNTH_SCRIPTS)" \
 	  "$(SYNTH_NETLIST)" "$(TOOL_VERSIONS)" -- $(SYNTH)
@@ -149,7 +158,7 @@ base: floorplan
 	@grep '^base: \|^utilisation: ' $(PNR_DIR)/1_base.log
 
 # Placement and scan stitching
-place: $(if $(filter 1.3,$(RELEASE)),base,floorplan)
+place: $(if $(filter 1.3 1.4,$(RELEASE)),base,floorplan)
 	@$(STAGE) place $(PNR_DIR)/2_place.stamp \
 	  "$(PLACE_DB) $(FUNC_SDC) $(FLOW_SETTINGS) $(PLACE_SCRIPTS)" \
 	  "$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def" "$(TOOL_VERSIONS)" -- $(PLACE)
@@ -162,7 +171,7 @@ ports: place
 	@grep '^port buffers: ' $(PNR_DIR)/2_ports.log
 
 # Clock trees, hold repair and SRAM clock taps
-cts: $(if $(filter 1.3,$(RELEASE)),ports,place)
+cts: $(if $(filter 1.3 1.4,$(RELEASE)),ports,place)
 	@$(STAGE) cts $(PNR_DIR)/3_cts.stamp \
 	  "$(CTS_DB) $(FUNC_SDC) $(FLOW_SETTINGS) $(CTS_SCRIPTS)" \
 	  "$(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def" "$(TOOL_VERSIONS)" -- $(CTS)
@@ -211,7 +220,7 @@ clock-match: $(MATCH_TARGET)
 	  "$(PNR_DIR)/5_clock_swaps.txt $(PNR_DIR)/5_clock.rpt" "$(TOOL_VERSIONS)" -- $(CLOCK_MATCH)
 
 # Fill, final layout, netlist and constraints
-final: $(if $(filter 1.3,$(RELEASE)),vt-eco,clock-match)
+final: $(if $(filter 1.3 1.4,$(RELEASE)),vt-eco,clock-match)
 	@$(STAGE) final $(PNR_DIR)/6_final.stamp \
 	  "$(ROUTED_DB) $(PNR_DIR)/5_clock_swaps.txt $(FUNC_SDC) $(FLOW_SETTINGS) $(FINAL_SCRIPTS)" \
 	  "$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/jaleo_me_func.sdc" \
@@ -271,8 +280,8 @@ views: handoff-sdc
 # Hand-off views in one folder, linked to the built files
 # The kit has one set of extraction rules, so the parasitics of SS, TT and
 # FF are one file under three names. handoff-release builds the views of the
-# release that RELEASE names, and handoff those of release 1.1 and of the
-# grade when RELEASE is not given.
+# release that RELEASE names, and handoff those of release 1.1 and of
+# release 1.4 when RELEASE is not given.
 handoff-release: $(GDS_TARGET) views
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
@@ -292,9 +301,9 @@ handoff-release: $(GDS_TARGET) views
 # Read-back of the hand-off views
 # The pins of the LEF and the GDS are compared with the final DEF. The timer
 # reads the routed netlist with its parasitics and the constraints of each
-# mode at SS and FF, and then the timing model alone, and the port timing of
-# the model and the flat functional mode is compared. Two sessions of two
-# threads run at a time.
+# mode at SS and FF, and then the timing model alone, and the timing of
+# every port of the model and the flat functional mode is compared. Two
+# sessions of two threads run at a time.
 HANDOFF_TIMING_INPUTS = $(HANDOFF_DIR)/SHA256SUMS flow/handoff_flat.tcl scripts/icg_liberty.py
 HANDOFF_MODEL_INPUTS = $(HANDOFF_DIR)/SHA256SUMS flow/handoff_model.tcl
 handoff-check-release: handoff-release
@@ -331,23 +340,29 @@ ifeq ($(origin RELEASE),file)
 handoff:
 	@$(MAKE) --no-print-directory handoff-release RELEASE=1.1
 	@$(MAKE) --no-print-directory eco-src RELEASE=1.1
-	@$(MAKE) --no-print-directory handoff-release RELEASE=1.3
+	@$(MAKE) --no-print-directory handoff-release RELEASE=1.4
 
 handoff-check:
 	@$(MAKE) --no-print-directory handoff-check-release RELEASE=1.1
 	@$(MAKE) --no-print-directory eco-src RELEASE=1.1
-	@$(MAKE) --no-print-directory handoff-check-release RELEASE=1.3
+	@$(MAKE) --no-print-directory handoff-check-release RELEASE=1.4
 else
 handoff: handoff-release
 
 handoff-check: handoff-check-release
 endif
 
-# Show that the read-back rejects a moved pin and a changed arc
+# Show that the read-back rejects a moved pin and a changed arc, and that the
+# comparison of every port rejects a changed single-bit input and output, a
+# model without a port's arcs, a port that neither session times and a listed
+# port that both time
 handoff-check-fails: handoff-check-release
 	python3 tests/cases/handoff_cases.py --handoff $(HANDOFF_DIR) --check $(HANDOFF_CHECK_DIR) \
 	  --def $(FINAL_DIR)/6_final.def --technology $(PLATFORM)/KLayout/asap7.lyt --abstract $(VIEWS_DIR)/jaleo_me_abstract.lef \
 	  --out $(HANDOFF_CHECK_DIR)/cases \
+	  --model-command "env JME_PLATFORM=$(PLATFORM) JME_SDC=$(HANDOFF_DIR)/jaleo_me_func.sdc $(HANDOFF_MODEL)"
+	python3 tests/cases/handoff_port_cases.py --handoff $(HANDOFF_DIR) --check $(HANDOFF_CHECK_DIR) \
+	  --out $(HANDOFF_CHECK_DIR)/port_cases \
 	  --model-command "env JME_PLATFORM=$(PLATFORM) JME_SDC=$(HANDOFF_DIR)/jaleo_me_func.sdc $(HANDOFF_MODEL)"
 
 # Pin table and loop report of the released layout, committed in doc/
@@ -513,6 +528,8 @@ CI_GRADE_LAYOUT_CHECKS := lock,design,bench,frozen,placement,goals,macros,grid,r
 CI_RELEASE_CONFIG := signoff/jaleo_me.toml
 CI_ECO_CONFIG := signoff/jaleo_me_eco1.toml
 CI_R13_CONFIG := signoff/jaleo_me_1500_r3.toml
+CI_R14_CONFIG := signoff/jaleo_me_1500_eco2.toml
+CI_R14_SOURCE_CHECKS := design,bench,mutants,coverage
 ci signoff-ci: build-folder
 	@failed=""; background=""; start=$$(date +%s); \
 	mkdir -p $(BUILD)/signoff; \
@@ -565,20 +582,42 @@ ci signoff-ci: build-folder
 	  echo "ci: release 1.3 flow through detailed routing and fill"; \
 	  if $(MAKE) --no-print-directory grade-design && $(MAKE) --no-print-directory final RELEASE=1.3; then \
 	    echo "ci: release 1.3 done after $$(( $$(date +%s) - start )) s"; \
-	    echo "ci: sign-off bench and layout checks of release 1.3, in the background"; \
-	    signoff run $(CI_R13_CONFIG) -j $(THREADS) --only $(CI_GRADE_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout-r13 \
-	      > $(BUILD)/signoff/layout-r13.log 2>&1 & background="$$background $$!:layout-r13"; \
-	    signoff run $(CI_R13_CONFIG) -j 3 --early $(BUILD)/r13/pnr/6_final.def --out $(BUILD)/signoff/early-r13 \
-	      > $(BUILD)/signoff/early-r13.log 2>&1 & background="$$background $$!:early-r13"; \
-	    $(MAKE) --no-print-directory gds RELEASE=1.3 > $(BUILD)/signoff/r13-gds.log 2>&1 & background="$$background $$!:r13-gds"; \
+	    $(MAKE) --no-print-directory r13-digest || failed="$$failed r13-digest"; \
 	    echo "ci: early sign-off of release 1.3's placed design, in the background"; \
 	    signoff run $(CI_R13_CONFIG) -j 3 --early $(BUILD)/r13/pnr/2_place.def --out $(BUILD)/signoff/early-r13-placed \
 	      > $(BUILD)/signoff/early-r13-placed.log 2>&1 & background="$$background $$!:early-r13-placed"; \
-	    for check in check-floorplan check-layout scan-sim reset-sim equiv-final equiv grade-pin-table grade-supply-pins check-spares; do \
-	      echo "ci: release 1.3, $$check"; \
-	      $(MAKE) --no-print-directory $$check RELEASE=1.3 || failed="$$failed $$check-1.3"; \
-	    done; \
-	    $(MAKE) --no-print-directory check-spares-fails || failed="$$failed spares-fails"; \
+	    echo "ci: own checks of release 1.3, in the background"; \
+	    ( missed=""; \
+	      for check in check-floorplan check-layout scan-sim reset-sim equiv-final equiv grade-pin-table grade-supply-pins check-spares; do \
+	        echo "ci: release 1.3, $$check"; \
+	        $(MAKE) --no-print-directory $$check RELEASE=1.3 || missed="$$missed $$check"; \
+	      done; \
+	      $(MAKE) --no-print-directory check-spares-fails || missed="$$missed spares-fails"; \
+	      if [ -n "$$missed" ]; then echo "ci: own checks of release 1.3 FAILED:$$missed"; exit 1; fi; \
+	      echo "ci: own checks of release 1.3 passed" \
+	    ) > $(BUILD)/signoff/own-1.3.log 2>&1 & background="$$background $$!:own-1.3"; \
+	    echo "ci: release 1.4 metal-only stage on release 1.3"; \
+	    if $(MAKE) --no-print-directory eco2-design && $(MAKE) --no-print-directory eco2-layout; then \
+	      echo "ci: release 1.4 done after $$(( $$(date +%s) - start )) s"; \
+	      echo "ci: sign-off bench and layout checks of release 1.4, in the background"; \
+	      signoff run $(CI_R14_CONFIG) -j $(THREADS) --only $(CI_GRADE_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout-r14 \
+	        > $(BUILD)/signoff/layout-r14.log 2>&1 & background="$$background $$!:layout-r14"; \
+	      signoff run $(CI_R14_CONFIG) -j 3 --early $(BUILD)/r14/pnr/6_final.def --out $(BUILD)/signoff/early-r14 \
+	        > $(BUILD)/signoff/early-r14.log 2>&1 & background="$$background $$!:early-r14"; \
+	      echo "ci: sign-off of release 1.4's sources, in the background"; \
+	      signoff run $(CI_R14_CONFIG) -j 3 --only $(CI_R14_SOURCE_CHECKS) --out $(BUILD)/signoff/ci-r14 \
+	        > $(BUILD)/signoff/ci-r14.log 2>&1 & background="$$background $$!:ci-r14"; \
+	      $(MAKE) --no-print-directory eco2-gds > $(BUILD)/signoff/r14-gds.log 2>&1 & background="$$background $$!:r14-gds"; \
+	      for check in check-layout scan-sim reset-sim equiv-final grade-pin-table grade-supply-pins supply-shapes check-spares-1.4; do \
+	        echo "ci: release 1.4, $$check"; \
+	        $(MAKE) --no-print-directory $$check RELEASE=1.4 || failed="$$failed $$check-1.4"; \
+	      done; \
+	      $(MAKE) --no-print-directory eco2-equiv || failed="$$failed eco2-equiv"; \
+	      $(MAKE) --no-print-directory supply-shapes-fails || failed="$$failed supply-shapes-fails"; \
+	      $(MAKE) --no-print-directory check-spares-fails-1.4 || failed="$$failed spares-fails-1.4"; \
+	    else \
+	      failed="$$failed r14"; \
+	    fi; \
 	  else \
 	    failed="$$failed r13"; \
 	  fi; \
@@ -594,9 +633,12 @@ ci signoff-ci: build-folder
 	$(MAKE) --no-print-directory grade-supply-pins-fails || failed="$$failed supply-pins-fails"; \
 	$(MAKE) --no-print-directory grade-drop-fails || failed="$$failed drop-fails"; \
 	$(MAKE) --no-print-directory pin-table-fails RELEASE=1.3 || failed="$$failed pin-table-fails"; \
-	echo "ci: release 1.2's stages against their committed digests"; \
+	echo "ci: release 1.2's and release 1.3's stages against their committed digests"; \
 	$(MAKE) --no-print-directory g3-stages || failed="$$failed g3-stages"; \
 	$(MAKE) --no-print-directory g3-stages-fails || failed="$$failed g3-stages-fails"; \
+	$(MAKE) --no-print-directory r13-stages || failed="$$failed r13-stages"; \
+	$(MAKE) --no-print-directory r13-stages-fails || failed="$$failed r13-stages-fails"; \
+	$(MAKE) --no-print-directory r13-digest-fails || failed="$$failed r13-digest-fails"; \
 	echo "ci: equivalence of the synthesized netlists and their RTL"; \
 	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
 	$(MAKE) --no-print-directory eco-equiv || failed="$$failed eco-equiv"; \
@@ -614,18 +656,21 @@ ci signoff-ci: build-folder
 # SIGNOFF_FLAGS passes --release or --record to the sign-off. The release 1.1
 # ECO adds its equivalence proof and the pin table, which the frozen pins
 # must leave as committed. The grade adds the same, its supply pins against
-# eco1e's and its static drop against the chip's allowance. signoff-release
-# signs off the release that RELEASE names. signoff signs off both current
-# parts, release 1.1 and the grade, one after the other, because a whole run
-# takes about 36 GB of the machine's 48.
+# eco1e's and its static drop against the chip's allowance. Release 1.4 adds
+# its supply shapes against release 1.3's, the spare check with the spares
+# that the fix used, and its fresh global route against release 1.3's.
+# signoff-release signs off the release that RELEASE names. signoff signs
+# off both current parts, release 1.1 and release 1.4, one after the other,
+# because a whole run takes about 36 GB of the machine's 48.
 SIGNOFF_THREADS := 6
 SIGNOFF_FLAGS :=
 RELEASE_CHECKS_1.0 :=
 RELEASE_CHECKS_1.1 := equiv-final eco-pin-table
 RELEASE_CHECKS_1.2 := equiv-final grade-pin-table grade-supply-pins grade-drop
 RELEASE_CHECKS_1.3 := equiv-final grade-pin-table grade-supply-pins r13-drop check-spares
+RELEASE_CHECKS_1.4 := equiv-final grade-pin-table grade-supply-pins supply-shapes r14-drop check-spares-1.4 r14-congestion
 .PHONY: signoff-release signoff-1.1 signoff-1.2 signoff-1.3
-signoff-release: handoff-release $(if $(filter $(GRADE_RELEASES),$(RELEASE)),grade-design)
+signoff-release: handoff-release $(if $(filter $(GRADE_RELEASES),$(RELEASE)),grade-design) $(if $(filter 1.4,$(RELEASE)),eco2-design)
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in clock-report handoff-check-release check-floorplan check-layout scan-sim reset-sim $(RELEASE_CHECKS_$(RELEASE)); do \
@@ -637,9 +682,9 @@ signoff-release: handoff-release $(if $(filter $(GRADE_RELEASES),$(RELEASE)),gra
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-1.1 || failed="$$failed 1.1"; \
-	$(MAKE) --no-print-directory signoff-1.3 || failed="$$failed 1.3"; \
+	$(MAKE) --no-print-directory signoff-1.4 || failed="$$failed 1.4"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED releases:$$failed"; exit 1; fi; \
-	echo "signoff: releases 1.1 and 1.3, every own check passed; each sign-off's verdict is its last line above"
+	echo "signoff: releases 1.1 and 1.4, every own check passed; each sign-off's verdict is its last line above"
 
 signoff-1.0:
 	@$(MAKE) --no-print-directory signoff-release RELEASE=1.0
@@ -1043,3 +1088,243 @@ trial-eco-fails:
 	else \
 	  tail -n 20 $(BUILD)/signoff/trial-bad.log; echo "trial-eco-fails: failed, but not on the frozen check"; exit 1; \
 	fi
+
+# Release 1.4: the FILL_WAIT status bit as a metal-only fix on release 1.3
+# The patch eco/eco2.patch changes release 1.1's patched RTL, model,
+# testbench and design description. eco2-src copies the release sources and
+# applies both patches in order. The layout stage rewires spares of release
+# 1.3's final layout by the committed edit list, after its own make call has
+# built release 1.3, which this stage only reads. The patched RTL is
+# synthesized for the sign-off's equivalence and for the hints of the final
+# proof, in which the spare flop named by the edit list's register line
+# stands for its RTL register.
+.PHONY: eco2-patch eco2-src eco2-design eco2-synth eco2-equiv eco2-layout eco2-gds eco2 eco2-bench \
+  eco2-fault eco2-picture doc-eco2-picture r14-congestion r14-final-congestion r14-drop signoff-1.4
+ECO2_PATCH := eco/eco2.patch
+ECO2_CONFIG := signoff/jaleo_me_1500_eco2.toml
+ECO2_RTL_FILES = $(addprefix $(ECO2_SRC)/,$(shell cat $(ECO2_SRC)/rtl/files.f 2>/dev/null))
+ECO2_LAYOUT_INPUTS = $(ECO2_BASE_DIR)/6_final.odb $(ECO2_EDITS) constraints/func_1500.sdc flow/release_1_3.tcl \
+  flow/setup.tcl flow/metal_eco.tcl
+
+# Refresh the patch from a working copy of release 1.1's patched sources,
+# outside CI; ECO2_TREE names the working copy
+ECO2_TREE :=
+eco2-patch: eco-src
+	@if [ -z "$(ECO2_TREE)" ]; then echo "eco2-patch: FAILED, ECO2_TREE names no working copy"; exit 1; fi
+	@rm -rf $(ECO2_DIR)/patch_trees && mkdir -p $(ECO2_DIR)/patch_trees
+	@ln -s $(CURDIR)/$(ECO_SRC) $(ECO2_DIR)/patch_trees/a && ln -s $(abspath $(ECO2_TREE)) $(ECO2_DIR)/patch_trees/b
+	@{ echo "Release 1.4 ECO, the FILL_WAIT status bit: changes to release 1.1's patched RTL, model and testbench."; \
+	  echo "Generated by make eco2-patch from a working copy. Apply it with patch -p1 after eco/eco1.patch."; \
+	  echo; } > $(ECO2_PATCH).new
+	@cd $(ECO2_DIR)/patch_trees && for path in design.json model rtl tb; do \
+	  [ -d a/$$path ] || cmp -s a/$$path b/$$path || echo "diff -ruN a/$$path b/$$path" >> $(CURDIR)/$(ECO2_PATCH).new; \
+	  diff -ruN a/$$path b/$$path > ../diff.txt; [ $$? -le 1 ] || exit 1; \
+	  sed 's/^\(---\|+++\) \([^	]*\)	.*$$/\1 \2/' ../diff.txt >> $(CURDIR)/$(ECO2_PATCH).new; \
+	done
+	@mv $(ECO2_PATCH).new $(ECO2_PATCH)
+	@echo "eco2-patch: $(ECO2_PATCH) changes $$(grep -c '^diff ' $(ECO2_PATCH)) files"
+
+eco2-src: build-folder
+	@$(STAGE) eco2-src $(ECO2_DIR)/src.stamp \
+	  "$(ECO_PATCH) $(ECO2_PATCH) scripts/patched_copy.py design.json $(shell find rtl model tb macros -type f)" \
+	  "$(ECO2_DIR)/design.json $(ECO2_SRC)/rtl/files.f" "" -- \
+	  sh -c 'mkdir -p $(ECO2_DIR) && cat $(ECO_PATCH) $(ECO2_PATCH) > $(ECO2_DIR)/patches.patch && \
+	  python3 scripts/patched_copy.py --patch $(ECO2_DIR)/patches.patch --copy $(ECO_COPY) --out $(ECO2_DIR)'
+
+# Design description at the grade's periods, as the grade's is written
+eco2-design: eco2-src
+	@$(STAGE) eco2-design $(ECO2_DIR)/grade/design.stamp \
+	  "$(ECO2_DIR)/design.json $(GRADE_SDC) scripts/grade_design.py" "$(ECO2_DIR)/grade/design.json" "" -- \
+	  python3 scripts/grade_design.py --design $(ECO2_DIR)/design.json --sdc $(GRADE_SDC) --out $(ECO2_DIR)/grade/design.json
+	@grep '^grade-design: ' $(ECO2_DIR)/grade/design.log
+
+# Plant a fault of tests/faults in the patched copy, for the sign-off
+eco2-fault: eco2-src
+	@echo "eco2-fault: planting $(FAULT) in $(ECO2_SRC)"
+	@rm -f $(ECO2_DIR)/src.stamp
+	@patch -p1 --batch --forward -d $(ECO2_SRC) < $(FAULT)
+
+eco2-bench: eco2-design
+	@$(BENCH) both $(ECO2_DIR)/bench $(ECO2_DIR)/grade/design.json $(ECO2_CONFIG)
+
+eco2-synth: eco2-src
+	@$(STAGE) eco2-synth $(ECO2_SYNTH_DIR)/synth.stamp \
+	  "$(ECO2_SRC)/rtl/files.f $(ECO2_RTL_FILES) constraints/func_1500.sdc $(SYNTH_SCRIPTS)" \
+	  "$(ECO2_SYNTH_DIR)/jaleo_me.v $(ECO2_SYNTH_DIR)/stages/ladder.txt" "$(TOOL_VERSIONS)" -- $(ECO2_SYNTH)
+	@rm -rf $(ECO2_HINTS)
+	@cp -r $(ECO2_SYNTH_DIR)/stages $(ECO2_HINTS)
+	@awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "register") spare[$$2] = $$3; next } \
+	  ($$1 in spare) && $$2 == "kept" { $$3 = spare[$$1]; taken++ } { print } \
+	  END { if (taken != length(spare)) { print "eco2-synth: a register line matches no kept register" > "/dev/stderr"; exit 1 } }' \
+	  $(ECO2_EDITS) $(ECO2_SYNTH_DIR)/stages/ladder.txt > $(ECO2_HINTS)/ladder.txt
+	@echo "eco2-synth: hints in $(ECO2_HINTS), registers on spares: $$(grep -c '^register' $(ECO2_EDITS))"
+
+# Prove the patched netlist equal to the patched RTL
+eco2-equiv: eco2-synth
+	@$(STAGE) eco2-equiv $(ECO2_DIR)/equiv/equiv.stamp \
+	  "$(ECO2_SRC)/rtl/files.f $(ECO2_RTL_FILES) $(ECO2_SYNTH_DIR)/jaleo_me.v $(EQUIV_SCRIPTS)" \
+	  "$(ECO2_DIR)/equiv/report.json" "$(TOOL_VERSIONS)" -- $(ECO2_EQUIV)
+
+eco2-layout: eco2-synth
+	@$(MAKE) --no-print-directory final RELEASE=1.3
+	@$(STAGE) eco2-layout $(ECO2_PNR_DIR)/6_final.stamp "$(ECO2_LAYOUT_INPUTS)" \
+	  "$(ECO2_PNR_DIR)/6_final.odb $(ECO2_PNR_DIR)/6_final.def $(ECO2_PNR_DIR)/6_final.v" "$(TOOL_VERSIONS)" -- $(ECO2_LAYOUT)
+	@grep '^metal eco: ' $(ECO2_PNR_DIR)/6_final.log
+	@cp $(ECO2_BASE_DIR)/scan_chains.txt $(ECO2_PNR_DIR)/scan_chains.txt
+
+eco2-gds: eco2-layout
+	@$(STAGE) eco2-gds $(ECO2_PNR_DIR)/6_final_gds.stamp \
+	  "$(ECO2_PNR_DIR)/6_final.def scripts/gds_merge.py" "$(ECO2_PNR_DIR)/6_final.gds" "$$(klayout -v)" -- \
+	  klayout -zz -r scripts/gds_merge.py -rd platform=$(PLATFORM) \
+	  -rd def=$(ECO2_PNR_DIR)/6_final.def -rd out=$(ECO2_PNR_DIR)/6_final.gds
+
+# Whole release 1.4 from a clean checkout through GDS
+eco2: eco2-gds
+
+# Fresh global route of release 1.4 against release 1.3's, with no new
+# crowded edge at a cluster that the fix used
+r14-congestion:
+	@$(MAKE) --no-print-directory r13-congestion
+	@$(MAKE) --no-print-directory r14-final-congestion RELEASE=1.4
+	python3 scripts/congestion_diff.py --before $(BUILD)/r13/pnr/congestion_final/congestion.rpt \
+	  --after $(ECO2_PNR_DIR)/congestion_final/congestion.rpt --before-def $(BUILD)/r13/pnr/6_final.def \
+	  --after-def $(ECO2_PNR_DIR)/6_final.def --json $(ECO2_PNR_DIR)/congestion_final/diff.json --names r13 r14
+
+r14-final-congestion: eco2-layout
+	@$(STAGE) congestion-final $(ECO2_PNR_DIR)/congestion_final/congestion.stamp \
+	  "$(ECO2_PNR_DIR)/6_final.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/setup.tcl flow/congestion_final.tcl" \
+	  "$(ECO2_PNR_DIR)/congestion_final/congestion.rpt" "$(TOOL_VERSIONS)" -- \
+	  env JME_DB=$(ECO2_PNR_DIR)/6_final.odb JME_OUT=$(ECO2_PNR_DIR)/congestion_final $(CONGESTION_FINAL)
+
+# Spare check of release 1.4, with the spares that the edit list uses held
+# as used and every other spare tied as release 1.3 has it. The list's pins
+# on existing nets are read from release 1.3's final DEF, where a later edit
+# moves them. check-spares-fails-1.4 passes only when every bad layout is
+# rejected for its own reason.
+.PHONY: check-spares-1.4 check-spares-fails-1.4
+check-spares-1.4:
+	@$(MAKE) --no-print-directory r14-final-congestion RELEASE=1.4
+	python3 scripts/check_spares.py --plan $(SPARE_PLAN) --def $(ECO2_PNR_DIR)/6_final.def \
+	  --start-def $(BUILD)/r13/pnr/1_base.def $(SPARE_LEFS) --edits $(ECO2_EDITS) \
+	  --before-def $(ECO2_BASE_DIR)/6_final.def --congestion $(ECO2_PNR_DIR)/congestion_final/congestion.rpt \
+	  --json $(ECO2_DIR)/spares.json
+
+check-spares-fails-1.4:
+	@$(MAKE) --no-print-directory eco2-layout
+	python3 tests/cases/spare_used_cases.py --def $(ECO2_PNR_DIR)/6_final.def --before-def $(ECO2_BASE_DIR)/6_final.def \
+	  --start-def $(BUILD)/r13/pnr/1_base.def --plan $(SPARE_PLAN) $(SPARE_LEFS) --edits $(ECO2_EDITS) \
+	  --out $(ECO2_DIR)/spare_cases
+
+r14-drop:
+	python3 scripts/check_drop.py --signoff $(BUILD)/signoff/jaleo_me_1500_eco2 --share 0.9
+
+# Release 1.4's frozen check and supply pin check start from release 1.3's
+# and eco1e's final DEFs
+signoff-1.4:
+	@$(MAKE) --no-print-directory eco RELEASE=1.1
+	@$(MAKE) --no-print-directory eco-src RELEASE=1.1
+	@$(MAKE) --no-print-directory signoff-release RELEASE=1.4
+
+# Supply shapes of a metal-only release against release 1.3
+# The frozen check holds V7 to M9 and the cells, but not the rails and rail
+# stacks below, so supply-shapes holds every shape of VDD and VSS on M1 to M9
+# and V1 to V8 to release 1.3's final DEF. supply-shapes-fails passes only
+# when the check rejects a copy of that DEF with one rail stack removed,
+# naming its six vias as missing.
+.PHONY: supply-shapes supply-shapes-fails
+SUPPLY_SHAPES_REFERENCE := $(BUILD)/r13/pnr/6_final.def
+SUPPLY_SHAPE_CASES := $(BUILD)/supply_shape_cases
+
+supply-shapes: $(FINAL_TARGET)
+	python3 scripts/check_supply_shapes.py --reference $(SUPPLY_SHAPES_REFERENCE) --candidate $(FINAL_DIR)/6_final.def
+
+supply-shapes-fails:
+	@echo "supply-shapes-fails: release 1.3's final DEF with one rail stack removed must fail"
+	@python3 tests/cases/supply_shape_cases.py --def $(SUPPLY_SHAPES_REFERENCE) --out $(SUPPLY_SHAPE_CASES) || \
+	  { echo "supply-shapes-fails: FAILED, the bad input could not be written"; exit 1; }
+	@if python3 scripts/check_supply_shapes.py --reference $(SUPPLY_SHAPES_REFERENCE) \
+	    --candidate $(SUPPLY_SHAPE_CASES)/removed_stack.def > $(SUPPLY_SHAPE_CASES)/removed_stack.log 2>&1; then \
+	  tail -n 3 $(SUPPLY_SHAPE_CASES)/removed_stack.log; echo "supply-shapes-fails: FAILED, the removed stack passed"; exit 1; \
+	elif [ "$$(grep -cF -f $(SUPPLY_SHAPE_CASES)/expected.txt $(SUPPLY_SHAPE_CASES)/removed_stack.log)" = \
+	    "$$(wc -l < $(SUPPLY_SHAPE_CASES)/expected.txt)" ]; then \
+	  grep '^  missing ' $(SUPPLY_SHAPE_CASES)/removed_stack.log; \
+	  echo "supply-shapes-fails: rejected as expected, the stack's vias named missing"; \
+	else \
+	  tail -n 30 $(SUPPLY_SHAPE_CASES)/removed_stack.log; \
+	  echo "supply-shapes-fails: FAILED, the check failed but not with the lines of $(SUPPLY_SHAPE_CASES)/expected.txt"; exit 1; \
+	fi
+
+# Release 1.3 held by its final DEF digest and its stages' digests
+# Release 1.4 starts from release 1.3's final layout and must leave it as it
+# was taped out: r13-digest compares the final DEF with the committed digest,
+# and r13-stages each stage's committed inputs, settings and command with
+# tests/r13_stages.txt, which make r13-stages-list writes, as g3-stages does
+# for release 1.2.
+.PHONY: r13-digest r13-digest-fails r13-stages r13-stages-list r13-stages-fails
+R13_DIGEST := tests/r13_final_def.txt
+R13_STAGE_LIST := tests/r13_stages.txt
+R13_STAGE_FLAGS :=
+
+r13-digest:
+	@$(MAKE) --no-print-directory final RELEASE=1.3
+	@if grep -v '^#' $(R13_DIGEST) | sha256sum --check --quiet; then \
+	  echo "r13-digest: $(BUILD)/r13/pnr/6_final.def equal to $(R13_DIGEST)"; \
+	else \
+	  echo "r13-digest: FAILED, release 1.3's final DEF differs from $(R13_DIGEST)"; exit 1; \
+	fi
+
+# Show that the digest comparison rejects a DEF with one line changed
+r13-digest-fails:
+	@mkdir -p $(BUILD)/r13_digest_case/build/r13/pnr
+	@sed '1s/$$/ /' $(BUILD)/r13/pnr/6_final.def \
+	  > $(BUILD)/r13_digest_case/build/r13/pnr/6_final.def
+	@if (cd $(BUILD)/r13_digest_case && grep -v '^#' $(CURDIR)/$(R13_DIGEST) | sha256sum --check --quiet) 2>/dev/null; then \
+	  echo "r13-digest-fails: the changed DEF passed"; exit 1; \
+	else \
+	  echo "r13-digest-fails: rejected as expected"; \
+	fi
+
+r13-stages-list: build-folder
+	@echo "# Digests of release 1.3's stages, generated by make r13-stages-list; make r13-stages compares them" \
+	  > $(BUILD)/r13_stages.txt
+	@env STAGE_LIST=$(CURDIR)/$(BUILD)/r13_stages.txt $(MAKE) --no-print-directory final RELEASE=1.3 $(R13_STAGE_FLAGS) > /dev/null
+
+r13-stages: r13-stages-list
+	@if cmp -s $(BUILD)/r13_stages.txt $(R13_STAGE_LIST); then \
+	  echo "r13-stages: $$(wc -l < $(R13_STAGE_LIST)) stages of release 1.3 equal to $(R13_STAGE_LIST)"; \
+	else \
+	  diff $(R13_STAGE_LIST) $(BUILD)/r13_stages.txt; \
+	  echo "r13-stages: FAILED, a stage of release 1.3 differs from $(R13_STAGE_LIST)"; exit 1; \
+	fi
+
+# Show that the comparison rejects a changed setting of release 1.3
+r13-stages-fails:
+	@echo "r13-stages-fails: release 1.3 with tests/cases/g3_settings_case.tcl must fail"
+	@if $(MAKE) --no-print-directory r13-stages R13_STAGE_FLAGS=FLOW_SETTINGS=tests/cases/g3_settings_case.tcl \
+	    > $(BUILD)/r13_stages_case.log 2>&1; then \
+	  echo "r13-stages-fails: the changed setting passed"; exit 1; \
+	elif grep -q 'r13-stages: FAILED' $(BUILD)/r13_stages_case.log; then \
+	  grep -c '^[<>]' $(BUILD)/r13_stages_case.log | sed 's/^/r13-stages-fails: rejected as expected, lines differing: /'; \
+	else \
+	  cat $(BUILD)/r13_stages_case.log; echo "r13-stages-fails: failed, but not on the comparison"; exit 1; \
+	fi
+
+# Pictures of release 1.4 with the spares that the fix used and the nets
+# whose wires changed highlighted; doc-eco2-picture copies them to doc/
+eco2-picture: eco2-layout
+	python3 scripts/eco_objects.py --before-def $(ECO2_BASE_DIR)/6_final.def --after-def $(ECO2_PNR_DIR)/6_final.def \
+	  --cells-out $(ECO2_PNR_DIR)/eco_added.txt --nets-out $(ECO2_PNR_DIR)/eco_nets.txt
+	@if [ -s $(ECO2_PNR_DIR)/eco_added.txt ]; then echo "eco2-picture: FAILED, the fix added cells"; exit 1; fi
+	@awk -F'\t' '$$1 == "connect" { print $$2 }' $(ECO2_EDITS) | sort -u > $(ECO2_PNR_DIR)/eco_cells.txt
+	@echo "eco2-picture: $$(wc -l < $(ECO2_PNR_DIR)/eco_cells.txt) spares used, $$(wc -l < $(ECO2_PNR_DIR)/eco_nets.txt) nets changed"
+	@$(STAGE) eco2-picture $(ECO2_PNR_DIR)/6_final_picture.stamp \
+	  "$(ECO2_PNR_DIR)/6_final.def $(ECO2_PNR_DIR)/eco_cells.txt $(ECO2_PNR_DIR)/eco_nets.txt flow/picture_eco.tcl" \
+	  "$(ECO2_PNR_DIR)/6_final.png $(ECO2_PNR_DIR)/6_final_zoom.png" "$$(openroad -version)" -- \
+	  env QT_QPA_PLATFORM=offscreen JME_PLATFORM=$(PLATFORM) JME_DEF=$(ECO2_PNR_DIR)/6_final.def \
+	  JME_ECO_CELLS=$(ECO2_PNR_DIR)/eco_cells.txt JME_ECO_NETS=$(ECO2_PNR_DIR)/eco_nets.txt \
+	  JME_PICTURE=$(ECO2_PNR_DIR)/6_final.png JME_PICTURE_ZOOM=$(ECO2_PNR_DIR)/6_final_zoom.png \
+	  openroad -gui -no_splash -exit flow/picture_eco.tcl
+
+doc-eco2-picture: eco2-picture
+	convert $(ECO2_PNR_DIR)/6_final.png -resize 800x doc/layout_1_4.png
+	convert $(ECO2_PNR_DIR)/6_final_zoom.png -resize 640x doc/layout_1_4_zoom.png
