@@ -430,10 +430,10 @@ B-1   high     The routing target was "less overflow than        The target is a
                                                                  a spare cluster. One attempt acts on placement.
 B-2   high     Spare flops made dont_touch like the gates are    The spare flops are scan flops without            floorplan check (scan chains, domains
                skipped by the tree builder, and a scan flop      dont_touch, clocked from their domain's root net  and coverage), ``make scan-sim``, spare
-               outside a chain of its own domain fails the scan  before placement and stitched into that domain's check (data input tied, flops placed)
+               outside a chain of its own domain fails the scan  before placement and stitched into that domain's  check (data input tied, flops placed)
                check.                                            chains. Only their data input is tied.
 B-3   high     The trial fix was to pass "frozen", which with    The trial's own configuration holds               ``make trial-eco`` (run record trial1),
-               the release's keep list (pins, outline) passes a  ``base_layers``, ``placement``, ``pins``,        its bad trial that moves a cell
+               the release's keep list (pins, outline) passes a  ``base_layers``, ``placement``, ``pins``,         its bad trial that moves a cell
                fix that moves or adds cells, and it had no       ``pin_order`` and ``outline`` against the new
                timing or equivalence check.                      layout, and the power layers, and also runs
                                                                  ``routing``, ``lvs`` and ``slack``; the trial
@@ -480,9 +480,11 @@ R4-5  medium   The distance was measured straight, while the     The check measu
                end.                                              This stays open.
 R4-6  medium   Clusters c19 and c22 at y 110 um lay within one   The lowest sites above the IBC banks move to      spare check (congestion)
                gcell of the crowding above the IBC banks.        y 120 um.
-R4-7  low      The frozen check's layers leave the rail stacks   The trial's run compares the supply nets' shapes  ``make trial-eco``
-               and rails on M1 to V6 free, so a metal-only fix   with the released layout.
-               that removed supply stacks would pass it.
+R4-7  low      The frozen check's layers leave the rail stacks   The supply-shape check compares every ``VDD``     ``make supply-shapes``, ``make
+               and rails on M1 to V6 free, so a metal-only fix   and ``VSS`` shape on M1 to M9 with release 1.3's  supply-shapes-fails``
+               that removed supply stacks would pass it.         final DEF (release 1.4). ``make trial-eco``
+                                                                 makes no such comparison, as this row first said
+                                                                 (finding E2-4).
 R4-8  low      The register block's extent, the chains that take Corrected in the specification.                   spare check, scan chain report
                the spare flops and the rows of a cluster were
                misstated.
@@ -498,7 +500,8 @@ S-1   high     The flow's extraction reads the long input wires  A setup ECO tim
                of the south edge up to 15 ps faster than the     extracted as the sign-off extracts them and       read-back (flat setup with the hand-off
                sign-off, and the flow's two-corner session takes repairs to 25 ps by flavour swaps alone.          constraints)
                a port reference 5 ps earlier: ``ref_data[66]``
-               read +25.1 ps in the flow and +4.2 ps at sign-off.
+               read +25.1 ps in the flow and +4.2 ps at
+               sign-off.
 S-2   medium   Placement left 79 inputs' buffers up to 73 um     The port stage adds a buffer beside the pin of    hand-off read-back (model against flat
                from their pins; the model's lumped pin           each input whose nearest load lies over 10 um     timing, within 5 ps)
                capacitance then missed the flat hold timing of   away.
@@ -507,9 +510,107 @@ S-3   medium   The fresh global route is timing-driven, so the   None in the flo
                overflow figure moves with timing alone (187 and  final layout's own figure, and a change of timing
                219 tracks for runs r13x2 and r13x3, 215 for      is measured again before it is kept.
                r13x1) and sits 5 tracks under the bound.
-S-4   low      The hand-off read-back compares the models with   None yet: listed as a weakness. Since S-2 every   hand-off read-back (six buses only)
-               the flat timing on six buses only; ``seed_data``, input's buffer stands beside its pin.
-               ``rec_addr``, ``ref_addr`` and the single-bit
-               ports, where S-2's long port wires were, are not
+S-4   low      The hand-off read-back compares the models with   From release 1.4 the read-back compares every     hand-off read-back (every port), ``make
+               the flat timing on six buses only; ``seed_data``, input and output port at SS and FF within 5 ps,   handoff-check-fails``
+               ``rec_addr``, ``ref_addr`` and the single-bit     and lists the ports that it leaves out with their
+               ports, where S-2's long port wires were, are not  reasons.
                compared.
 ===== ======== ================================================= ================================================= ==========================================
+
+Release 1.4 metal-only fix
+--------------------------
+
+The work order of release 1.4 was reviewed with the requirements, the
+specification, the interface, the ECO description, the trial's record,
+release 1.3's configurations and the testbench before the plan was written.
+Its findings fixed the order:
+
+===== ======== ================================================= ================================================= ==========================================
+id    severity failing case                                      fix                                               covered by
+===== ======== ================================================= ================================================= ==========================================
+E2-1  high     The event-counter test reads STATUS as zero after Port-level rules with an either-outcome window in dr10_axil; clear,fill_wait (clears at p(g)
+               blocks whose temporal groups wait for the first   the interface; the test checks bit 6 by the rule  - 3 and around it); faults
+               fill, so it fails once the bit exists. A          and writes CLEAR[3] before that read; exact clear eco2_clear_late, eco2_set_lost_at_clear
+               cycle-exact check against the model cannot be     cases on a long wait.
+               built, because the model has no clock.
+E2-2  medium   The empty slot has its own list code, so a "not   The specification's terms: the snapshot hold sets clear,fill_wait; faults eco2_set_by_empty,
+               block-vector" decode sets the bit for a block     the bit and the empty slot never does, and a      eco2_ahead_no_wrap, eco2_snapshot_ignored
+               with no groups. Fill-ahead reads 10 to 15 after   packet is missing at a fill-ahead of 0 or 9 to
+               block-vector-only blocks, so an equality decode   15.
+               misses the wrap. Eight block-vector-only blocks
+               without fills stop the search at the snapshot
+               hold with the bit and STALLS at zero.
+E2-3  medium   The new reg_clk-to-clk paths carry the SDC's hold Setup and hold budgets for the set path and both  metal-only stage timing (run r14b: clear
+               uncertainty. Release 1.1's clear needed about 78  crossings (section Release 1.4 metal-only fix).   hold +69.6 ps, read hold +49.4 ps);
+               ps of minimum delay at FF, and the spares hold no Release 1.3's trees agree within 2 ps, so the     sign-off slack
+               delay cell.                                       clear needs no delay cell.
+E2-4  medium   The frozen layers leave the rails and stacks      An own check of every VDD and VSS shape on M1 to  make supply-shapes, make
+               below V7 free, and the supply-shape check reads   M9 against release 1.3's final DEF, with a bad    supply-shapes-fails
+               M9 alone, so a stage that removes a stack passes. input that removes one stack; R4-7's row
+               Finding R4-7 claims a comparison that make        corrected.
+               trial-eco does not make.
+E2-5  medium   Release 1.3's routing check already ends CI at    CI runs the sign-off's layout checks on release   CI (make r13-digest, make r13-stages and
+               35.2 minutes, and a further one after it cannot   1.4's layout in place of release 1.3's, which is  their fail targets)
+               end sooner.                                       held by its final DEF digest and its stage
+                                                                 digests.
+===== ======== ================================================= ================================================= ==========================================
+
+
+The plan (ECO description, section Release 1.4 metal-only fix) was then
+reviewed by a reviewer who had no part in it, from the requirements, the
+specification, the interface, the plan and its edit list, and release 1.3's
+final netlist and DEF, working five cases through it: a late fill for a
+pair-only block, a clear and a set at the same edge, a CLEAR write during a
+core reset, the spare flop through scan shift and capture, and the worst
+tapped path at SS. Every net of the plan was found to carry the stated
+function, over every value of its registers where the cone is small, and the
+edit list to implement the logic table. The first four cases came out as the
+specification says.
+
+===== ======== ================================================= ================================================= ==========================================
+id    severity failing case                                      fix                                               covered by
+===== ======== ================================================= ================================================= ==========================================
+R5-1  medium   The long-wait paragraph set the bit from p(g') -  The paragraph is limited to a group that is not   interface; clear,fill_wait (exact clears)
+               1 for any group. A block's first group whose seed its block's first, or whose seed came by p(g') -
+               arrives late, or whose snapshot the fill lag      4 and whose snapshot the lag does not hold; the
+               holds, is loaded only later, so a clear after     table's rows decide the others.
+               p(g') - 1 and before the load leaves the bit at 0
+               where the paragraph said 1.
+R5-2  medium   The hold requirement of the set path is 227.3 ps, Plan's table corrected; both paths still pass     run r14b (set hold +68.0 ps, read hold
+               not 218 ps (the hold time was subtracted),        with the fix's gates.                             +49.4 ps); sign-off slack
+               leaving +6.5 ps before the fix's gates; the read
+               path's requirement is about 245 ps, not 230 ps.
+R5-3  medium   The read path's required time left out the setup  Plan's table corrected.                           run r14b (setup +122.6 ps or more on every
+               time; the set path has five or six stages, not                                                      new net)
+               two; the wires are 23, 78 and 72 um, not 15, 45
+               and 50 um.
+R5-4  low      The plan called _052947_ the inverted borrow into Label corrected in the plan and the edit list.    equiv-final of release 1.4, sign-off equiv
+               bit 3 of the fill lag; over every value of its                                                      and rtl
+               six registers it is the borrow itself, which the
+               XOR needs.
+R5-5  low      Two taps lie 15 and 19 um from c05, not within 14 Placement statements corrected, with the reason   plan
+               um; c02 lies 10 to 24 um east of its taps, not    for c02 (nearest register-block cluster to c05).
+               between them.
+R5-6  low      The plan left three inverters of c02 free; the    Corrected to two.                                 spare check of release 1.4 (used and left
+               fix uses one of them.                                                                               table)
+R5-7  low      The snapshot path is not release 1.3's worst      The plan states the loss allowed. The taps took   run r14b; sign-off slack
+               (+17.8 ps on a lane's half_sum), and the plan     the snapshot path to +14.6 ps on the flow's
+               gave no estimate of what the taps cost.           extraction, the new worst.
+R5-8  low      The plan cited a limit of four clusters that no   The plan states the limit and the configuration's sign-off goals and frozen
+               file of the project held.                         goals: no cell added, removed, resized or moved,
+                                                                 at most 100 nets rerouted.
+R5-9  medium   In capture the spare flop takes the fix's data    Plan and integration notes say that the chip's    integration notes; make scan-sim (shift
+               and rdata_q[6] the new read data, so release      patterns must be generated again, or those two    through every chain)
+               1.3's capture responses fail on a good release    bits masked.
+               1.4 part.
+R5-10 low      The interface did not say from which edge after   A row of Where requests meet gives the counters'  clear,fill_wait (rst_n part)
+               rst_n the bit reads 0; the flop's reset follows   bound.
+               the core synchronizer by one edge, as the
+               counters' does.
+R5-11 low      The release 1.1 netlist comparison compiles each  None in the flow: the script is an input of       make eco-equiv, equiv-final of release 1.1
+               cell's function with the simulation's mask of     release 1.1's ECO stage, whose layout must
+               32,768 lanes, so the exhaustive compare of a      rebuild exactly. Every netlist that it matched
+               16-leaf cone sees only half its values.           was then proved equivalent, so no wrong match
+                                                                 passed.
+===== ======== ================================================= ================================================= ==========================================
+

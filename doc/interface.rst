@@ -314,11 +314,14 @@ accepted                                and ``e`` that of the eighth seed; that
                                         block does not issue
 ======================================= =======================================
 
-In a long wait, where ``f >= p(g') + 32`` for a TV or pair group ``g`` whose
-block's source block has been accepted, with ``res_ready`` high and no
-reconstruction beat from ``p(g')`` on, the bit is set at every edge from
-``p(g') - 1`` to exactly ``p(g) - 3``, and ``g`` issues one edge after the
-last. A clear at edge ``t`` during or after such a wait, with no later wait,
+In a long wait, where ``f >= p(g') + 32`` for a TV or pair group ``g`` that
+is not its block's first group, or whose block's seed packet was accepted by
+edge ``p(g') - 4`` and whose snapshot the fill lag does not hold, and whose
+block's source block has been accepted, with
+``res_ready`` high and no reconstruction beat from ``p(g')`` on, the bit is
+set at every edge from ``p(g') - 1`` to exactly ``p(g) - 3``, and ``g``
+issues one edge after the last. A group whose block waits for its seed or for
+the fill lag starts its wait later, and the table's rows decide it. A clear at edge ``t`` during or after such a wait, with no later wait,
 therefore leaves ``FILL_WAIT`` at 1 when ``t <= p(g) - 3`` and at 0 when
 ``t >= p(g) - 2``. ``STALLS`` counts none of these cycles.
 
@@ -382,6 +385,10 @@ ending at edge ``h + 1`` or
 earlier
 ``CLEAR[3]`` while ``rst_n`` is  ``FILL_WAIT`` stays 0; the write completes
 asserted                         with OKAY at edge ``h + 2``
+``rst_n`` and a fill wait        ``FILL_WAIT`` reads 0 from the second ``clk``
+                                 edge after the one at which the ready outputs
+                                 fall, as the counters do, and may still be
+                                 set at the edge between
 ``reg_rst_n`` alone              ``FILL_WAIT`` keeps its value
 CLEAR in the first cycle after   acts as at any other time
 either reset ends

@@ -250,9 +250,10 @@ term is true:
 A block-vector group and the empty slot of a block without groups are not
 term 1, because their list codes are BV and empty. Term 2 depends on neither.
 
-A write to CLEAR with byte strobe 0 and data bit 3 clears the bit at the same
-``clk`` edge ``t`` as the counter clears: the bit takes the value of the
-cycle's terms at ``t`` instead of adding them, so a set at ``t`` is kept.
+A write to CLEAR with byte strobe 0 high and data bit 3 set clears the bit
+at the same ``clk`` edge ``t`` as the counter clears: the bit takes the value
+of the cycle's terms at ``t`` instead of adding them, so a set at ``t`` is
+kept.
 ``rst_n`` clears it, because it lives in the core domain with the counters,
 and ``reg_rst_n`` does not. Nothing else in the search, its results or its
 cycle counts changes.
