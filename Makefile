@@ -407,7 +407,7 @@ equiv: synth
 # Routed netlist against the RTL, with scan_en low
 equiv-final: $(FINAL_TARGET)
 	@$(STAGE) equiv-final $(RELEASE_DIR)/equiv_final/equiv.stamp \
-	  "$(FINAL_RTL_INPUTS) $(FINAL_DIR)/6_final.v $(EQUIV_SCRIPTS)" \
+	  "$(FINAL_RTL_INPUTS) $(FINAL_DIR)/6_final.v $(EQUIV_SCRIPTS)$(if $(filter 1.4,$(RELEASE)), $(ECO2_HINTS)/ladder.txt)" \
 	  "$(RELEASE_DIR)/equiv_final/report.json" "$(TOOL_VERSIONS)" -- $(EQUIV_FINAL)
 
 # Floorplan and scan targets of the placed design
@@ -1151,12 +1151,13 @@ eco2-synth: eco2-src
 	@$(STAGE) eco2-synth $(ECO2_SYNTH_DIR)/synth.stamp \
 	  "$(ECO2_SRC)/rtl/files.f $(ECO2_RTL_FILES) constraints/func_1500.sdc $(SYNTH_SCRIPTS)" \
 	  "$(ECO2_SYNTH_DIR)/jaleo_me.v $(ECO2_SYNTH_DIR)/stages/ladder.txt" "$(TOOL_VERSIONS)" -- $(ECO2_SYNTH)
-	@rm -rf $(ECO2_HINTS)
-	@cp -r $(ECO2_SYNTH_DIR)/stages $(ECO2_HINTS)
-	@awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "register") spare[$$2] = $$3; next } \
-	  ($$1 in spare) && $$2 == "kept" { $$3 = spare[$$1]; taken++ } { print } \
-	  END { if (taken != length(spare)) { print "eco2-synth: a register line matches no kept register" > "/dev/stderr"; exit 1 } }' \
-	  $(ECO2_EDITS) $(ECO2_SYNTH_DIR)/stages/ladder.txt > $(ECO2_HINTS)/ladder.txt
+	@$(STAGE) eco2-hints $(ECO2_DIR)/hints.stamp "$(ECO2_SYNTH_DIR)/stages/ladder.txt $(ECO2_EDITS)" \
+	  "$(ECO2_HINTS)/ladder.txt" "" -- sh -c 'rm -rf $(ECO2_HINTS) && cp -r $(ECO2_SYNTH_DIR)/stages $(ECO2_HINTS) && \
+	  awk -F"\t" -v OFS="\t" "NR == FNR { if (\$$1 == \"register\") spare[\$$2] = \$$3; next } \
+	  (\$$1 in spare) && \$$2 == \"kept\" { \$$3 = spare[\$$1]; taken++ } { print } \
+	  END { if (taken != length(spare)) { print \"eco2-hints: a register line matches no kept register\" > \"/dev/stderr\"; exit 1 } }" \
+	  $(ECO2_EDITS) $(ECO2_SYNTH_DIR)/stages/ladder.txt > $(ECO2_HINTS)/ladder.txt.new && \
+	  mv $(ECO2_HINTS)/ladder.txt.new $(ECO2_HINTS)/ladder.txt'
 	@echo "eco2-synth: hints in $(ECO2_HINTS), registers on spares: $$(grep -c '^register' $(ECO2_EDITS))"
 
 # Prove the patched netlist equal to the patched RTL
@@ -1170,7 +1171,8 @@ eco2-layout: eco2-synth
 	@$(STAGE) eco2-layout $(ECO2_PNR_DIR)/6_final.stamp "$(ECO2_LAYOUT_INPUTS)" \
 	  "$(ECO2_PNR_DIR)/6_final.odb $(ECO2_PNR_DIR)/6_final.def $(ECO2_PNR_DIR)/6_final.v" "$(TOOL_VERSIONS)" -- $(ECO2_LAYOUT)
 	@grep '^metal eco: ' $(ECO2_PNR_DIR)/6_final.log
-	@cp $(ECO2_BASE_DIR)/scan_chains.txt $(ECO2_PNR_DIR)/scan_chains.txt
+	@cmp -s $(ECO2_BASE_DIR)/scan_chains.txt $(ECO2_PNR_DIR)/scan_chains.txt || \
+	  cp $(ECO2_BASE_DIR)/scan_chains.txt $(ECO2_PNR_DIR)/scan_chains.txt
 
 eco2-gds: eco2-layout
 	@$(STAGE) eco2-gds $(ECO2_PNR_DIR)/6_final_gds.stamp \
