@@ -436,3 +436,96 @@ stay as they are. Its sign-off holds ``base_layers``, ``placement``,
 (``signoff/jaleo_me_1500_r3_trial.toml``, run record trial1). A fix cannot
 resize a cell or add a hold buffer, so timing repair uses spare buffers and
 wiring alone.
+
+Release 1.4: the fill-wait status bit
+-------------------------------------
+
+Release 1.4 is release 1.3 with a metal-only fix that adds ``STATUS[6]``,
+``FILL_WAIT``, and its clear by ``CLEAR[3]`` (interface description, section
+Fill wait (release 1.4)). It drops into release 1.3's place unchanged: its
+sign-off held every cell, tap and filler, the clock trees, the ports, pins,
+pin order and outline, and the layers V7 to M9 against release 1.3's final
+DEF, and its ``VDD`` and ``VSS`` shapes on M1 to M9 are release 1.3's shape
+for shape (``make supply-shapes``). Only signal wiring on M1 to M7 changed,
+on 31 nets. Its views are built by ``make handoff`` into
+``build/r14/handoff`` with the same file names as above, and ``make
+handoff`` now builds releases 1.1 and 1.4. Figures in this section come from
+its whole sign-off, run signoff19 (commit 5660abf, layout r14b).
+
+Register map
+~~~~~~~~~~~~
+
+========== =========================================================
+register   change
+========== =========================================================
+STATUS     bit 6, ``FILL_WAIT``: set while the search waits for the
+           reference fill, sticky; bits [5:0] as before
+CLEAR      bit 3 clears ``FILL_WAIT`` at the same edge as the
+           counter clears, with strobe 0; bits [2:0] as before
+========== =========================================================
+
+Firmware that writes CLEAR with data bits it did not mean to set must note
+that bit 3 now acts. ``rst_n`` clears the bit and ``reg_rst_n`` does not.
+
+Figures
+~~~~~~~
+
+============================================== =================================
+figure (signoff19)                             release 1.4
+============================================== =================================
+power of the workload at TT, 0.70 V            191.7 mW, as release 1.3
+current of each supply net                     273.8 mA
+static drop inside the block                   5.91 mV on ``VDD``, 4.91 mV on
+                                               ``VSS``, within 90% of what the
+                                               chip grid of release 1.1 leaves
+                                               (10.18 and 6.53 mV)
+worst slack, sign-off extraction               +19.5 ps setup at SS, +8.9 ps
+                                               hold at FF, both modes
+mean insertion, SS and FF                      ``clk`` 351.1 and 187.8 ps,
+                                               ``reg_clk`` 349.4 and 189.7 ps
+between the clocks, setup at SS                ``clk`` to ``reg_clk`` +129.7 ps
+                                               (the new read of ``FILL_WAIT``),
+                                               ``reg_clk`` to ``clk`` +24.6 ps
+between the clocks, hold at FF                 +11.9 and +28.2 ps
+============================================== =================================
+
+Port timing moved by at most 5.6 ps against release 1.3's, on
+``axil_rdata[5]``, which runs beside the rerouted read data of bit 6: its
+setup slack at SS went from +750.9 to +745.3 ps and its hold slack from
++453.8 to +458.5 ps. ``scan_in[11]`` moved by 1.5 ps and five other ports by
+less than 1 ps; every other port is unchanged to 0.5 ps. The timing models
+were read back against the flat timing on every input and output port at SS
+and FF, and agree within 0.87 ps (hold of ``scan_in[8]`` at SS).
+
+The spare flop that holds ``FILL_WAIT`` (``spare_c05_sdfhx1_1``) stays in
+chain 6, and ``rdata_q[6]`` takes new data. Release 1.3's scan capture
+responses therefore do not hold for release 1.4 in those two bits: the
+chip's test patterns must be generated again for release 1.4, or those two
+bits masked. Shift is unchanged.
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+The fix uses 16 spares in two clusters (``make check-spares-1.4``). Each
+entry is used and left:
+
+=========== ====== ====== ====== ===== ===== ====== ====== ====== ====== ====== ==== ====
+cluster     SDFHx1 NAND2  NOR2   INVx2 BUFx4 AOI21  OAI21  AOI22  OAI22  XOR2x2 used left
+=========== ====== ====== ====== ===== ===== ====== ====== ====== ====== ====== ==== ====
+c02         0/2    2/1    2/1    1/2   0/2   1/1    0/2    0/1    0/1    0/2    6    15
+c05         1/1    3/0    3/0    0/3   2/0   0/2    0/2    0/1    0/1    1/1    10   11
+38 others,  0/2    0/3    0/3    0/3   0/2   0/2    0/2    0/1    0/1    0/2    0    21
+each
+all         1/79   5/115  5/115  1/119 2/78  1/79   0/80   0/40   0/40   1/79   16   824
+=========== ====== ====== ====== ===== ===== ====== ====== ====== ====== ====== ==== ====
+
+A further metal fix can still use 38 full clusters and what c02 and c05
+have left. c05, beside the candidate generator's issue logic, keeps one
+``clk`` flop but no NAND2 or NOR2, so a fix there takes its gates from c03,
+c06 or c07, one grid step away. The register block keeps c00, c01, c03 and
+c04 full (six ``reg_clk`` and two ``clk`` flops) and c02's two flops. The
+fix took no delay cell and left every BUFx4 but c05's for hold repair. Its
+own nets cross three gcell edges just above c05 that a fresh global route
+finds one track over the adjusted capacity (``make r14-congestion``, 220
+tracks on 216 edges against release 1.3's 209 on 205), so a further fix
+that routes through that row should be checked there first.

@@ -78,3 +78,7 @@ ci11,cd36942,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,pa
 ci12,cd36942,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,passed in 2641 s with nothing else running; final DEFs d515643a 8d291746 2161f1cb (route18 eco1e r13x4) as in the earlier builds; the foreground early sign-offs of the placed designs took about 18 minutes
 ci13,504d37f,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,passed in 2367 s with nothing else running; early sign-offs of the placed designs in the background; r13 DEF 2161f1cb; the sign-off routing check of release 1.3 and the foreground own checks end last; aim of 30 minutes missed
 ci14,beae4f7,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,passed in 2113 s with nothing else running; own checks of releases 1.0 and 1.1 in the background beside release 1.3's flow; final DEFs d515643a 8d291746 2161f1cb; the sign-off routing check of release 1.3 ends last; aim of 30 minutes missed by about 5
+r14a,working tree after 58754da,12,metal-only stage on release 1.3 (r13x4),14.3,0,9.2,,0,14007.9,83654,first edit list: 14 spares of c05 and c02 tapping the nets directly; 29 nets routed again; new paths +123.2 ps setup and +49.0 ps hold or more on the flow's extraction; the taps cost the snapshot path 6.2 ps through the fill term and 21.9 ps through the lag's borrow; sign-off equiv and rtl passed on its netlist
+r14b,4e9d88c,12,metal-only stage on release 1.3 (r13x4),14.6,0,9.2,,0,14007.9,83654,spare BUFx4 at the fill term and borrow taps (eco/eco2_edits.tsv): 16 spares; 31 nets routed again with 0 router violations; the borrow's path won back 6.1 ps; frozen check 0 cells changed and 31 nets rerouted; DEF dfbb8234
+signoff19,5660abf,12,whole sign-off of release 1.4 (r14b) from a clean clone,19.5,0,8.9,220,0,14007.9,83654,SIGNOFF PASS jaleo_me_1500_eco2: 30 passed and 36 of 36 faults; every own check passed; final DEFs d515643a 8d291746 2161f1cb dfbb8234; overflow is the fresh global route's tracks (r13: 209); 8762 s with ci15 beside it for the first hour
+ci15,5660abf,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,failed after 3209 s beside signoff19: the kernel ended the ECO's layout sign-off for lack of memory (the CI processes had the higher OOM score), and a background GDS make raced the own checks on build/r14/hints; every other step passed; fixed in f6d5494

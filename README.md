@@ -6,8 +6,9 @@ reconstructed region of the current picture, temporal vectors into a
 reference window, and block-plus-temporal pairs, and returns the best
 candidate of five partitions for each list. It is a flat ASAP7 hard macro,
 `jaleo_me`, at 1,350 MHz with 13 SRAM macros and 12 SAD lanes, and a
-1,500 MHz grade of it in the same outline and pins (release 1.2, and release
-1.3, whose base layers carry spare cells for metal-only fixes).
+1,500 MHz grade of it in the same outline and pins (release 1.2; release
+1.3, whose base layers carry spare cells for metal-only fixes; and release
+1.4, which adds a fill-wait status bit to release 1.3 in metal alone).
 
 ![routed jaleo_me](doc/layout.png)
 
@@ -29,7 +30,7 @@ Release 1.2 (layout g3, `make doc-picture RELEASE=1.2`): the 1,500 MHz grade,
 a new layout of release 1.1's function in the same outline, macro band and
 pins.
 
-**Status: releases 1.0, 1.1 and 1.2 are signed off.** Release 1.0
+**Status: releases 1.0 to 1.4 are signed off; the current parts are releases 1.1 and 1.4.** Release 1.0
 (route18) gave **SIGNOFF PASS** in runs signoff6 and signoff7. Release 1.1,
 the counter clear ECO on route18 (layout eco1e), gave **SIGNOFF PASS
 jaleo_me_eco1** in run signoff10: `make signoff` from a clean clone of
@@ -56,8 +57,14 @@ checks passed, 27 of 27 planted faults caught), and every own check of the
 release passed, the hand-off read-back, the drop within 90% of the chip
 grid's allowance and the spare check among them (`runs/signoff17.rst`). The
 earlier run signoff16, at 8aaa31e, had failed on a testbench build error and
-on the hand-off read-back (`runs/signoff16.rst`). The weaknesses below are
-still listed.
+on the hand-off read-back (`runs/signoff16.rst`). **Release 1.4, the
+fill-wait status bit as a metal-only fix on release 1.3, is signed off:**
+`make signoff-1.4` from a clean clone of 5660abf with an empty build folder
+gave **SIGNOFF PASS jaleo_me_1500_eco2** in run signoff19 (30 checks passed,
+36 of 36 planted faults caught, frozen base layers with 0 cells added,
+removed, resized or moved and 31 nets rerouted), and every own check of the
+release passed (`runs/signoff19.rst`). The weaknesses below are still
+listed.
 
 The block is flat, so its own timing is the flat timing of the whole macro;
 there is no hierarchy to time across.
@@ -70,6 +77,7 @@ there is no hierarchy to time across.
 | 1.1 | 95b8dc4 | eco1e: route18 with the counter clear ECO | signoff10 (commit 95b8dc4, `--record`) and signoff11 (commit f112076, `--release`): SIGNOFF PASS, every own check passed; the earlier signoff9 (commit f21ee6f, layout eco1d) failed `electrical:port_buffers`, which eco1e fixes |
 | 1.2 | 228d461 | g3: a new layout of release 1.1's function at 1,500 MHz | signoff12 (commit 228d461, `make signoff-1.2 SIGNOFF_FLAGS=--record`): SIGNOFF PASS, every own check passed; release 1.1 again in signoff14 at the same commit: SIGNOFF PASS; at release 1.3's final commit cd36942 again in signoff18: SIGNOFF PASS, same DEF digest and figures |
 | 1.3 | 7b0c440 | r13x4: the grade's base layers with 40 spare clusters, moved rail stacks, placement limits, input buffers beside their pins and a swap-only setup ECO | signoff17 (commit 7b0c440, `make signoff-1.3 SIGNOFF_FLAGS=--record`): SIGNOFF PASS, every own check passed; the earlier signoff16 (commit 8aaa31e, layout r13) failed |
+| 1.4 | 5660abf | r14b: release 1.3's base layers with the FILL_WAIT fix on 16 spares of clusters c02 and c05 | signoff19 (commit 5660abf, `make signoff-1.4 SIGNOFF_FLAGS=--record`): SIGNOFF PASS, every own check passed |
 
 A clone of main carries no release tags, so the releases are named by commit.
 The layout of release 1.1 is the one that commit 8751ccb first built; the
@@ -85,6 +93,46 @@ run signoff12 and in CI run ci7: `d515643a...` (route18), `8d291746...`
 (eco1e) and `10efc0b9...` (g3). On a new machine at release 1.3's final
 commit cd36942, run signoff18 rebuilt all three from a clean clone with the
 same digests.
+
+## Release 1.4: the fill-wait status bit, metal-only on release 1.3
+
+Release 1.4 adds `STATUS[6]`, `FILL_WAIT`, a sticky bit that tells firmware
+that the search has waited for the reference fill, and its clear by
+`CLEAR[3]` (specification, section Fill wait (release 1.4); interface
+description, section Fill wait (release 1.4)). Everything else in the
+search, its results and its cycle counts is unchanged (688 cycles a block,
+16.00 a group, 43 groups). Release 1.4 is release 1.3's base layers with a
+metal-only fix, a drop-in replacement for release 1.3.
+
+The RTL, model, testbench and design description change by
+`eco/eco2.patch`, which `make eco2-src` applies after `eco/eco1.patch` to a
+copy in `build/r14/src`. The fix itself is the edit list
+`eco/eco2_edits.tsv`: 16 spares of clusters c05 and c02 (the `clk` spare
+flop of c05 holds `FILL_WAIT`), 15 new nets, 44 spare pins and one design
+pin, the data pin of `rdata_q[6]`. `make eco2` rewires them on a copy of
+release 1.3's final database (`flow/metal_eco.tcl`), routes the 31 touched
+nets on M1 to M7 again, checks that every cell keeps its master, place and
+orientation, and writes the GDS. The plan, with the nets read, the spares
+and the timing budgets, is in the ECO description (`doc/eco.rst`, section
+Release 1.4 metal-only fix); its reviews (E2-1 to E2-5, R5-1 to R5-11) are in
+the design review, and the runs that chose the taps in `runs/r14.rst`.
+
+The sign-off configuration is `signoff/jaleo_me_1500_eco2.toml`, with the
+grade's locked limits, a frozen check that holds base layers, placement,
+pins, pin order, outline, ports and clock tree and the layers V7 to M9
+against release 1.3's final DEF, goals of no cell added, removed, resized or
+moved and at most 100 nets rerouted, release 1.3's 27 faults and ten of the
+change. The own checks add the supply-shape check of every `VDD` and `VSS`
+shape on M1 to M9 against release 1.3 (`make supply-shapes`), the spare check
+with the used spares held as used (`make check-spares-1.4`), and a fresh
+global route against release 1.3's (`make r14-congestion`).
+
+![release 1.4 fix](doc/layout_1_4.png)
+
+Release 1.4 (`make doc-eco2-picture`): the 16 spares that the fix uses
+(green) and the 31 nets whose wires changed (yellow), in the north-west
+between the register block and the candidate generator;
+`doc/layout_1_4_zoom.png` shows that corner.
 
 ## Release 1.3: production base layers of the grade
 
@@ -214,48 +262,49 @@ before the clear has acted (design review, section Release 1.1 ECO review).
 
 ## Targets and results
 
-Releases 1.1, 1.2 and 1.3: every figure of release 1.1 comes from run signoff10,
+Releases 1.1 to 1.4: every figure of release 1.1 comes from run signoff10,
 `make signoff` on a clean clone of commit 95b8dc4 (layout eco1e), and every
 figure of the grade from run signoff12, `make signoff-1.2` on a clean clone
 of commit 228d461 (layout g3), and every figure of release 1.3 from run
 signoff17, `make signoff-1.3` on a clean clone of commit 7b0c440 (layout
-r13x4), each from the sign-off's report and the own checks that the same
-command ran. The grade's limits are release 1.1's with
+r13x4), and every figure of release 1.4 from run signoff19, `make
+signoff-1.4` on a clean clone of commit 5660abf (layout r14b), each from the
+sign-off's report and the own checks that the same command ran. The grade's limits are release 1.1's with
 `clk` at 666.6 ps and `reg_clk` at 1,333.2 ps and the SRAM power scaled to
 1,500 MHz.
 
-| target | limit | release 1.1 (eco1e) | release 1.2 (g3) | release 1.3 (r13x4) |
-|---|---|---|---| --- |
-| whole sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; antenna, rebuilt, levels and record not applicable | SIGNOFF PASS, 30 checks passed; antenna, rebuilt, levels and record not applicable | SIGNOFF PASS, 30 checks passed; antenna, rebuilt, levels and record not applicable |
-| frozen layout | unchanged but for the listed exceptions | pins, pin order, outline, placement, clock tree, ports against route18: 0 changes beyond the 2 added flops and 36 removed gates | pins, pin order, outline, ports against eco1e: 0 changes | pins, pin order, outline, ports against eco1e: 0 changes |
-| ECO size | at most 200 added, 36 removed, 0 resized, 0 moved, 500 rerouted | 173, 36, 0, 0, 452 | not an ECO | not an ECO |
-| setup at SS, sign-off extraction, 5% OCV | no negative slack | +24.5 ps (func), +3,482.4 ps (shift) | +6.4 ps (func), +3,533.7 ps (shift) | +22.7 ps (func), +3,554.9 ps (shift) |
-| hold at FF, sign-off extraction | no negative slack | +7.3 ps (both modes) | +9.2 ps (both modes) | +8.9 ps (both modes) |
-| cycles a block, a group; groups a block (workload) | at most 690, at most 16.0; at least 43 | 688.0, 16.00; 43.0 | 688.0, 16.00; 43.0 | 688.0, 16.00; 43.0 |
-| mutants caught | 85% of all, 70% of control | 28 of 30 and 20 of 20 (mutant 90 set aside by the sign-off's rule) | 28 of 30 and 20 of 20 (same RTL, same survivors) | 28 of 30 and 20 of 20 (same RTL, same survivors) |
-| planted faults | every one caught | 22 of 22: 13 of the release and 9 of the counter clear | 24 of 24: those 22 and 2 in the grade's constraints | 27 of 27: the grade's 24 and 3 of the base layers |
-| coverage | 90% of lines and branches | 100.0% and 99.2% | 100.0% and 99.2% | 100.0% and 99.2% |
-| placed cells | about 78,000 (planned about 81,600) | 81,741 and 13 SRAMs | 84,662 and 13 SRAMs | 83,654 and 13 SRAMs (82,774 without the 880 spares) |
-| cell area; utilisation at start and final | 62% starting, ± 1 | 13,788 um2; 61.87%, 64.35% | 14,079 um2; 62.07%, 64.91% | 14,008 um2; 62.28%, 64.77% |
-| outline (goal of the locked limits) | die 53,366 to 53,367 um2 | 53,366.4 um2, die 326.70 x 163.35 um | 53,366.4 um2, die 326.70 x 163.35 um | 53,366.4 um2, die 326.70 x 163.35 um |
-| clock arrival at the registers, mean, SS / FF | one insertion delay | clk 337.8 / 215.4 ps, reg_clk 342.6 / 194.9 ps: reg_clk +4.8 / -20.5 ps | clk 278.8 / 178.4 ps, reg_clk 276.9 / 173.1 ps: reg_clk -2.0 / -5.3 ps | clk 351.1 / 187.8 ps, reg_clk 349.3 / 189.7 ps: reg_clk -1.8 / +1.9 ps |
-| skew at the port registers, clk | 5% of the period | 7.7 ps | 9.8 ps | 6.8 ps |
-| clock slew | at most 60 ps | 33.6 ps (TT) | 35.2 ps (TT) | 26.8 ps (TT) |
-| static IR drop | at most 3% | 1.78% (12.4 mV), worse of VDD and VSS | 1.62% (11.3 mV), worse of VDD and VSS | 0.84% (5.9 mV), worse of VDD and VSS |
-| static drop against the chip grid of release 1.1 (`make grade-drop`) | 21.0 mV less the chip's drop at the grade's current | | VDD 11.34 mV against 11.36 mV, VSS 6.30 mV against 7.32 mV at 272 mA | `make r13-drop`: VDD 5.91 mV against 10.18 mV, VSS 4.91 mV against 6.53 mV (90% of the allowance) at 274 mA |
-| supply pins against eco1e (`make grade-supply-pins`) | equal | | 77 M9 shapes equal | 77 M9 shapes equal |
-| power of the workload, TT |  | 170.1 mW, 106.3 mW of it in the SRAMs | 190.7 mW, 117.9 mW of it in the SRAMs | 191.7 mW, 118.0 mW of it in the SRAMs |
-| energy of the sign-off's workload |  | 4,286 nJ in 25,196 ns | 4,324 nJ in 22,675 ns | 4,346 nJ in 22,675 ns |
-| DRC, LVS, router check | clean | clean, 0 router violations (DRC on 113 of 561 windows) | clean, 0 router violations (DRC on 113 of 561 windows) | clean, 0 router violations |
-| global-route overflow, fresh route of the final layout (`make grade-congestion`) | none over the adjusted capacity | 85 tracks on 69 gcell edges | 550 tracks on 447 gcell edges (mostly M6 in the window channel) | 209 tracks on 205 gcell edges (`make r13-congestion`, bound 214, run r13x4), none on a spare cluster |
-| best-candidate loops, single cycle | no exception, slack reported | all 15 met, no exception, no edit of the ECO on them; slacks as route18's | all 15 met, no exception, no skew scheduled; worst +63.9 ps setup at SS and +27.5 ps hold at FF on the sign-off's extraction (`doc/loop_report_1500.rst`) | all 15 met, no exception, no skew scheduled; worst +52.8 ps setup at SS and +26.7 ps hold at FF on the sign-off's extraction (`doc/loop_report_1_3.rst`) |
-| SLVT share of cells | at most 35% | 6.62% | 8.60% | 8.33% |
-| hold-buffer area | under 7% of cell area | 2.34% | 3.66% | 2.04% |
-| scan chains | full scan, every chain shifts | 16 chains, 20,203 flops, all pass (`make scan-sim`) | 16 chains, 20,203 flops, all pass | 16 chains, 20,283 flops (80 of them spares), all pass |
-| control outputs after reset | never unknown | known in every cycle, netlist and patched RTL (`make reset-sim`) | known in every cycle, netlist and patched RTL | known in every cycle, netlist and patched RTL |
-| hand-off views against the flat timing | read back by their consumers | LEF and GDS pins as the DEF; models within 0.82 ps (`make handoff-check`) | LEF and GDS pins as the DEF; models within 0.66 ps | LEF and GDS pins as the DEF; models within 0.82 ps |
-| pin table of the final DEF | equal to `doc/pin_table.rst` | equal (`make eco-pin-table`) | equal (`make grade-pin-table`) | equal (`make grade-pin-table RELEASE=1.3`) |
-| routed netlist against the patched RTL | equivalent | EQUIVALENT (`make equiv-final`) | EQUIVALENT (`make equiv-final RELEASE=1.2`) | EQUIVALENT (`make equiv-final RELEASE=1.3`) |
+| target | limit | release 1.1 (eco1e) | release 1.2 (g3) | release 1.3 (r13x4) | release 1.4 (r14b) |
+|---|---|---|---| --- | --- |
+| whole sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; antenna, rebuilt, levels and record not applicable | SIGNOFF PASS, 30 checks passed; antenna, rebuilt, levels and record not applicable | SIGNOFF PASS, 30 checks passed; antenna, rebuilt, levels and record not applicable | SIGNOFF PASS, 30 checks passed; antenna, rebuilt, levels and record not applicable |
+| frozen layout | unchanged but for the listed exceptions | pins, pin order, outline, placement, clock tree, ports against route18: 0 changes beyond the 2 added flops and 36 removed gates | pins, pin order, outline, ports against eco1e: 0 changes | pins, pin order, outline, ports against eco1e: 0 changes | base layers, placement, pins, pin order, outline, ports, clock tree and V7 to M9 against release 1.3: 0 changes |
+| ECO size | at most 200 added, 36 removed, 0 resized, 0 moved, 500 rerouted | 173, 36, 0, 0, 452 | not an ECO | not an ECO | 0 added, 0 removed, 0 resized, 0 moved, 31 rerouted (limits of its own goals: 0, 0, 0, 0, 100) |
+| setup at SS, sign-off extraction, 5% OCV | no negative slack | +24.5 ps (func), +3,482.4 ps (shift) | +6.4 ps (func), +3,533.7 ps (shift) | +22.7 ps (func), +3,554.9 ps (shift) | +19.5 ps (func), +3,554.1 ps (shift) |
+| hold at FF, sign-off extraction | no negative slack | +7.3 ps (both modes) | +9.2 ps (both modes) | +8.9 ps (both modes) | +8.9 ps (both modes) |
+| cycles a block, a group; groups a block (workload) | at most 690, at most 16.0; at least 43 | 688.0, 16.00; 43.0 | 688.0, 16.00; 43.0 | 688.0, 16.00; 43.0 | 688.0, 16.00; 43.0 |
+| mutants caught | 85% of all, 70% of control | 28 of 30 and 20 of 20 (mutant 90 set aside by the sign-off's rule) | 28 of 30 and 20 of 20 (same RTL, same survivors) | 28 of 30 and 20 of 20 (same RTL, same survivors) | 28 of 30 and 20 of 20 (the same survivors, mutant 90 set aside) |
+| planted faults | every one caught | 22 of 22: 13 of the release and 9 of the counter clear | 24 of 24: those 22 and 2 in the grade's constraints | 27 of 27: the grade's 24 and 3 of the base layers | 36 of 36: release 1.3's 27 and 9 of the fill-wait bit |
+| coverage | 90% of lines and branches | 100.0% and 99.2% | 100.0% and 99.2% | 100.0% and 99.2% | 100.0% and 99.2% |
+| placed cells | about 78,000 (planned about 81,600) | 81,741 and 13 SRAMs | 84,662 and 13 SRAMs | 83,654 and 13 SRAMs (82,774 without the 880 spares) | 83,654 and 13 SRAMs, as release 1.3 (16 spares used) |
+| cell area; utilisation at start and final | 62% starting, ± 1 | 13,788 um2; 61.87%, 64.35% | 14,079 um2; 62.07%, 64.91% | 14,008 um2; 62.28%, 64.77% | 14,008 um2; 62.28%, 64.77% |
+| outline (goal of the locked limits) | die 53,366 to 53,367 um2 | 53,366.4 um2, die 326.70 x 163.35 um | 53,366.4 um2, die 326.70 x 163.35 um | 53,366.4 um2, die 326.70 x 163.35 um | 53,366.4 um2, die 326.70 x 163.35 um |
+| clock arrival at the registers, mean, SS / FF | one insertion delay | clk 337.8 / 215.4 ps, reg_clk 342.6 / 194.9 ps: reg_clk +4.8 / -20.5 ps | clk 278.8 / 178.4 ps, reg_clk 276.9 / 173.1 ps: reg_clk -2.0 / -5.3 ps | clk 351.1 / 187.8 ps, reg_clk 349.3 / 189.7 ps: reg_clk -1.8 / +1.9 ps | clk 351.1 / 187.8 ps, reg_clk 349.4 / 189.7 ps: reg_clk -1.7 / +1.9 ps |
+| skew at the port registers, clk | 5% of the period | 7.7 ps | 9.8 ps | 6.8 ps | 6.85 ps |
+| clock slew | at most 60 ps | 33.6 ps (TT) | 35.2 ps (TT) | 26.8 ps (TT) | 26.8 ps (TT) |
+| static IR drop | at most 3% | 1.78% (12.4 mV), worse of VDD and VSS | 1.62% (11.3 mV), worse of VDD and VSS | 0.84% (5.9 mV), worse of VDD and VSS | 0.84% (5.9 mV), worse of VDD and VSS |
+| static drop against the chip grid of release 1.1 (`make grade-drop`) | 21.0 mV less the chip's drop at the grade's current | | VDD 11.34 mV against 11.36 mV, VSS 6.30 mV against 7.32 mV at 272 mA | `make r13-drop`: VDD 5.91 mV against 10.18 mV, VSS 4.91 mV against 6.53 mV (90% of the allowance) at 274 mA | `make r14-drop`: VDD 5.91 mV against 10.18 mV, VSS 4.91 mV against 6.53 mV at 274 mA |
+| supply pins against eco1e (`make grade-supply-pins`) | equal | | 77 M9 shapes equal | 77 M9 shapes equal | 77 M9 shapes equal; every VDD and VSS shape on M1 to M9 equal to release 1.3's (`make supply-shapes`, 463,881 shapes) |
+| power of the workload, TT |  | 170.1 mW, 106.3 mW of it in the SRAMs | 190.7 mW, 117.9 mW of it in the SRAMs | 191.7 mW, 118.0 mW of it in the SRAMs | 191.7 mW, 118.0 mW of it in the SRAMs |
+| energy of the sign-off's workload |  | 4,286 nJ in 25,196 ns | 4,324 nJ in 22,675 ns | 4,346 nJ in 22,675 ns | 4,346 nJ in 22,675 ns |
+| DRC, LVS, router check | clean | clean, 0 router violations (DRC on 113 of 561 windows) | clean, 0 router violations (DRC on 113 of 561 windows) | clean, 0 router violations | clean, 0 router violations |
+| global-route overflow, fresh route of the final layout (`make grade-congestion`) | none over the adjusted capacity | 85 tracks on 69 gcell edges | 550 tracks on 447 gcell edges (mostly M6 in the window channel) | 209 tracks on 205 gcell edges (`make r13-congestion`, bound 214, run r13x4), none on a spare cluster | 220 tracks on 216 gcell edges (`make r14-congestion`), against release 1.3's 209; 3 on edges that the fix's nets cross, none in a cluster's gcells |
+| best-candidate loops, single cycle | no exception, slack reported | all 15 met, no exception, no edit of the ECO on them; slacks as route18's | all 15 met, no exception, no skew scheduled; worst +63.9 ps setup at SS and +27.5 ps hold at FF on the sign-off's extraction (`doc/loop_report_1500.rst`) | all 15 met, no exception, no skew scheduled; worst +52.8 ps setup at SS and +26.7 ps hold at FF on the sign-off's extraction (`doc/loop_report_1_3.rst`) | all 15 met, no exception; worst +52.8 ps setup at SS and +26.7 ps hold at FF (`doc/loop_report_1_4.rst`) |
+| SLVT share of cells | at most 35% | 6.62% | 8.60% | 8.33% | 8.33% |
+| hold-buffer area | under 7% of cell area | 2.34% | 3.66% | 2.04% | 2.04% |
+| scan chains | full scan, every chain shifts | 16 chains, 20,203 flops, all pass (`make scan-sim`) | 16 chains, 20,203 flops, all pass | 16 chains, 20,283 flops (80 of them spares), all pass | 16 chains, 20,283 flops, all pass; the fix's flop stays in chain 6 |
+| control outputs after reset | never unknown | known in every cycle, netlist and patched RTL (`make reset-sim`) | known in every cycle, netlist and patched RTL | known in every cycle, netlist and patched RTL | known in every cycle, netlist and patched RTL |
+| hand-off views against the flat timing | read back by their consumers | LEF and GDS pins as the DEF; models within 0.82 ps (`make handoff-check`) | LEF and GDS pins as the DEF; models within 0.66 ps | LEF and GDS pins as the DEF; models within 0.82 ps | LEF and GDS pins as the DEF; models within 0.87 ps on every port |
+| pin table of the final DEF | equal to `doc/pin_table.rst` | equal (`make eco-pin-table`) | equal (`make grade-pin-table`) | equal (`make grade-pin-table RELEASE=1.3`) | equal (`make grade-pin-table RELEASE=1.4`) |
+| routed netlist against the patched RTL | equivalent | EQUIVALENT (`make equiv-final`) | EQUIVALENT (`make equiv-final RELEASE=1.2`) | EQUIVALENT (`make equiv-final RELEASE=1.3`) | EQUIVALENT (`make equiv-final RELEASE=1.4`) |
 
 Release 1.0:
 Every figure below comes from run signoff6 on commit 2e9ab19 (route18,
@@ -332,6 +381,38 @@ check holds, and the floorplan check holds it too.
 
 ## Known weaknesses
 
+Release 1.4 adds these (design review, section Release 1.4 metal-only fix):
+
+- A fresh global route of release 1.4's final layout reads 220 tracks over
+  the adjusted capacity on 216 gcell edges (`make r14-congestion`), above
+  release 1.3's 209 and above the bound of 214 that release 1.3 was held to.
+  Three of the 11 tracks more lie on edges that the fix's nets cross, one in
+  the gcell row just above cluster c05; none lies in a cluster's gcells.
+  The other eight are the timing-driven route's new solution of the whole
+  die (S-3). Detailed routing of the fix has no violation.
+- The taps on the issue's fill term and the lag's borrow cost the snapshot
+  path 3.2 ps: setup is +19.5 ps at SS on the sign-off's extraction against
+  release 1.3's +22.7 ps, and that path is now the worst (R5-7). Spare
+  buffers at the two taps won back 0.3 and 6.1 ps (runs r14a, r14b).
+- Release 1.3's scan capture responses do not hold for release 1.4 in two
+  bits (the fix's spare flop and `rdata_q[6]`), so the chip's patterns must
+  be generated again or those bits masked (R5-9).
+- The interface's port-level rules for `FILL_WAIT` decide only the cases
+  in their table and the long wait; the testbench reads any other case as
+  either value. Its own notes name the cases left open: a snapshot hold in
+  traffic with temporal groups, the earliest set edge of the hold, the first
+  group after `rst_n`, and reads in the first six edges after `rst_n` falls.
+  Three planted faults (the wrap, the late clear and the lost set) are each
+  caught at one point of the test only.
+- The fix was laid out (runs r14a and r14b) while its plan was being written,
+  rather than after it; the plan's budgets come from release 1.3's timing
+  and the runs measure them.
+- The release 1.1 netlist comparison (`scripts/eco_diff.py`) compiles each
+  cell's function with the simulation's lane mask, so its exhaustive compare
+  of a 16-leaf cone sees only half of the values (R5-11). Release 1.1's
+  netlist was proved equivalent, so no wrong match passed; the script is an
+  input of release 1.1's ECO stage and stays as it is.
+
 Release 1.3 adds these (design review, section Release 1.3 base layers review,
 findings R4-5 and S-1 to S-4):
 
@@ -342,9 +423,10 @@ findings R4-5 and S-1 to S-4):
 - The strip registers lie up to 139.5 um from a spare cluster, since clusters
   stay out of the port strip: a fix there that misses slew or timing needs an
   all-layer ECO (R4-5).
-- The hand-off read-back compares the timing models with the flat timing on
-  six buses only; `seed_data`, `rec_addr`, `ref_addr` and the single-bit
-  ports are not compared (S-4).
+- Up to release 1.3's commit the hand-off read-back compared the timing
+  models with the flat timing on six buses only (S-4). From release 1.4's
+  work it compares every input and output port; release 1.3's views read
+  +0.87 ps worst by it (`scan_in[8]` hold at SS).
 - Release 1.3 places 83,654 cells, 82,774 without the spares, 6% above the
   78,000 of the statement of work.
 - CI with release 1.3 in it takes 35.2 minutes on a clean clone with nothing
@@ -498,32 +580,37 @@ The test command, which CI runs through `.ci/run`, is:
 It starts the sign-off's checks of the sources (lock, design, testbench,
 mutants, coverage) of releases 1.0 and 1.1 beside the flow, which it runs at
 full size through detailed routing, the clock match and fill, and then the
-ECO stage on route18 and release 1.3's own flow in `build/r13`. On route18 it
-then runs side by side the sign-off's layout checks (placement, the goals
-with the locked outline and the testbench figures, macros, power grid,
-routing and the router's check), the early sign-off of the routed DEF, which
-fails on an unconstrained endpoint or a constraint that matches nothing in
-either mode, and the early sign-off of the placed DEF; on the ECO the same
-layout checks with the frozen layout and the ECO's size goals, and its GDS;
-on release 1.3 the lock, design and testbench checks at its period, the same
-layout checks with its frozen pins against eco1e, the early sign-off of its
-placed and its routed DEF, and its GDS. For each release it runs the
+ECO stage on route18, release 1.3's own flow in `build/r13` and release
+1.4's metal-only stage on it in `build/r14`. On route18 it then runs side by
+side the sign-off's layout checks (placement, the goals with the locked
+outline and the testbench figures, macros, power grid, routing and the
+router's check), the early sign-off of the routed DEF, which fails on an
+unconstrained endpoint or a constraint that matches nothing in either mode,
+and the early sign-off of the placed DEF; on the ECO the same layout checks
+with the frozen layout and the ECO's size goals, and its GDS. Release 1.3 is
+held by its final DEF digest (`make r13-digest`) and its stage digests
+(`make r13-stages`), with the early sign-off of its placed DEF and its own
+checks in the background. On release 1.4 it runs the sign-off's source
+checks (design, testbench, mutants, coverage of the RTL with both patches),
+the lock, design and testbench checks at its period, the same layout checks
+with its frozen base layers against release 1.3 and its goals, the early
+sign-off of its routed DEF, and its GDS. For each release it runs the
 floorplan and scan check, the layout check, which fails on negative slack on
 the flow's own extraction at SS (setup), FF (hold) and in the shift mode, the
 scan shift and reset simulations and the equivalence of the routed netlist
-with its RTL; for the ECO and release 1.3 the pin table, and for release 1.3
-the supply pins against eco1e's, the equivalence of its synthesized netlist
-and the spare check with its bad inputs. Release 1.2's flow no longer runs in
-CI: `make g3-stages` compares the digests of its stages' committed inputs,
-settings and commands with `tests/g3_stages.txt` and fails on a difference,
-and `make g3-stages-fails` shows that a changed setting is caught. CI builds
-route18, eco1e and release 1.3.
-The constraints check of both functional SDCs, the reduction testbench, the
-own checks on bad inputs and the equivalence of the releases' synthesized
-netlists close it. A miss that `signoff/pending` does not list fails it. The
-grade's RTL is release 1.1's patched copy, whose mutants and coverage the
-ECO's source checks run. The whole sign-off's timing audit, about an hour a
-release, runs only in `make signoff`.
+with its RTL; for the ECO, release 1.3 and release 1.4 the pin table; for
+releases 1.3 and 1.4 the supply pins against eco1e's and the spare check;
+for release 1.4 the supply shapes against release 1.3 and the equivalence
+of its synthesized netlist. Release 1.2's flow does not run in CI: `make
+g3-stages` compares the digests of its stages' committed inputs, settings
+and commands with `tests/g3_stages.txt`, as `make r13-stages` does for
+release 1.3, and the `-fails` targets show that a changed setting or DEF is
+caught. The constraints check of both functional SDCs, the reduction
+testbench, the own checks on bad inputs (the supply shapes' removed stack
+and the used-spare layouts among them) and the equivalence of the releases'
+synthesized netlists close it. A miss that `signoff/pending` does not list
+fails it. The whole sign-off's timing audit, about an hour a release, runs
+only in `make signoff`.
 
 With release 1.3 in CI (route18, eco1e and release 1.3 built through
 detailed routing), on a clean clone of beae4f7 with an empty HOME and nothing
@@ -549,25 +636,25 @@ beside it, and on a clean clone of 5efed10 in 34.6 minutes (run ci8,
 `make signoff` signs off both current parts, one after the other, because a
 whole run takes about 36 GB of the machine's 48 (run signoff13, a whole run
 of release 1.1 with a CI run beside it, was ended by the kernel for lack of
-memory): release 1.1
-(`make signoff-1.1`) and then release 1.3 (`make signoff-1.3`). Each
-rebuilds its layout from the repository (route18 and the ECO, then release
-1.3, whose frozen check starts from the ECO's final DEF) and its hand-off
-views, runs the whole sign-off of its configuration
-(`signoff/jaleo_me_eco1.toml`, `signoff/jaleo_me_1500_r3.toml`) and then the
-project's own checks on its
-layout: the clock report on the sign-off's extraction, the read-back of the
-hand-off views, the floorplan check, the layout targets and loop report, the
-scan shift and reset simulations, the equivalence proof of the routed netlist
-with its RTL and the pin table against the committed one; the grade adds its
-supply pins against eco1e's and its static drop against the chip's allowance
-(`make grade-drop`), and release 1.3 the same with its drop within 90% of
-that allowance (`make r13-drop`) and the spare check. `make signoff-1.0` and
-`make signoff-1.2` do the same for route18 and the grade (g3).
-`SIGNOFF_FLAGS` passes `--release` or `--record` to the sign-off, and
-`RELEASE=1.0`, `1.1`, `1.2` or `1.3` points every flow, hand-off and
-own-check target at route18, the ECO, the grade or release 1.3. Only the
-sign-off's own `SIGNOFF PASS` line signs the design off.
+memory): release 1.1 (`make signoff-1.1`) and then release 1.4 (`make
+signoff-1.4`). Each rebuilds its layout from the repository (route18 and the
+ECO, then release 1.3 and release 1.4's metal-only stage on it) and its
+hand-off views, runs the whole sign-off of its configuration
+(`signoff/jaleo_me_eco1.toml`, `signoff/jaleo_me_1500_eco2.toml`) and then
+the project's own checks on its layout: the clock report on the sign-off's
+extraction, the read-back of the hand-off views, the floorplan check, the
+layout targets and loop report, the scan shift and reset simulations, the
+equivalence proof of the routed netlist with its RTL and the pin table
+against the committed one. Release 1.4 adds its supply pins against eco1e's,
+its supply shapes against release 1.3's, its static drop within 90% of the
+chip's allowance (`make r14-drop`), the spare check with the spares that the
+fix used, and its fresh global route against release 1.3's. `make
+signoff-1.0`, `make signoff-1.2` and `make signoff-1.3` do the same for
+route18, the grade (g3) and release 1.3. `SIGNOFF_FLAGS` passes `--release`
+or `--record` to the sign-off, and `RELEASE=1.0` to `1.4` points every flow,
+hand-off and own-check target at route18, the ECO, the grade, release 1.3 or
+release 1.4. Only the sign-off's own `SIGNOFF PASS` line signs the design
+off.
 
 Other targets:
 
@@ -581,8 +668,8 @@ Other targets:
 | `make eco-picture`, `doc-eco-picture` | pictures of the ECO layout with the added cells and touched nets highlighted, and their copies in `doc/` |
 | `make eco-patch ECO_TREE=...` | regenerates `eco/eco1.patch` from a checkout of the patched sources, outside CI |
 | `make congestion` | global route of the clock-tree database and a map of its crowded gcells |
-| `make gds`, `spef`, `views`, `handoff` | merged GDS, extraction, stand-alone SDC, abstract and timing models of release 1.1 in `build/eco1/handoff` and of the grade in `build/g1500/handoff`; with `RELEASE=...`, of that release alone (`handoff-release`) |
-| `make handoff-check` | the hand-off views of both current parts read back in KLayout and the timer, and the models' port timing against the flat timing; with `RELEASE=...`, of that release alone (`handoff-check-release`) |
+| `make gds`, `spef`, `views`, `handoff` | merged GDS, extraction, stand-alone SDC, abstract and timing models of release 1.1 in `build/eco1/handoff` and of release 1.4 in `build/r14/handoff`; with `RELEASE=...`, of that release alone (`handoff-release`) |
+| `make handoff-check` | the hand-off views of both current parts read back in KLayout and the timer, and the models' timing on every port against the flat timing; with `RELEASE=...`, of that release alone (`handoff-check-release`) |
 | `make bench`, `bench-verilator`, `bench-four-state` | the testbench runs on the RTL |
 | `make reduce-sim` | the reduction's own testbench |
 | `make equiv`, `equiv-final` | equivalence of the synthesized and the routed netlist |
@@ -602,6 +689,15 @@ Other targets:
 | `make g3-stages`, `g3-stages-fails` | release 1.2's stage digests against `tests/g3_stages.txt`, and a changed setting rejected |
 | `make trial-eco`, `trial-eco-fails` | the trial metal-only fix on release 1.3's spares with its proof and sign-off checks, and a bad trial that the frozen check rejects (outside CI) |
 | `make r13-picture`, `doc-r13-picture` | release 1.3's picture with the spare clusters highlighted, and its copy in `doc/` |
+| `make eco2-src`, `eco2-design`, `eco2-synth`, `eco2-equiv`, `eco2-bench` | release 1.4's patched copy (both patches), its design file at the grade's periods, its synthesis with the proof hints, its proof and its testbench, in `build/r14` |
+| `make eco2-layout`, `eco2-gds`, `eco2` | release 1.4's metal-only stage on release 1.3's final layout, and release 1.4 through GDS, in `build/r14/pnr` |
+| `make eco2-patch ECO2_TREE=...` | regenerates `eco/eco2.patch` from a working copy of release 1.1's patched sources, outside CI |
+| `make signoff-1.4`, `RELEASE=1.4` | release 1.4's whole sign-off and own checks; every flow, hand-off and own-check target on release 1.4 |
+| `make supply-shapes`, `supply-shapes-fails` | every supply shape on M1 to M9 against release 1.3's final DEF, and a removed rail stack rejected |
+| `make check-spares-1.4`, `check-spares-fails-1.4` | the spare check with the fix's spares held as used, and its bad layouts |
+| `make r14-congestion`, `r14-drop` | release 1.4's fresh global route against release 1.3's, and its drop within 90% of the allowance |
+| `make r13-digest`, `r13-stages`, and their `-fails` targets | release 1.3's final DEF against `tests/r13_final_def.txt` and its stage digests against `tests/r13_stages.txt`, and a changed DEF and setting rejected |
+| `make eco2-picture`, `doc-eco2-picture` | release 1.4's picture with the used spares and the changed nets highlighted, and its copies in `doc/` |
 
 `build/` may be a link to a cache folder; a stage is redone when the content
 of its inputs changes.
@@ -610,15 +706,15 @@ of its inputs changes.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface and pin table, integration notes, loop reports of release 1.0 and the grade, design review |
+| `doc/` | specification (`plan.rst`), interface and pin table, integration notes, ECO description of releases 1.1 and 1.4 (`eco.rst`), loop reports of releases 1.0, 1.2, 1.3 and 1.4, design review |
 | `rtl/` | SystemVerilog RTL, one module per file (`rtl/files.f`) |
 | `macros/` | behavioural models of the SRAM macros, for simulation |
 | `model/`, `tb/` | reference model, self-checking testbench, reduction, scan and reset testbenches |
 | `constraints/` | SDC for the functional and scan-shift modes, and for the grade's functional mode |
-| `flow/` | layout scripts: setup, floorplan, power grid, scan, placement, clock tree, routing, the grade's timing ECO and settings, release 1.3's base stage, spare plan, port buffer stage, swap-only setup ECO, settings and trial metal-only ECO, clock match, final layout, views, hand-off, layout figures, picture |
+| `flow/` | layout scripts: setup, floorplan, power grid, scan, placement, clock tree, routing, the grade's timing ECO and settings, release 1.3's base stage, spare plan, port buffer stage, swap-only setup ECO, settings and the metal-only ECO stage of the trial fix and release 1.4, clock match, final layout, views, hand-off, layout figures, picture |
 | `tools/` | tool command lines, synthesis script, versions |
 | `scripts/` | stage stamps, GDS merge, congestion map, cell breakdown, the own checks, view finishing, pin table and loop report generators |
-| `signoff/` | sign-off configurations of release 1.0, of the ECO, of the grade, of release 1.3 and of its trial fix, locked limits and open items |
+| `signoff/` | sign-off configurations of release 1.0, of the ECO, of the grade, of release 1.3 and of its trial fix, of release 1.4, locked limits and open items |
 | `runs/` | run table, run records and the sign-off figures (`signoff.csv`) |
-| `tests/` | bad inputs of the own checks and the trial fix's patch and edits (`cases/`), the planted faults (`faults/`, `eco1_*` for the ECO, `r13_*` for release 1.3) and release 1.2's stage digests (`g3_stages.txt`) |
-| `eco/` | the release 1.1 patch of the RTL, model and testbench |
+| `tests/` | bad inputs of the own checks and the trial fix's patch and edits (`cases/`), the planted faults (`faults/`, `eco1_*` for the ECO, `r13_*` for release 1.3, `eco2_*` for release 1.4), release 1.2's and release 1.3's stage digests and release 1.3's final DEF digest |
+| `eco/` | the release 1.1 and release 1.4 patches of the RTL, model and testbench, and release 1.4's edit list of spare connections |
