@@ -82,3 +82,5 @@ r14a,working tree after 58754da,12,metal-only stage on release 1.3 (r13x4),14.3,
 r14b,4e9d88c,12,metal-only stage on release 1.3 (r13x4),14.6,0,9.2,,0,14007.9,83654,spare BUFx4 at the fill term and borrow taps (eco/eco2_edits.tsv): 16 spares; 31 nets routed again with 0 router violations; the borrow's path won back 6.1 ps; frozen check 0 cells changed and 31 nets rerouted; DEF dfbb8234
 signoff19,5660abf,12,whole sign-off of release 1.4 (r14b) from a clean clone,19.5,0,8.9,220,0,14007.9,83654,SIGNOFF PASS jaleo_me_1500_eco2: 30 passed and 36 of 36 faults; every own check passed; final DEFs d515643a 8d291746 2161f1cb dfbb8234; overflow is the fresh global route's tracks (r13: 209); 8762 s with ci15 beside it for the first hour
 ci15,5660abf,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,failed after 3209 s beside signoff19: the kernel ended the ECO's layout sign-off for lack of memory (the CI processes had the higher OOM score), and a background GDS make raced the own checks on build/r14/hints; every other step passed; fixed in f6d5494
+ci16,f6d5494,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,failed after 3421 s beside signoff20 (release 1.3's whole sign-off): the kernel ended the router of the ECO's layout sign-off for lack of memory (the CI processes had the higher OOM score); every other step passed, release 1.4's GDS among them; release 1.4 built after 1731 s
+ci16-eco,f6d5494,12,the ECO's layout sign-off step of ci16 run again on its own in the same clone,,,,,,,,signoff run signoff/jaleo_me_eco1.toml --only bench,frozen,placement,goals,macros,grid,routing: 7 passed in 906 s (routing 897 s) with the tail of signoff20 beside it; the step that the kernel ended in ci15 and ci16 passes
