@@ -84,3 +84,4 @@ signoff19,5660abf,12,whole sign-off of release 1.4 (r14b) from a clean clone,19.
 ci15,5660abf,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,failed after 3209 s beside signoff19: the kernel ended the ECO's layout sign-off for lack of memory (the CI processes had the higher OOM score), and a background GDS make raced the own checks on build/r14/hints; every other step passed; fixed in f6d5494
 ci16,f6d5494,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,failed after 3421 s beside signoff20 (release 1.3's whole sign-off): the kernel ended the router of the ECO's layout sign-off for lack of memory (the CI processes had the higher OOM score); every other step passed, release 1.4's GDS among them; release 1.4 built after 1731 s
 ci16-eco,f6d5494,12,the ECO's layout sign-off step of ci16 run again on its own in the same clone,,,,,,,,signoff run signoff/jaleo_me_eco1.toml --only bench,frozen,placement,goals,macros,grid,routing: 7 passed in 906 s (routing 897 s) with the tail of signoff20 beside it; the step that the kernel ended in ci15 and ci16 passes
+signoff20,f6d5494,12,whole sign-off of release 1.3 (r13x4) in main's build folder at release 1.4's final build content,22.7,0,8.9,,0,14007.9,83654,SIGNOFF PASS jaleo_me_1500_r3: 30 passed and 27 of 27 faults; every stage up to date and final DEF 2161f1cb; the 16 recorded figures equal to signoff17's

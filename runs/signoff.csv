@@ -31,6 +31,22 @@ jaleo_me_1500,setup_slack_ns,0.006394
 jaleo_me_1500,synth_cells,71047
 jaleo_me_1500,timed_endpoints,86048
 jaleo_me_1500,wire_length_um,860755
+jaleo_me_1500_eco2,bench_block_cycles,688
+jaleo_me_1500_eco2,bench_group_cycles,16
+jaleo_me_1500_eco2,bench_groups_per_block,43
+jaleo_me_1500_eco2,cell_area_um2,14007.9
+jaleo_me_1500_eco2,core_area_um2,51268.1
+jaleo_me_1500_eco2,die_area_um2,53366.4
+jaleo_me_1500_eco2,excepted_endpoints,24
+jaleo_me_1500_eco2,exceptions,9
+jaleo_me_1500_eco2,hold_slack_ns,0.008869
+jaleo_me_1500_eco2,max_delays_ns,6.9998
+jaleo_me_1500_eco2,period_ns,0.6666
+jaleo_me_1500_eco2,power_mw,191.656
+jaleo_me_1500_eco2,setup_slack_ns,0.01947
+jaleo_me_1500_eco2,synth_cells,71138
+jaleo_me_1500_eco2,timed_endpoints,86210
+jaleo_me_1500_eco2,wire_length_um,872086
 jaleo_me_1500_r3,bench_block_cycles,688
 jaleo_me_1500_r3,bench_group_cycles,16
 jaleo_me_1500_r3,bench_groups_per_block,43

@@ -63,8 +63,11 @@ fill-wait status bit as a metal-only fix on release 1.3, is signed off:**
 gave **SIGNOFF PASS jaleo_me_1500_eco2** in run signoff19 (30 checks passed,
 36 of 36 planted faults caught, frozen base layers with 0 cells added,
 removed, resized or moved and 31 nets rerouted), and every own check of the
-release passed (`runs/signoff19.rst`). The weaknesses below are still
-listed.
+release passed (`runs/signoff19.rst`). At release 1.4's final build
+content (f6d5494), `make signoff-1.3` gave **SIGNOFF PASS jaleo_me_1500_r3**
+again (run signoff20, in main's build folder), with release 1.3's final DEF
+`2161f1cb...` and its 16 recorded figures unchanged (`runs/signoff20.rst`).
+The weaknesses below are still listed.
 
 The block is flat, so its own timing is the flat timing of the whole macro;
 there is no hierarchy to time across.
@@ -76,7 +79,7 @@ there is no hierarchy to time across.
 | 1.0 | f1d223b | route18 | signoff6 (commit 2e9ab19, `--record`) and signoff7 (commit f1d223b, `--release`): SIGNOFF PASS |
 | 1.1 | 95b8dc4 | eco1e: route18 with the counter clear ECO | signoff10 (commit 95b8dc4, `--record`) and signoff11 (commit f112076, `--release`): SIGNOFF PASS, every own check passed; the earlier signoff9 (commit f21ee6f, layout eco1d) failed `electrical:port_buffers`, which eco1e fixes |
 | 1.2 | 228d461 | g3: a new layout of release 1.1's function at 1,500 MHz | signoff12 (commit 228d461, `make signoff-1.2 SIGNOFF_FLAGS=--record`): SIGNOFF PASS, every own check passed; release 1.1 again in signoff14 at the same commit: SIGNOFF PASS; at release 1.3's final commit cd36942 again in signoff18: SIGNOFF PASS, same DEF digest and figures |
-| 1.3 | 7b0c440 | r13x4: the grade's base layers with 40 spare clusters, moved rail stacks, placement limits, input buffers beside their pins and a swap-only setup ECO | signoff17 (commit 7b0c440, `make signoff-1.3 SIGNOFF_FLAGS=--record`): SIGNOFF PASS, every own check passed; the earlier signoff16 (commit 8aaa31e, layout r13) failed |
+| 1.3 | 7b0c440 | r13x4: the grade's base layers with 40 spare clusters, moved rail stacks, placement limits, input buffers beside their pins and a swap-only setup ECO | signoff17 (commit 7b0c440, `make signoff-1.3 SIGNOFF_FLAGS=--record`): SIGNOFF PASS, every own check passed; the earlier signoff16 (commit 8aaa31e, layout r13) failed; again at release 1.4's f6d5494 in signoff20: SIGNOFF PASS, same DEF digest and figures |
 | 1.4 | 5660abf | r14b: release 1.3's base layers with the FILL_WAIT fix on 16 spares of clusters c02 and c05 | signoff19 (commit 5660abf, `make signoff-1.4 SIGNOFF_FLAGS=--record`): SIGNOFF PASS, every own check passed |
 
 A clone of main carries no release tags, so the releases are named by commit.
