@@ -1107,7 +1107,8 @@ ECO2_LAYOUT_INPUTS = $(ECO2_BASE_DIR)/6_final.odb $(ECO2_EDITS) constraints/func
   flow/setup.tcl flow/metal_eco.tcl
 
 # Refresh the patch from a working copy of release 1.1's patched sources,
-# outside CI; ECO2_TREE names the working copy
+# outside CI; ECO2_TREE names the working copy. A file that the working copy
+# deletes gets /dev/null as its new name, so that patch removes it.
 ECO2_TREE :=
 eco2-patch: eco-src
 	@if [ -z "$(ECO2_TREE)" ]; then echo "eco2-patch: FAILED, ECO2_TREE names no working copy"; exit 1; fi
@@ -1119,7 +1120,11 @@ eco2-patch: eco-src
 	@cd $(ECO2_DIR)/patch_trees && for path in design.json model rtl tb; do \
 	  [ -d a/$$path ] || cmp -s a/$$path b/$$path || echo "diff -ruN a/$$path b/$$path" >> $(CURDIR)/$(ECO2_PATCH).new; \
 	  diff -ruN a/$$path b/$$path > ../diff.txt; [ $$? -le 1 ] || exit 1; \
-	  sed 's/^\(---\|+++\) \([^	]*\)	.*$$/\1 \2/' ../diff.txt >> $(CURDIR)/$(ECO2_PATCH).new; \
+	  sed -i 's/^\(---\|+++\) \([^	]*\)	.*$$/\1 \2/' ../diff.txt; \
+	  for gone in $$(cd a && find $$path -type f); do \
+	    [ -e b/$$gone ] || sed -i "s|^+++ b/$$gone\$$|+++ /dev/null|" ../diff.txt; \
+	  done; \
+	  cat ../diff.txt >> $(CURDIR)/$(ECO2_PATCH).new; \
 	done
 	@mv $(ECO2_PATCH).new $(ECO2_PATCH)
 	@echo "eco2-patch: $(ECO2_PATCH) changes $$(grep -c '^diff ' $(ECO2_PATCH)) files"

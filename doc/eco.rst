@@ -65,7 +65,9 @@ Release 1.4 adds the ``FILL_WAIT`` status bit (specification, section Fill
 wait (release 1.4)) to release 1.3 in metal alone. Release 1.3's base layers
 stay exactly as taped out, and the bit is built from the spare cells that
 they carry. The RTL, model, testbench and design description change by
-``eco/eco2.patch``, which applies after ``eco/eco1.patch``. The edit list
+``eco/eco2.patch``, which applies after ``eco/eco1.patch``; it also deletes
+``rtl/jme_sync.sv``, a data synchronizer that no module instantiates, with
+its lines in ``rtl/files.f`` and the design description. The edit list
 ``eco/eco2_edits.tsv`` rewires the spares of release 1.3's final database,
 and ``make eco2-layout`` runs it with ``flow/metal_eco.tcl``, which routes
 only the touched nets on M1 to M7 and V1 to V6 and checks that every cell

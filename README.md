@@ -729,7 +729,7 @@ of its inputs changes.
 | folder | contents |
 |---|---|
 | `doc/` | specification (`plan.rst`), interface and pin table, integration notes, ECO description of releases 1.1 and 1.4 (`eco.rst`), loop reports of releases 1.0, 1.2, 1.3 and 1.4, design review |
-| `rtl/` | SystemVerilog RTL, one module per file (`rtl/files.f`) |
+| `rtl/` | SystemVerilog RTL, one module per file (`rtl/files.f`); release 1.1's frozen RTL keeps `jme_sync.sv`, an uninstantiated data synchronizer, which `eco/eco2.patch` deletes from release 1.4 |
 | `macros/` | behavioural models of the SRAM macros, for simulation |
 | `model/`, `tb/` | reference model, self-checking testbench, reduction, scan and reset testbenches |
 | `constraints/` | SDC for the functional and scan-shift modes, and for the grade's functional mode |
