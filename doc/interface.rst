@@ -69,8 +69,10 @@ Source rows
 ~~~~~~~~~~~
 
 A source block is 16 beats, row 0 first, with ``src_last`` on row 15. The
-engine counts rows and restarts the count after ``src_last``. Up to eight
-blocks are queued; ``src_ready`` is low while the queue is full.
+engine counts rows and restarts the count after ``src_last``. A ``src_last``
+on any other row is a protocol error, after which the source queue is
+undefined until ``rst_n``. Up to eight blocks are queued; ``src_ready`` is low
+while the queue is full.
 
 Seed packets
 ~~~~~~~~~~~~
@@ -110,9 +112,14 @@ column ``rec_addr[3:0]``. ``rec_ready`` is high in every cycle outside reset.
 ``rec_addr[11]`` must equal the row tag of the CTU row that the samples
 belong to.
 
-Two rules bind the encoder. Within a CTU row, the beats of one word column
+Four rules bind the encoder. Within a CTU row, the beats of one word column
 arrive in increasing row order, starting at the top of the CTU, as z-order
-and every split order give. A sample is written once per CTU row.
+and every split order give. A sample is written once per CTU row. Since
+``rec_addr`` names no CTU, every write of a CTU is accepted at least seven
+edges before the first seed beat of the next block whose CTU reuses its word
+columns with the same row tag (two CTUs on in its row, or two CTU rows on).
+A write of a new CTU row is accepted only from the ``res_issue`` pulse of
+that row's first group on.
 
 Fill packets
 ~~~~~~~~~~~~
@@ -120,7 +127,8 @@ Fill packets
 A fill packet is one or more beats, each writing 32 samples of the temporal
 window at row ``ref_addr[7:2]`` and word ``ref_addr[1:0]``, with ``ref_last``
 on its last beat. Packet ``k`` writes what block ``k`` reads and earlier
-packets did not bring. The window is addressed by picture position modulo
+packets did not bring. Beats are written in order, so of two beats to one
+row and word the later one stays. The window is addressed by picture position modulo
 (128, 64). ``ref_ready`` is low while the fill buffer is full, which happens
 when a beat waits for an earlier block's reads (see `Where requests meet`_).
 
@@ -195,7 +203,9 @@ offset register      kind reset    fields
 0x01C  TV_GROUPS     RW   0x101    as BV_GROUPS
 0x020  PAIR_OFFSET   RW   0x0      as BV_OFFSET
 0x024  PAIR_GROUPS   RW   0x101    as BV_GROUPS
-0x040  STATUS        RO            [3:0] source blocks queued, [5:4] result
+0x040  STATUS        RO            [3:0] source blocks queued, a block
+                                   counting from the write of its ``src_last``
+                                   row until its slot is freed, [5:4] result
                                    blocks held, [6] ``FILL_WAIT`` (release 1.4)
 0x044  BLOCKS        RO            blocks whose last result beat has left
 0x048  GROUPS        RO            groups issued, empty slots included
@@ -253,7 +263,7 @@ clears once, at its own edge ``t``.
 
 A read returns a counter as it stands one ``clk`` period before the
 ``reg_clk`` edge that captures the read data, which is the edge after the
-read address is accepted. A read whose address is accepted at edge ``h`` or
+read address is accepted. ``axil_rvalid`` rises at that edge. A read whose address is accepted at edge ``h`` or
 earlier therefore returns the count before the clear. A read whose address is
 accepted at edge ``h + 1`` or later, and so every read accepted after the
 clear's B response, returns only the events counted at edge ``t`` and later.
@@ -415,6 +425,11 @@ its ready outputs rise after release, every ready and valid output of that
 domain is low and no transfer takes place. Transfers completed between the
 pin falling and that edge are discarded by the reset, like all other state of
 the domain; the neighbour is reset from the same source and discards its side.
+``res_issue`` is the exception at the first edge: a group that issues at that
+edge of ``rst_n``'s reset still launches its pulse at the next edge, so a
+testbench that samples at rising edges sees it high at the second edge after
+the one at which the ready outputs fall, and the neighbour discards it as it
+discards the other transfers of that interval.
 A register write completed in that interval can still reach its register one
 ``reg_clk`` cycle after its last handshake, and a block whose snapshot is
 taken before the reset reaches the registers uses the written value.

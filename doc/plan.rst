@@ -323,8 +323,12 @@ Sizing
 
 The lane count was set from the cell count of the first syntheses, so that
 the placed design comes nearest the planned 78,000 cells. The throughput
-targets count groups, not candidates, so they hold at any lane count; the
-candidate rate is ``LANES / 16`` a cycle (0.75 at 12 lanes).
+targets count groups, not candidates, and hold up to 22 lanes. The candidate
+generator prepares a group's lane terms two lanes a cycle during the
+previous group, and the next group can issue ``(LANES + 1) / 2 + 5`` cycles
+(integer division) after the load, so a group takes 16 cycles up to 22 lanes
+and that many above: 17 at 24 lanes, 21 at 32. Up to 22 lanes the candidate
+rate is ``LANES / 16`` a cycle (0.75 at 12 lanes).
 
 ====== ================= ========= ================== ================
 LANES  synthesized cells registers standard-cell area placed cells
