@@ -14,9 +14,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the repository, of release 1.1 into
-``build/eco1/handoff`` and of release 1.3 into ``build/r13/handoff``
-(``RELEASE=1.2`` builds the grade's first layout into ``build/g1500/handoff``
-and ``RELEASE=1.0`` release 1.0's into ``build/handoff``), and
+``build/eco1/handoff`` and of release 1.4 into ``build/r14/handoff``
+(``RELEASE=1.3`` builds release 1.3's into ``build/r13/handoff``,
+``RELEASE=1.2`` the grade's into ``build/g1500/handoff`` and ``RELEASE=1.0``
+release 1.0's into ``build/handoff``), and
 ``make handoff-check`` reads each one back with the
 tool that consumes it.
 
@@ -183,12 +184,18 @@ the sign-off's extraction and carry the block's on-chip variation (5% on cells
 and nets, 10% on the SRAMs). Leave the block out of any derate that the chip
 sets on every cell, or the variation is counted twice.
 
-The models were read back and compared with the flat timing of the routed
-netlist at SS and FF (handoff2). For the input setup and hold of ``src_data``,
-``ref_data``, ``rec_data`` and ``axil_wdata`` and the clock-to-output delay of
-``res_data`` and ``axil_rdata``, the two agree within 0.82 ps. The worst
-difference is on the hold of ``rec_data[94]`` at SS, where the model is
-0.82 ps optimistic.
+Release 1.1's models were read back and compared with the flat timing of
+the routed netlist at SS and FF (run signoff21, ``make handoff-check``): the
+setup and hold of every input against its clock pin and the latest and
+earliest clock-to-output of every output, 859 of the 882 ports on 1,716
+checks at each corner, ``rst_n`` and ``reg_rst_n`` as a setup to their
+synchronizers. The two agree within 4.27 ps, on the hold of ``axil_wvalid``
+at SS, where the model reads 4.27 ps less slack than the flat timing; every
+other port agrees within 0.82 ps (hold of ``rec_data[94]`` at SS). Not
+compared are the clock pins ``clk`` and ``reg_clk``, from which every port is
+timed, the hold of the two resets (a false path), ``scan_en`` (held at 0),
+``axil_wdata[31:28]``, which the netlist connects to nothing, and
+``scan_out[15:0]`` (a false path).
 
 The models leave out the following, which you must cover yourself:
 
