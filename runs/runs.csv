@@ -85,3 +85,6 @@ ci15,5660abf,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,fa
 ci16,f6d5494,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,failed after 3421 s beside signoff20 (release 1.3's whole sign-off): the kernel ended the router of the ECO's layout sign-off for lack of memory (the CI processes had the higher OOM score); every other step passed, release 1.4's GDS among them; release 1.4 built after 1731 s
 ci16-eco,f6d5494,12,the ECO's layout sign-off step of ci16 run again on its own in the same clone,,,,,,,,signoff run signoff/jaleo_me_eco1.toml --only bench,frozen,placement,goals,macros,grid,routing: 7 passed in 906 s (routing 897 s) with the tail of signoff20 beside it; the step that the kernel ended in ci15 and ci16 passes
 signoff20,f6d5494,12,whole sign-off of release 1.3 (r13x4) in main's build folder at release 1.4's final build content,22.7,0,8.9,,0,14007.9,83654,SIGNOFF PASS jaleo_me_1500_r3: 30 passed and 27 of 27 faults; every stage up to date and final DEF 2161f1cb; the 16 recorded figures equal to signoff17's
+ci17,f80cbf1,12,CI of main at the landing of f80cbf1 through .ci/run on a clean checkout with an empty HOME and nothing else running,,,,,,,,passed in 2558 s (from the landing's record; CI keeps no output of a passing run); over the 30-minute aim
+signoff21-1.1,7a333f1,12,make signoff from a clean clone and an empty build folder: release 1.1 (eco1e),24.5,,7.3,as signoff10,0,13788,81741,SIGNOFF PASS jaleo_me_eco1 (29 passed; lock n/a in the clone and passed beside it); 22 of 22 faults; record equal to signoff10; every own check passed; hand-off read-back on every port within 4.27 ps (axil_wvalid hold at SS)
+signoff21-1.4,7a333f1,12,make signoff from a clean clone and an empty build folder: release 1.4 (r14b) after release 1.1,19.5,,8.9,220 tracks on 216 edges (r13: 209),0,14007.9,83654,SIGNOFF PASS jaleo_me_1500_eco2 (29 passed; lock n/a in the clone and passed beside it); 36 of 36 faults; record equal to signoff19; every own check passed; patch deletes jme_sync; mutants 28 of 30 and 20 of 20 as before; final DEFs d515643a 8d291746 2161f1cb dfbb8234; 6531 s for both releases

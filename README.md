@@ -67,7 +67,11 @@ release passed (`runs/signoff19.rst`). At release 1.4's final build
 content (f6d5494), `make signoff-1.3` gave **SIGNOFF PASS jaleo_me_1500_r3**
 again (run signoff20, in main's build folder), with release 1.3's final DEF
 `2161f1cb...` and its 16 recorded figures unchanged (`runs/signoff20.rst`).
-The weaknesses below are still listed.
+**Both current parts pass `make signoff`:** from a clean clone of 7a333f1
+with an empty build folder it gave **SIGNOFF PASS jaleo_me_eco1** and
+**SIGNOFF PASS jaleo_me_1500_eco2** with every own check passing, release
+1.1's hand-off views read back on every port among them (run signoff21,
+`runs/signoff21.rst`). The weaknesses below are still listed.
 
 The block is flat, so its own timing is the flat timing of the whole macro;
 there is no hierarchy to time across.
@@ -77,10 +81,10 @@ there is no hierarchy to time across.
 | release | commit | layout | sign-off run |
 |---|---|---|---|
 | 1.0 | f1d223b | route18 | signoff6 (commit 2e9ab19, `--record`) and signoff7 (commit f1d223b, `--release`): SIGNOFF PASS |
-| 1.1 | 95b8dc4 | eco1e: route18 with the counter clear ECO | signoff10 (commit 95b8dc4, `--record`) and signoff11 (commit f112076, `--release`): SIGNOFF PASS, every own check passed; the earlier signoff9 (commit f21ee6f, layout eco1d) failed `electrical:port_buffers`, which eco1e fixes |
+| 1.1 | 95b8dc4 | eco1e: route18 with the counter clear ECO | signoff10 (commit 95b8dc4, `--record`) and signoff11 (commit f112076, `--release`): SIGNOFF PASS, every own check passed; the earlier signoff9 (commit f21ee6f, layout eco1d) failed `electrical:port_buffers`, which eco1e fixes; again in signoff21 (commit 7a333f1, `make signoff`): SIGNOFF PASS, every own check passed, the read-back on every port |
 | 1.2 | 228d461 | g3: a new layout of release 1.1's function at 1,500 MHz | signoff12 (commit 228d461, `make signoff-1.2 SIGNOFF_FLAGS=--record`): SIGNOFF PASS, every own check passed; release 1.1 again in signoff14 at the same commit: SIGNOFF PASS; at release 1.3's final commit cd36942 again in signoff18: SIGNOFF PASS, same DEF digest and figures |
 | 1.3 | 7b0c440 | r13x4: the grade's base layers with 40 spare clusters, moved rail stacks, placement limits, input buffers beside their pins and a swap-only setup ECO | signoff17 (commit 7b0c440, `make signoff-1.3 SIGNOFF_FLAGS=--record`): SIGNOFF PASS, every own check passed; the earlier signoff16 (commit 8aaa31e, layout r13) failed; again at release 1.4's f6d5494 in signoff20: SIGNOFF PASS, same DEF digest and figures |
-| 1.4 | 5660abf | r14b: release 1.3's base layers with the FILL_WAIT fix on 16 spares of clusters c02 and c05 | signoff19 (commit 5660abf, `make signoff-1.4 SIGNOFF_FLAGS=--record`): SIGNOFF PASS, every own check passed |
+| 1.4 | 5660abf | r14b: release 1.3's base layers with the FILL_WAIT fix on 16 spares of clusters c02 and c05 | signoff19 (commit 5660abf, `make signoff-1.4 SIGNOFF_FLAGS=--record`): SIGNOFF PASS, every own check passed; again in signoff21 (commit 7a333f1, `make signoff`), with the patch that deletes `jme_sync`: SIGNOFF PASS, same DEF digest and figures |
 
 A clone of main carries no release tags, so the releases are named by commit.
 The layout of release 1.1 is the one that commit 8751ccb first built; the
@@ -266,7 +270,9 @@ before the clear has acted (design review, section Release 1.1 ECO review).
 ## Targets and results
 
 Releases 1.1 to 1.4: every figure of release 1.1 comes from run signoff10,
-`make signoff` on a clean clone of commit 95b8dc4 (layout eco1e), and every
+`make signoff` on a clean clone of commit 95b8dc4 (layout eco1e), but for
+its hand-off read-back on every port, from run signoff21 (`make signoff` on
+a clean clone of commit 7a333f1, same layout), and every
 figure of the grade from run signoff12, `make signoff-1.2` on a clean clone
 of commit 228d461 (layout g3), and every figure of release 1.3 from run
 signoff17, `make signoff-1.3` on a clean clone of commit 7b0c440 (layout
@@ -305,7 +311,7 @@ sign-off's report and the own checks that the same command ran. The grade's limi
 | hold-buffer area | under 7% of cell area | 2.34% | 3.66% | 2.04% | 2.04% |
 | scan chains | full scan, every chain shifts | 16 chains, 20,203 flops, all pass (`make scan-sim`) | 16 chains, 20,203 flops, all pass | 16 chains, 20,283 flops (80 of them spares), all pass | 16 chains, 20,283 flops, all pass; the fix's flop stays in chain 6 |
 | control outputs after reset | never unknown | known in every cycle, netlist and patched RTL (`make reset-sim`) | known in every cycle, netlist and patched RTL | known in every cycle, netlist and patched RTL | known in every cycle, netlist and patched RTL |
-| hand-off views against the flat timing | read back by their consumers | LEF and GDS pins as the DEF; models within 0.82 ps (`make handoff-check`) | LEF and GDS pins as the DEF; models within 0.66 ps | LEF and GDS pins as the DEF; models within 0.82 ps | LEF and GDS pins as the DEF; models within 0.87 ps on every port |
+| hand-off views against the flat timing | read back by their consumers | LEF and GDS pins as the DEF; models within 4.27 ps on every port (`make handoff-check`, run signoff21) | LEF and GDS pins as the DEF; models within 0.66 ps | LEF and GDS pins as the DEF; models within 0.82 ps | LEF and GDS pins as the DEF; models within 0.87 ps on every port |
 | pin table of the final DEF | equal to `doc/pin_table.rst` | equal (`make eco-pin-table`) | equal (`make grade-pin-table`) | equal (`make grade-pin-table RELEASE=1.3`) | equal (`make grade-pin-table RELEASE=1.4`) |
 | routed netlist against the patched RTL | equivalent | EQUIVALENT (`make equiv-final`) | EQUIVALENT (`make equiv-final RELEASE=1.2`) | EQUIVALENT (`make equiv-final RELEASE=1.3`) | EQUIVALENT (`make equiv-final RELEASE=1.4`) |
 
@@ -435,7 +441,10 @@ findings R4-5 and S-1 to S-4):
 - Up to release 1.3's commit the hand-off read-back compared the timing
   models with the flat timing on six buses only (S-4). From release 1.4's
   work it compares every input and output port; release 1.3's views read
-  +0.87 ps worst by it (`scan_in[8]` hold at SS).
+  +0.87 ps worst by it (`scan_in[8]` hold at SS). Release 1.1's read
+  4.27 ps on the hold of `axil_wvalid` at SS (run signoff21), 0.73 ps inside
+  the 5 ps bound, with the model the more pessimistic; its input buffer
+  stands beside its pin, and the cause was not found.
 - Release 1.3 places 83,654 cells, 82,774 without the spares, 6% above the
   78,000 of the statement of work.
 - CI with release 1.3 in it takes 35.2 minutes on a clean clone with nothing
@@ -655,7 +664,8 @@ beside it, and on a clean clone of 5efed10 in 34.6 minutes (run ci8,
 2,075 s) with whole sign-offs of release 1.1 beside it. Before the grade, it passed in 16.8 minutes on a clean clone of
 19102db with nothing else running (run ci5, 1,008 s).
 
-`make signoff` signs off both current parts, one after the other, because a
+`make signoff` signs off both current parts, one after the other (run
+signoff21: 6,531 s on a clean clone with nothing beside it), because a
 whole run takes about 36 GB of the machine's 48 (run signoff13, a whole run
 of release 1.1 with a CI run beside it, was ended by the kernel for lack of
 memory): release 1.1 (`make signoff-1.1`) and then release 1.4 (`make
