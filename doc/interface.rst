@@ -128,9 +128,10 @@ A fill packet is one or more beats, each writing 32 samples of the temporal
 window at row ``ref_addr[7:2]`` and word ``ref_addr[1:0]``, with ``ref_last``
 on its last beat. Packet ``k`` writes what block ``k`` reads and earlier
 packets did not bring. Beats are written in order, so of two beats to one
-row and word the later one stays. The window is addressed by picture position modulo
-(128, 64). ``ref_ready`` is low while the fill buffer is full, which happens
-when a beat waits for an earlier block's reads (see `Where requests meet`_).
+row and word the later one stays. The window is addressed by picture
+position modulo (128, 64). ``ref_ready`` is low while the fill buffer is
+full, which happens when a beat waits for an earlier block's reads (see
+`Where requests meet`_).
 
 Result beats
 ~~~~~~~~~~~~
@@ -263,10 +264,11 @@ clears once, at its own edge ``t``.
 
 A read returns a counter as it stands one ``clk`` period before the
 ``reg_clk`` edge that captures the read data, which is the edge after the
-read address is accepted. ``axil_rvalid`` rises at that edge. A read whose address is accepted at edge ``h`` or
-earlier therefore returns the count before the clear. A read whose address is
-accepted at edge ``h + 1`` or later, and so every read accepted after the
-clear's B response, returns only the events counted at edge ``t`` and later.
+read address is accepted. ``axil_rvalid`` rises at that edge. A read whose
+address is accepted at edge ``h`` or earlier therefore returns the count
+before the clear. A read whose address is accepted at edge ``h + 1`` or
+later, and so every read accepted after the clear's B response, returns
+only the events counted at edge ``t`` and later.
 
 Fill wait (release 1.4)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,7 +427,7 @@ its ready outputs rise after release, every ready and valid output of that
 domain is low and no transfer takes place. Transfers completed between the
 pin falling and that edge are discarded by the reset, like all other state of
 the domain; the neighbour is reset from the same source and discards its side.
-``res_issue`` is the exception at the first edge: a group that issues at that
+``res_issue`` is not one of those outputs: a group that issues at the first
 edge of ``rst_n``'s reset still launches its pulse at the next edge, so a
 testbench that samples at rising edges sees it high at the second edge after
 the one at which the ready outputs fall, and the neighbour discards it as it
