@@ -89,3 +89,4 @@ ci17,f80cbf1,12,CI of main at the landing of f80cbf1 through .ci/run on a clean 
 signoff21-1.1,7a333f1,12,make signoff from a clean clone and an empty build folder: release 1.1 (eco1e),24.5,,7.3,as signoff10,0,13788,81741,SIGNOFF PASS jaleo_me_eco1 (29 passed; lock n/a in the clone and passed beside it); 22 of 22 faults; record equal to signoff10; every own check passed; hand-off read-back on every port within 4.27 ps (axil_wvalid hold at SS)
 signoff21-1.4,7a333f1,12,make signoff from a clean clone and an empty build folder: release 1.4 (r14b) after release 1.1,19.5,,8.9,220 tracks on 216 edges (r13: 209),0,14007.9,83654,SIGNOFF PASS jaleo_me_1500_eco2 (29 passed; lock n/a in the clone and passed beside it); 36 of 36 faults; record equal to signoff19; every own check passed; patch deletes jme_sync; mutants 28 of 30 and 20 of 20 as before; final DEFs d515643a 8d291746 2161f1cb dfbb8234; 6531 s for both releases
 ci18,d1b562a,12,CI on a clean clone through .ci/run with an empty HOME and nothing else running,,,,,,,,passed in 1384 s (23.1 min): release 1.4 built after 698 s; its layout sign-off in the background ended last (routing 674 s)
+g3-digest,4f97e97,12,make final RELEASE=1.2 in main build folder after make signoff (which does not build release 1.2),,,,,,,,g3 final DEF 10efc0b9 as recorded; with release 1.4 patch deleting jme_sync release 1.2 is unchanged

@@ -12,6 +12,10 @@ final DEF digests as recorded: ``d515643a...`` (route18), ``8d291746...``
 (eco1e), ``2161f1cb...`` (release 1.3, layout r13x4) and ``dfbb8234...``
 (release 1.4, layout r14b). Release 1.4's patch at this commit deletes the
 uninstantiated data synchronizer ``jme_sync`` from its patched copy.
+``make signoff`` does not build release 1.2: ``make final RELEASE=1.2`` in
+main's build folder at 4f97e97 rebuilt g3 with its final DEF ``10efc0b9...``
+as recorded (run table row g3-digest), and CI run ci18 compared its stage
+digests.
 
 The sign-off gave, for release 1.1::
 
