@@ -81,9 +81,9 @@ ci14,beae4f7,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,pa
 r14a,working tree after 58754da,12,metal-only stage on release 1.3 (r13x4),14.3,0,9.2,,0,14007.9,83654,first edit list: 14 spares of c05 and c02 tapping the nets directly; 29 nets routed again; new paths +123.2 ps setup and +49.0 ps hold or more on the flow's extraction; the taps cost the snapshot path 6.2 ps through the fill term and 21.9 ps through the lag's borrow; sign-off equiv and rtl passed on its netlist
 r14b,4e9d88c,12,metal-only stage on release 1.3 (r13x4),14.6,0,9.2,,0,14007.9,83654,spare BUFx4 at the fill term and borrow taps (eco/eco2_edits.tsv): 16 spares; 31 nets routed again with 0 router violations; the borrow's path won back 6.1 ps; frozen check 0 cells changed and 31 nets rerouted; DEF dfbb8234
 signoff19,5660abf,12,whole sign-off of release 1.4 (r14b) from a clean clone,19.5,0,8.9,220,0,14007.9,83654,SIGNOFF PASS jaleo_me_1500_eco2: 30 passed and 36 of 36 faults; every own check passed; final DEFs d515643a 8d291746 2161f1cb dfbb8234; overflow is the fresh global route's tracks (r13: 209); 8762 s with ci15 beside it for the first hour
-ci15,5660abf,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,failed after 3209 s beside signoff19: the kernel ended the ECO's layout sign-off for lack of memory (the CI processes had the higher OOM score), and a background GDS make raced the own checks on build/r14/hints; every other step passed; fixed in f6d5494
-ci16,f6d5494,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,failed after 3421 s beside signoff20 (release 1.3's whole sign-off): the kernel ended the router of the ECO's layout sign-off for lack of memory (the CI processes had the higher OOM score); every other step passed, release 1.4's GDS among them; release 1.4 built after 1731 s
-ci16-eco,f6d5494,12,the ECO's layout sign-off step of ci16 run again on its own in the same clone,,,,,,,,signoff run signoff/jaleo_me_eco1.toml --only bench,frozen,placement,goals,macros,grid,routing: 7 passed in 906 s (routing 897 s) with the tail of signoff20 beside it; the step that the kernel ended in ci15 and ci16 passes
+ci15,5660abf,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,"failed after 3209 s beside signoff19: the kernel ended the ECO's layout sign-off for lack of memory (the CI processes had the higher OOM score), and a background GDS make raced the own checks on build/r14/hints; every other step passed; fixed in f6d5494"
+ci16,f6d5494,12,CI on a clean clone through .ci/run with an empty HOME,,,,,,,,"failed after 3421 s beside signoff20 (release 1.3's whole sign-off): the kernel ended the router of the ECO's layout sign-off for lack of memory (the CI processes had the higher OOM score); every other step passed, release 1.4's GDS among them; release 1.4 built after 1731 s"
+ci16-eco,f6d5494,12,the ECO's layout sign-off step of ci16 run again on its own in the same clone,,,,,,,,"signoff run signoff/jaleo_me_eco1.toml --only bench,frozen,placement,goals,macros,grid,routing: 7 passed in 906 s (routing 897 s) with the tail of signoff20 beside it; the step that the kernel ended in ci15 and ci16 passes"
 signoff20,f6d5494,12,whole sign-off of release 1.3 (r13x4) in main's build folder at release 1.4's final build content,22.7,0,8.9,,0,14007.9,83654,SIGNOFF PASS jaleo_me_1500_r3: 30 passed and 27 of 27 faults; every stage up to date and final DEF 2161f1cb; the 16 recorded figures equal to signoff17's
 ci17,f80cbf1,12,CI of main at the landing of f80cbf1 through .ci/run on a clean checkout with an empty HOME and nothing else running,,,,,,,,passed in 2558 s (from the landing's record; CI keeps no output of a passing run); over the 30-minute aim
 signoff21-1.1,7a333f1,12,make signoff from a clean clone and an empty build folder: release 1.1 (eco1e),24.5,,7.3,as signoff10,0,13788,81741,SIGNOFF PASS jaleo_me_eco1 (29 passed; lock n/a in the clone and passed beside it); 22 of 22 faults; record equal to signoff10; every own check passed; hand-off read-back on every port within 4.27 ps (axil_wvalid hold at SS)
